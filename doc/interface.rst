@@ -1,0 +1,297 @@
+Feldspar-BF interface
+=====================
+
+Feldspar-BF takes frames of 1,024 complex element samples and returns 1,024
+complex beams for each frame, with one block exponent. This document gives
+everything that you can see at its ports and registers. The arithmetic that
+turns samples into beams is in the plan (plan.rst, section Arithmetic), and
+the reference model in ``model/`` computes it bit for bit.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Sample clock, 139.264 MHz (7.1806 ns). Every port except the AHB-Lite
+       ports is timed to it.
+   * - ``rst_n``
+     - in
+     - Reset of the ``clk`` domain, active low. Asserted asynchronously,
+       released internally through a two-flop synchronizer.
+   * - ``hclk``
+     - in
+     - AHB-Lite clock, 50 MHz, asynchronous to ``clk``.
+   * - ``hresetn``
+     - in
+     - Reset of the ``hclk`` domain, active low. Asserted asynchronously and
+       released synchronously to ``hclk``, as AHB-Lite requires. It drives the
+       slave's flops directly, so the slave leaves reset on the same ``hclk``
+       edge as the master.
+   * - ``test_mode``
+     - in
+     - 0 in operation. 1 bypasses the reset synchronizer for scan test.
+   * - ``scan_en``
+     - in
+     - 0 in operation. 1 shifts the scan chains.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - Scan chains 0 to 7. Chain 7 holds the ``hclk`` domain.
+
+Sample input
+------------
+
+A transfer happens on a rising ``clk`` edge with ``smp_valid`` and
+``smp_ready`` both high. ``smp_ready`` comes from a flop, so it never depends
+on ``smp_valid`` in the same cycle. The data ports may take any value while
+``smp_valid`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``smp_valid``
+     - 1
+     - A sample is offered.
+   * - ``smp_ready``
+     - 1 (out)
+     - The block takes the offered sample on this edge.
+   * - ``smp_i``, ``smp_q``
+     - 12 each
+     - In-phase and quadrature sample, two's complement.
+   * - ``smp_first``
+     - 1
+     - The sample is element 0 of a frame.
+   * - ``smp_bin``
+     - 8
+     - Frequency bin of the frame, read with the sample that has
+       ``smp_first``.
+   * - ``smp_zone``
+     - 7
+     - Focus zone of the frame, read with the sample that has ``smp_first``.
+
+A frame holds the samples of elements 0 to 1,023 in row order: element
+``n`` sits in row ``n / 32`` and column ``n mod 32`` of the array.
+
+Framing
+~~~~~~~
+
+``smp_first`` decides where frames start.
+
+* A frame opens on a transferred sample with ``smp_first`` set, and closes
+  after its 1,024th sample.
+* A sample transferred while no frame is open and without ``smp_first`` is
+  dropped, and sets ``STATUS.frame_error``.
+* A sample with ``smp_first`` that is transferred while a frame is open
+  closes that frame early. The block holds ``smp_ready`` low while it feeds
+  zero samples in place of the missing elements, then opens the new frame with
+  the waiting sample. This also sets ``STATUS.frame_error``. The short frame
+  is processed as a whole frame whose missing samples are zero.
+
+``CTRL.enable`` set to 0 stops acceptance at the next frame boundary. Once
+no frame is open, ``smp_ready`` stays low until ``CTRL.enable`` is 1 again.
+A frame that is open when ``CTRL.enable`` falls is completed. Frames that
+have been accepted are always processed to their last beam.
+
+Beam output
+-----------
+
+A transfer happens on a rising ``clk`` edge with ``beam_valid`` and
+``beam_ready`` both high. While ``beam_valid`` is high and ``beam_ready`` is
+low, every output holds its value. ``beam_valid`` never falls without a
+transfer. ``beam_ready`` may stay low for any time and may change in every
+cycle. No beam is lost or repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``beam_valid``
+     - 1 (out)
+     - A beam is offered.
+   * - ``beam_ready``
+     - 1
+     - The detector takes the beam on this edge.
+   * - ``beam_i``, ``beam_q``
+     - 16 each (out)
+     - Beam, two's complement.
+   * - ``beam_exp``
+     - 5 (out)
+     - Block exponent, 0 to 10, constant through a frame. The beam multiplied
+       by 2 to the power ``beam_exp`` is the unscaled result (plan.rst,
+       section Arithmetic).
+   * - ``beam_first``
+     - 1 (out)
+     - The beam is the frame's first.
+   * - ``beam_last``
+     - 1 (out)
+     - The beam is the frame's last.
+
+Beams leave in column order. Beam ``j`` of a frame is the column-frequency
+``k = j / 32`` and the row-frequency ``m = j mod 32``.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+With samples offered in every cycle and ``beam_ready`` held high, the block
+takes one sample and gives one beam in every cycle, that is one frame per
+1,024 cycles. The first beam of a frame is offered within 1,200 cycles of the
+edge that transfers its first sample, whatever the traffic before and after
+it, provided that ``beam_ready`` is high. Back-pressure on ``beam_ready``
+fills the block's buffers and then lowers ``smp_ready``.
+
+AHB-Lite slave
+--------------
+
+The slave follows AHB-Lite. It takes single 32-bit transfers (``hsize`` = 2,
+``htrans`` NONSEQ or SEQ) with ``hsel`` and ``hready`` high.
+``hburst``, ``hprot`` and ``hmastlock`` are ignored. An IDLE or BUSY
+transfer gets a zero-wait OKAY response. Every mapped access crosses into
+the ``clk`` domain, so the slave holds ``hreadyout`` low for several
+``hclk`` cycles (typically 6 to 8) before its OKAY response.
+
+The slave answers with the two-cycle ERROR response, without any effect,
+when:
+
+* the address is not mapped, or a zone address is at or beyond ``ZONES``;
+* ``hsize`` is not 2, or ``haddr[1:0]`` is not 0;
+* the ``clk`` domain is in reset, or has not yet returned to operation after
+  one (see Resets).
+
+Register map
+~~~~~~~~~~~~
+
+Offsets are byte addresses. Unused bits read as 0, and writes to them are
+ignored. A write to a read-only register is ignored and answered OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - Bit 0 ``enable``: accept frames.
+   * - 0x004
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - Bit 0 ``busy`` (read only): a frame is open or still in the block.
+       Bit 1 ``frame_error``: sticky, set by a dropped sample or an early
+       ``smp_first``, cleared by writing 1.
+   * - 0x008
+     - ``FRAME_COUNT``
+     - RO
+     - 0
+     - Frames whose last beam has been transferred, modulo 2^32.
+   * - 0x00C
+     - ``LAST_EXP``
+     - RO
+     - 0
+     - Bits 4:0: ``beam_exp`` of the last frame counted in ``FRAME_COUNT``.
+   * - 0x010
+     - ``BIN_BASE``
+     - RW
+     - 0
+     - Bits 15:0: frequency of bin 0.
+   * - 0x014
+     - ``BIN_STEP``
+     - RW
+     - 0
+     - Bits 15:0: frequency step between bins.
+   * - 0x018
+     - ``ZONE_COUNT``
+     - RO
+     - ``ZONES``
+     - Number of entries in the focus-zone table.
+   * - 0x400 + 4z
+     - ``ZONE[z]``
+     - RW
+     - none
+     - Bits 23:0: focusing coefficient of zone ``z``, for ``z`` below
+       ``ZONES``.
+   * - 0x1000 + 4n
+     - ``CAL[n]``
+     - RW
+     - none
+     - Calibration word of element ``n``, 0 to 1,023. Bits 15:0 are the real
+       gain and bits 31:16 the quadrature gain, both two's complement with
+       16384 for 1.0. The base revision ignores the quadrature gain.
+
+``ZONES`` is a parameter of the design (``ZONE_COUNT`` reads it). A frame
+whose ``smp_zone`` is at or beyond ``ZONES`` is focused with a coefficient
+of 0, that is with no focusing phase.
+
+Resets
+------
+
+``rst_n`` alone
+   Every frame in flight is discarded. ``smp_ready`` and ``beam_valid`` are
+   low during the reset and afterwards until a new frame is accepted and
+   processed. The registers return to their reset values, so ``CTRL.enable``
+   is 0. The zone table keeps its contents. The calibration table is not
+   guaranteed after ``rst_n``, because the reset can cut an SRAM access
+   short: software must write it again before it sets ``CTRL.enable``. After
+   the reset the block drops samples until one carries ``smp_first``. The
+   AHB-Lite slave keeps working: while the ``clk`` domain is in reset and for
+   a few cycles after it, every access gets the ERROR response. An access
+   that is in progress when ``rst_n`` is asserted ends with OKAY or ERROR.
+   Whether a write in progress then takes effect is not defined.
+
+``hresetn`` alone
+   The AHB-Lite slave and its half of the bridge return to idle. Frames keep
+   flowing, and the registers, zone table and calibration table keep their
+   contents. An access that had already reached the ``clk`` domain completes
+   there, but its response is lost. The slave takes the first transfer after
+   the reset as usual, and holds ``hreadyout`` low until the ``clk`` domain
+   has finished any access left from before the reset, so the two never mix.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Calibration write to element ``n`` and the transfer of a sample of
+       element ``n``
+     - A write whose OKAY response has ended before the sample is offered is
+       used for it. A write whose address phase starts after the sample's
+       transfer is not used for it. Between these the order is free.
+   * - Calibration read or write and the frame's calibration reads
+     - The frame's read goes first. The AHB-Lite access waits for a cycle in
+       which its SRAM bank is idle, which in back-to-back traffic takes at most
+       three ``clk`` cycles. A read during back-pressure returns the addressed
+       word and never changes the gain of a sample in flight.
+   * - Zone, ``BIN_BASE`` or ``BIN_STEP`` write and a frame
+     - The values are read once per frame, when its first sample enters the
+       phase generator. A write whose OKAY response has ended before the
+       frame's first sample is offered is used for the frame. A write whose
+       address phase starts after that sample's transfer is used from a later
+       frame. Between these the order is free.
+   * - ``CTRL.enable`` write and the sample stream
+     - Takes effect at the next frame boundary.
+   * - ``STATUS.frame_error`` clear and a new frame error in the same cycle
+     - The bit stays set.
+   * - ``FRAME_COUNT`` or ``LAST_EXP`` read and the end of a frame
+     - The read returns the value before or after the frame. Both registers
+       change on the same ``clk`` edge.
+   * - AHB-Lite access and ``rst_n``
+     - See Resets.
+   * - AHB-Lite access and ``hresetn``
+     - See Resets.

@@ -1,0 +1,404 @@
+Feldspar-BF design plan
+=======================
+
+Feldspar-BF is the range-focused Fresnel beamformer of the sonar receiver
+chip, built on IHP SG13G2 at 139.264 MHz. For each range slice and frequency
+bin, the receive front-end delivers a frame of 1,024 element samples (12-bit I
+and Q) from the 32 by 32 array, in row order. The block weights each sample by
+its element's calibration word, multiplies it by the quadratic focusing phase
+of the frame's zone and bin, transforms the 32 rows, turns the frame in SRAM,
+and transforms the 32 columns. It delivers 1,024 beams per frame (16-bit I and
+Q, one block exponent per frame) in column order. The behaviour at the ports
+and registers is specified in interface.rst.
+
+The block is one flat level, ``feldspar_bf``. Two revisions share it. The base
+revision applies a real element gain. The final revision replaces it with a
+complex gain and keeps the base's outline, pins and SRAM placement.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Domain
+   * - ``clk``
+     - 7.1806 ns (139.264 MHz)
+     - 215 ps / 50 ps
+     - Datapath, all SRAMs, register file, zone table
+   * - ``hclk``
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - 600 ps / 50 ps
+     - AHB-Lite slave and its half of the bridge
+   * - both, in ``shift``
+     - 40 ns (25 MHz)
+     - 1.2 ns / 50 ps
+     - Scan shift
+
+The sign-off modes are ``func`` and ``shift``. In ``shift``, ``test_mode``
+and ``scan_en`` are 1. Each scan chain stays inside one clock domain.
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer (``reset_sync``), which ``test_mode`` bypasses. ``hresetn`` is
+released synchronously to ``hclk`` by the AHB system, so it drives the
+``hclk`` domain's reset pins directly and its recovery and removal are timed
+against the AHB-Lite input budget. A release synchronizer there would hold
+the slave in reset for two cycles after the master has left it, and the
+slave would answer OKAY to a first transfer that it never saw.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module, instance
+     - Work
+   * - Calibration input stage
+     - ``calibration_input``, ``u_cal``
+     - Input flops, skid buffer, framing, calibration read and multiply
+   * - Phase generator
+     - ``phase_generator``, ``u_phase``
+     - Frame coefficient, element phase, phase factor
+   * - Premultiplier
+     - ``premultiplier``, ``u_premult``
+     - Complex product with the phase factor
+   * - Row transform
+     - ``fft32_dif``, ``u_row_fft``
+     - 32-point radix-2^2 single-path delay feedback, decimation in frequency
+   * - Corner-turn controller
+     - ``corner_turn``, ``u_corner_turn``
+     - Eight banks, addressing, headroom, normalising shift
+   * - Column transform
+     - ``fft32_dit``, ``u_col_fft``
+     - The same structure, decimation in time
+   * - Beam output
+     - ``beam_output``, ``u_beam_out``
+     - Skid buffer, output flops, exponent, frame flags
+   * - AHB-Lite registers
+     - ``ahb_registers``, ``u_ahb``
+     - AHB-Lite slave, bridge, register file, zone table
+
+Flow control
+------------
+
+The datapath is split into two freeze domains. The front stages (``u_cal``
+behind its skid buffer, ``u_phase``, ``u_premult``, ``u_row_fft``) advance
+unless ``front_hold`` is high. The corner-turn reader and ``u_col_fft``
+advance unless ``col_hold`` is high. Both holds come from flops, and every
+register of a frozen stage keeps its value, so no word is lost or repeated.
+Words carry a valid bit, and invalid words are never written or sent.
+
+Each transform stage empties itself. A butterfly stage of span ``D`` stores
+the first ``D`` words of each block and, when the second ``D`` words arrive,
+sends the sums and stores the differences. The stored differences leave one
+per cycle whenever the stage is not frozen and has no sum to send, whether or
+not new words arrive. A new first-half word is written into a slot whose
+difference has already left, and the stage never sends a sum while
+differences of the block before are still stored. The output order is
+therefore that of a plain single-path delay feedback stage, with gaps where
+the input had gaps. A frame's tail leaves the transform without help from
+the next frame, so an isolated frame, a gap between frames and a slow next
+frame cost no extra latency, and no zero words need to be fed in.
+
+Back-pressure works from the output backwards. ``beam_ready`` low fills the
+output skid buffer, which raises ``col_hold`` and freezes the column
+transform and the corner-turn reader. The writer can then not enter the next
+buffer, which raises ``front_hold`` and freezes the front stages. The input
+skid buffer fills, and ``smp_ready`` falls.
+
+Arithmetic
+----------
+
+Every value is a two's complement integer. ``rnd(x, s)`` is ``(x + 2^(s-1))
+>> s`` with an arithmetic shift (round half up), and ``sat16(x)`` clamps
+``x`` to the range -32768 to 32767. Sums and products are exact before the
+single rounding of each step.
+
+Calibration
+~~~~~~~~~~~
+
+The sample ``x = (x_i, x_q)`` has 12-bit parts. The calibration word of its
+element gives the gains ``g_r`` (bits 15:0) and ``g_q`` (bits 31:16), with
+16384 for 1.0. The base revision computes
+
+* ``c_i = sat16(rnd(x_i * g_r, 10))``
+* ``c_q = sat16(rnd(x_q * g_r, 10))``
+
+and the final revision computes
+
+* ``c_i = sat16(rnd(x_i * g_r - x_q * g_q, 10))``
+* ``c_q = sat16(rnd(x_i * g_q + x_q * g_r, 10))``
+
+A full-scale sample with a gain of 1.0 gives a 16-bit result near full scale.
+Zero samples fed in place of missing elements give ``c = 0``.
+
+Focusing phase
+~~~~~~~~~~~~~~
+
+At a frame's first sample the phase generator forms the frequency and the
+frame coefficient, both modulo a power of two:
+
+* ``f = (BIN_BASE + bin * BIN_STEP) mod 2^16``
+* ``a = (f * ZONE[zone]) mod 2^28``, with ``ZONE[zone] = 0`` for a zone at or
+  beyond ``ZONES``
+
+``a`` is the coefficient in units of 2^-28 turns. For the element in row
+``r`` and column ``c`` the phase generator computes
+
+* ``s = (2c - 31)^2 + (2r - 31)^2``, from 2 to 1,922
+* ``phi = rnd(a * s mod 2^28, 12) mod 2^16``, the phase in units of 2^-16
+  turns (P = 16)
+
+The phase factor is ``w = (cos t, -sin t)`` with ``t = 2 pi phi / 2^16``,
+computed from an octant-folded table and a first-order rotation:
+
+* ``o = phi[15:13]`` is the octant and ``u = phi[12:0]`` the offset in it.
+* ``b = u`` for an even octant and ``b = 8192 - u`` for an odd one.
+* ``i = (b + 32) >> 6`` (0 to 128) and ``d = b - 64 i`` (-32 to 31).
+* ``TC[i] = round(16384 cos(pi i / 512))`` and ``TS[i] = round(16384 sin(pi i
+  / 512))`` form the table of 129 entries.
+* ``e = 101 d``, the residual angle in units of 2^-20 radians.
+* ``cb = TC[i] - rnd(e * TS[i], 20)`` and ``sb = TS[i] + rnd(e * TC[i], 20)``.
+
+The octant then maps ``(cb, sb)`` to ``(cos t, sin t)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``o``
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - ``cos t``
+     - ``cb``
+     - ``sb``
+     - ``-sb``
+     - ``-cb``
+     - ``-cb``
+     - ``-sb``
+     - ``sb``
+     - ``cb``
+   * - ``sin t``
+     - ``sb``
+     - ``cb``
+     - ``cb``
+     - ``sb``
+     - ``-sb``
+     - ``-cb``
+     - ``-cb``
+     - ``-sb``
+
+and the phase generator gives ``w_r = cos t`` and ``w_i = -(sin t)``, each
+16 bits.
+
+Premultiplier
+~~~~~~~~~~~~~
+
+* ``p_i = sat16(rnd(c_i * w_r - c_q * w_i, 14))``
+* ``p_q = sat16(rnd(c_i * w_i + c_q * w_r, 14))``
+
+Transforms
+~~~~~~~~~~
+
+Both transforms compute a 32-point DFT, ``X[k] = sum over n of x[n] W^(n k)``
+with ``W = exp(-2 pi j / 32)``, in five butterfly stages and two twiddle steps.
+A position ``p`` (0 to 31) is the word's place in the row or column as it
+moves through the stages, with bits ``p4`` (most significant) to ``p0``.
+
+A twiddle step multiplies the word at position ``p`` by ``W^e``, as the
+complex product ``y = (rnd(x_r C - x_i S', 14), rnd(x_r S' + x_i C, 14))``
+with ``C = round(16384 cos(2 pi e / 32))`` and ``S' = -round(16384 sin(2 pi
+e / 32))``. The coefficients come from an octant-folded table of the five
+values for ``e`` = 0 to 4. ``W^0`` and ``W^8`` (-j) give exact results.
+
+Row transform (decimation in frequency). The input word at position ``p`` is
+``x[p]``, in natural order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Operation at positions ``p`` and ``p + D`` (``p`` with bit ``D`` clear)
+     - Width after
+   * - A, ``D`` = 16
+     - ``a[p] = x[p] + x[p+16]``, ``a[p+16] = x[p] - x[p+16]``
+     - 17
+   * - B, ``D`` = 8
+     - ``v = a[p+8]``, multiplied by -j when ``p4`` = 1; ``b[p] = a[p] + v``,
+       ``b[p+8] = a[p] - v``
+     - 18
+   * - T1
+     - ``W^e`` with ``e = p[2:0] * (p4 + 2 p3)``
+     - 19
+   * - C, ``D`` = 4
+     - sum and difference
+     - 20
+   * - D, ``D`` = 2
+     - ``v`` multiplied by -j when ``p2`` = 1, then sum and difference
+     - 21
+   * - T2
+     - ``W^e`` with ``e = 4 p0 (p2 + 2 p1)``
+     - 21
+   * - E, ``D`` = 1
+     - sum and difference
+     - 22
+
+The output at position ``p`` is ``X[bitrev(p)]``, and leaves the transform as
+``sat16(rnd(value, 5))``.
+
+Column transform (decimation in time) is the transposed flow of the same
+stages in reverse order. The input word at position ``p`` is
+``x[bitrev(p)]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Operation on inputs ``u`` at ``p`` and ``v`` at ``p + D``
+     - Width after
+   * - E, ``D`` = 1
+     - ``u + v``, ``u - v``
+     - 17
+   * - T2
+     - ``W^e`` with ``e = 4 p0 (p2 + 2 p1)``
+     - 18
+   * - D, ``D`` = 2
+     - ``u + v`` to ``p``; ``u - v`` to ``p + 2``, multiplied by -j when
+       ``p2`` = 1
+     - 19
+   * - C, ``D`` = 4
+     - ``u + v``, ``u - v``
+     - 20
+   * - T1
+     - ``W^e`` with ``e = p[2:0] * (p4 + 2 p3)``
+     - 20
+   * - B, ``D`` = 8
+     - ``u + v`` to ``p``; ``u - v`` to ``p + 8``, multiplied by -j when
+       ``p4`` = 1
+     - 21
+   * - A, ``D`` = 16
+     - ``u + v``, ``u - v``
+     - 22
+
+The output at position ``p`` is ``X[p]``, in natural order, and leaves as
+``sat16(rnd(value, 5))``. The widths hold every value that 16-bit inputs can
+produce, so only the outputs saturate.
+
+Corner turn and block floating point
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The row transform's output for row ``r`` at position ``p`` is the word
+``(r, k)`` with ``k = bitrev(p)``. It is stored in bank ``(r + k) mod 4`` of
+the buffer being written, at address ``{r, k[4:2]}``, with I in bits 15:0
+and Q in bits 31:16.
+
+For each component ``v`` of each stored word, ``n(v)`` is ``v`` when ``v``
+is positive or zero and ``-v - 1`` otherwise. The frame's headroom is
+``h = min(10, 15 - L)``, where ``L`` is the bit length of the OR of ``n(v)``
+over all 2,048 components of the frame (``L = 0`` for an all-zero frame).
+Shifting every component left by ``h`` bits cannot overflow.
+
+The reader takes columns ``k`` = 0 to 31 in turn, and within each column the
+rows ``r = bitrev(p)`` for ``p`` = 0 to 31. Each word is shifted left by the
+frame's ``h`` before it enters the column transform. The column transform's
+output at position ``m`` of column ``k`` is beam ``j = 32 k + m``, and the
+frame's ``beam_exp`` is ``10 - h``. The beam times 2^``beam_exp`` then
+approximates the unscaled two-dimensional DFT of the premultiplier's outputs.
+
+Reference model and error budget
+--------------------------------
+
+``model/`` holds the bit-exact model of this arithmetic and a double
+precision reference, and writes the testbench's vectors into
+``tests/cases/``. Its error budget is reported in ``model/README.rst``.
+
+Corner turn
+-----------
+
+The eight SRAMs form two frame buffers, A and B, of four banks each. The row
+transform writes a frame into one buffer while the column transform reads the
+previous frame from the other. A buffer is never written and read in the same
+cycle. The reader issues its first read in the cycle after the frame's last
+write, and the writer enters a buffer only after that buffer's reader has
+issued its last read. In back-to-back traffic this gives exactly one frame
+per 1,024 cycles with neither overlap nor bubble.
+
+The writer records the headroom of each buffer separately, as the frame in it
+completes. The reader copies the headroom of its buffer when it starts a
+frame, and hands the frame's exponent to the beam output through a two-entry
+queue, so the next frame can never change the shift or exponent of the frame
+being read. At most two frames are between the reader and the output pins.
+
+Every SRAM read bus is captured by a register in the wrapper
+``sram_256x32``, at the macro's pins, and bank selection comes after that
+register. The capture register loads in the cycle after a read is issued,
+even in a frozen cycle. Because consecutive column reads often hit the same
+bank, the reader keeps a credit count so that no captured word can be
+overwritten while the column transform is frozen.
+
+Calibration table
+-----------------
+
+The table holds 1,024 words of 32 bits in four SRAMs. Element ``n`` lives in
+bank ``n mod 4`` at word ``n / 4``. The read is issued from the registered
+accept, one cycle after the sample is taken, so the sample port has no logic
+ahead of its flops. An AHB-Lite access waits for a cycle in which its bank is
+idle and has its own capture register, so it never disturbs a gain that waits
+for a frozen multiplier.
+
+AHB-Lite registers and bridge
+-----------------------------
+
+The slave decodes the address phase, and each mapped access crosses into the
+``clk`` domain through a four-phase level handshake. The request crosses
+through a two-flop synchronizer while the address, write data and direction
+are held in ``hclk`` flops without reset, which load only when a new request
+starts. The ``clk`` side performs the access and raises the acknowledge, which
+returns through a synchronizer while the read data is held.
+
+The ``clk`` side also returns two levels. ``busy`` is set when it takes a
+request and cleared only once it sees the request low, and its synchronizer
+in the ``hclk`` domain has no reset. After ``hresetn`` the slave starts no
+request until ``busy`` reads low. ``ready`` is low while the ``clk`` domain
+is in reset and after it until the request is seen low, so the slave answers
+ERROR and a request left over from before ``rst_n`` is never carried out
+late.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget (cycles)
+   * - Input flop, skid buffer and framing to the calibration product
+     - 9
+   * - Premultiplier
+     - 4
+   * - Row transform, filling its 31 words of delay and its pipeline
+     - 31 + 12
+   * - Frame (the last sample of the frame enters 1,023 cycles after the
+       first)
+     - 1,023
+   * - Corner turn, write to first read and the read pipeline
+     - 6
+   * - Column transform
+     - 31 + 12
+   * - Beam output
+     - 3
+   * - Total, first sample to first beam
+     - 1,131
+
+The figure is measured by the testbench in every run without back-pressure,
+against the limit of 1,200 cycles.
