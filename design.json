@@ -1,0 +1,33 @@
+{
+  "top": "feldspar_bf",
+  "files": [
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/feldspar_bf.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.1806, "target_ns": 7.1806},
+    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "feldspar_bf_tb",
+    "files": ["tb/feldspar_bf_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/feldspar_model.py",
+  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "goal": {"figure": "bench_cycles_per_frame", "claimed": 1024},
+  "lineage": {"kind": "own", "documents": []}
+}
