@@ -144,8 +144,8 @@ At a frame's first sample the phase generator forms the frequency and the
 frame coefficient, both modulo a power of two:
 
 * ``f = (BIN_BASE + bin * BIN_STEP) mod 2^16``
-* ``a = (f * ZONE[zone]) mod 2^28``, with ``ZONE[zone] = 0`` for a zone at or
-  beyond ``ZONES``
+* ``a = (f * ZONE[zone]) mod 2^28``, with ``ZONE[zone]`` taken as an unsigned
+  24-bit number, and 0 for a zone at or beyond ``ZONES``
 
 ``a`` is the coefficient in units of 2^-28 turns. For the element in row
 ``r`` and column ``c`` the phase generator computes
@@ -321,6 +321,17 @@ Reference model and error budget
 ``model/`` holds the bit-exact model of this arithmetic and a double
 precision reference, and writes the testbench's vectors into
 ``tests/cases/``. Its error budget is reported in ``model/README.rst``.
+
+For a full-scale focused point target, the 12-bit input's own quantization
+noise is -73.97 dBc. The chain's noise at the column transform's full-precision
+output is -80.02 dBc, 6.05 dB below it, which meets the 6 dB requirement
+with 0.05 dB to spare. The largest part (-82.3 dBc) is the 16-bit word
+between the transforms, which the 32-bit SRAM word fixes. At the 16-bit beam
+output the noise is -73.56 dBc. The 16-bit beam format alone rounds every beam
+to a step of 2^``beam_exp`` and sets a floor of -74.0 dBc for this target,
+above the requirement, so the requirement cannot be met at the beam port
+with the specified output width. The figures come from ``python3
+model/error_budget.py``.
 
 Corner turn
 -----------
