@@ -1,0 +1,33 @@
+# Synthesis of feldspar_bf
+
+lassign $argv out_dir threads zones
+set rtl_files [lrange $argv 3 end]
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set_thread_count $threads
+
+# Slow corner, the SRAM's view last
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+
+# Keep clock gates, scan flops, latches, tristates and layout-only cells out of the mapping
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
+
+# Keep every register of the RTL under its own name
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Read the design and its functional constraints
+read_rtl -top feldspar_bf -parameter ZONES=$zones {*}$rtl_files
+read_sdc -read_dir /opt/signoff constraints/func.sdc
+
+# Build
+synthesize -stages $out_dir/stages
+report_results > $out_dir/results.rpt
+report_cell_usage > $out_dir/cells.rpt
+report_checks -path_count 20 > $out_dir/paths.rpt
+write_netlist $out_dir/synth.v
+write_register_record $out_dir/registers.tsv

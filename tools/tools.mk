@@ -1,0 +1,33 @@
+# Tool commands
+
+SYNTH := gatesyn
+PNR := laypnr
+EQUIV := eqcheck
+SIM := poppy
+
+# Synthesis: script, output folder, threads, ZONES and the RTL files
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# A layout stage script, run to its end
+PNR_RUN = $(PNR) -exit
+
+# Netlist options of the equivalence reference
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+EQUIV_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# Prove the stitched netlist of the CI flow equal to the RTL, in functional mode
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder with inputs one below.
+EQUIV_DIR = $(realpath $(BUILD))/eqcheck
+equivalence: $(BUILD)/scan_stitch.stamp
+	@echo "Equivalence: writing the reference and the netlist without scan outputs"
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top feldspar_bf $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -G ZONES=$(ZONES) \
+	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL)
+	tclsh tools/remove_scan_out.tcl $(BUILD)/scan_stitch.v $(EQUIV_DIR)/in/net.v
+	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	sed -e 's/@THREADS@/$(THREADS)/' -e 's#@KIT@#$(KIT_LIBS)#g' tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+	@echo "Equivalence: proving in $(EQUIV_DIR)"
+	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
+	@echo "Equivalence: passed"
