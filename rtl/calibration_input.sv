@@ -2,7 +2,9 @@
 
 module calibration_input (
   input  logic        clk,
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        scan_en,
   input  logic        smp_valid,
   output logic        smp_ready,
@@ -482,7 +484,8 @@ module calibration_input (
               | (delay_valid != '0);
 
   // Internal invariants
-  assert property (@(posedge clk) !(skid_count == 2'd2 && pin_take && !pop));
-  assert property (@(posedge clk) !(host_cal_request && host_pending));
+  // The assertions read rst_n only through disable iff, so the lint waiver on rst_n covers nothing else.
+  assert property (@(posedge clk) disable iff (!rst_n) !(skid_count == 2'd2 && pin_take && !pop));
+  assert property (@(posedge clk) disable iff (!rst_n) !(host_cal_request && host_pending));
 
 endmodule

@@ -2,7 +2,9 @@
 
 module premultiplier (
   input  logic        clk,
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        hold,
   input  logic        cal_valid,
   input  logic [15:0] cal_i,
@@ -104,6 +106,7 @@ module premultiplier (
   assign busy = partial_valid | sum_valid | out_valid;
 
   // Both inputs carry the same element
-  assert property (@(posedge clk) phase_valid == cal_valid);
+  // The assertion reads rst_n only through disable iff, so the lint waiver on rst_n covers nothing else.
+  assert property (@(posedge clk) disable iff (!rst_n) phase_valid == cal_valid);
 
 endmodule
