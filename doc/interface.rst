@@ -272,7 +272,10 @@ Where requests meet
        element ``n``
      - A write whose OKAY response has ended before the sample is offered is
        used for it. A write whose address phase starts after the sample's
-       transfer is not used for it. Between these the order is free.
+       transfer is not used for it, provided that ``smp_ready`` has stayed
+       high since that transfer. Under back-pressure a transferred sample can
+       wait inside the block, and a write that completes while it waits may
+       be used for it. In all other cases the order is free.
    * - Calibration read or write and the frame's calibration reads
      - The frame's read goes first. The AHB-Lite access waits for a cycle in
        which its SRAM bank is idle, which in back-to-back traffic takes at most
@@ -283,7 +286,8 @@ Where requests meet
        phase generator. A write whose OKAY response has ended before the
        frame's first sample is offered is used for the frame. A write whose
        address phase starts after that sample's transfer is used from a later
-       frame. Between these the order is free.
+       frame, provided that ``smp_ready`` has stayed high since that transfer.
+       In all other cases the order is free.
    * - ``CTRL.enable`` write and the sample stream
      - Takes effect at the next frame boundary.
    * - ``STATUS.frame_error`` clear and a new frame error in the same cycle
