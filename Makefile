@@ -1,0 +1,99 @@
+# Feldspar-BF build
+SHELL := /bin/bash
+
+BUILD := build/flow
+THREADS ?= 4
+ZONES ?= 64
+RTL := $(sort $(wildcard rtl/*.sv))
+
+include tools/tools.mk
+
+export FLOW_BUILD := $(BUILD)
+export SYNTH_NETLIST := $(BUILD)/synth/synth.v
+export FLOW_THREADS := $(THREADS)
+
+.PHONY: synth floorplan scan_swap pdn global_place scan_stitch place picture ci-flow check-floorplan check-floorplan-bad equivalence clean-flow FORCE
+
+# Stages are redone when the content of their inputs changes, not their dates.
+# Each stamp holds the hash of its inputs, the previous stage's stamp among them.
+define stage
+	@mkdir -p $(BUILD)
+	@hash=$$(cat $(1) | sha256sum | cut -c1-64); \
+	if [ -f $@ ] && [ "$$(cat $@)" = "$$hash" ] && [ -e $(2) ]; then \
+	  echo "$(notdir $(basename $@)) is up to date"; \
+	else \
+	  rm -f $@; \
+	  echo "Running $(notdir $(basename $@))"; \
+	  $(3) > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }; \
+	  echo $$hash > $@; \
+	fi
+endef
+
+FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc tools/tools.mk
+
+$(BUILD)/synth.stamp: $(RTL) tools/synth.tcl constraints/func.sdc FORCE
+	$(call stage,$(RTL) tools/synth.tcl constraints/func.sdc tools/tools.mk <(echo $(ZONES)),$(SYNTH_NETLIST),mkdir -p $(BUILD)/synth && $(SYNTH_RUN) $(BUILD)/synth $(THREADS) $(ZONES) $(RTL))
+	@grep -E "FLOW-040" $(BUILD)/synth.log || true
+
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.stamp flow/floorplan.tcl flow/regions.tcl $(FLOW_COMMON) FORCE
+	$(call stage,$(BUILD)/synth.stamp flow/floorplan.tcl flow/regions.tcl $(FLOW_COMMON),$(BUILD)/floorplan.odb,$(PNR_RUN) flow/floorplan.tcl)
+
+$(BUILD)/scan_swap.stamp: $(BUILD)/floorplan.stamp flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+	$(call stage,$(BUILD)/floorplan.stamp flow/scan_swap.tcl $(FLOW_COMMON),$(BUILD)/scan_swap.odb,$(PNR_RUN) flow/scan_swap.tcl)
+
+$(BUILD)/pdn.stamp: $(BUILD)/scan_swap.stamp flow/pdn.tcl $(FLOW_COMMON) FORCE
+	$(call stage,$(BUILD)/scan_swap.stamp flow/pdn.tcl $(FLOW_COMMON),$(BUILD)/pdn.odb,$(PNR_RUN) flow/pdn.tcl)
+
+$(BUILD)/global_place.stamp: $(BUILD)/pdn.stamp flow/global_place.tcl flow/regions.tcl $(FLOW_COMMON) FORCE
+	$(call stage,$(BUILD)/pdn.stamp flow/global_place.tcl flow/regions.tcl $(FLOW_COMMON),$(BUILD)/global_place.odb,$(PNR_RUN) flow/global_place.tcl)
+
+$(BUILD)/scan_stitch.stamp: $(BUILD)/global_place.stamp flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+	$(call stage,$(BUILD)/global_place.stamp flow/scan_stitch.tcl $(FLOW_COMMON),$(BUILD)/scan_stitch.odb,$(PNR_RUN) flow/scan_stitch.tcl)
+
+$(BUILD)/place.stamp: $(BUILD)/scan_stitch.stamp flow/place.tcl $(FLOW_COMMON) FORCE
+	$(call stage,$(BUILD)/scan_stitch.stamp flow/place.tcl $(FLOW_COMMON),$(BUILD)/place.odb,$(PNR_RUN) flow/place.tcl)
+
+synth: $(BUILD)/synth.stamp
+floorplan: $(BUILD)/floorplan.stamp
+scan_swap: $(BUILD)/scan_swap.stamp
+pdn: $(BUILD)/pdn.stamp
+global_place: $(BUILD)/global_place.stamp
+scan_stitch: $(BUILD)/scan_stitch.stamp
+place: $(BUILD)/place.stamp
+
+# Layout picture of the placed design
+PICTURE_DEF ?= $(BUILD)/place.def
+PICTURE_FILE ?= runs/feldspar_bf_place.png
+picture: $(BUILD)/place.stamp
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=$(PICTURE_FILE) openroad -no_splash -exit flow/picture.tcl
+	@echo "Picture in $(PICTURE_FILE)"
+
+# Flow through global placement and stitching, held to constraints, macros and supplies
+ci-flow: $(BUILD)/scan_stitch.stamp
+	@for mode in func shift; do \
+	  echo "CI flow: checking the $$mode mode"; \
+	  CHECK_MODE=$$mode $(PNR_RUN) flow/ci_checks.tcl > $(BUILD)/ci_checks_$$mode.log 2>&1; \
+	  grep -E "^(Reading|Checked|FAIL|CI checks)" $(BUILD)/ci_checks_$$mode.log; \
+	  if grep -E "not found|ERROR" $(BUILD)/ci_checks_$$mode.log; then echo "CI flow: a constraint names nothing or a check broke"; exit 1; fi; \
+	  grep -q "CI checks passed" $(BUILD)/ci_checks_$$mode.log || { echo "CI flow: FAILED in $$mode"; exit 1; }; \
+	done
+	@echo "CI flow: passed"
+
+# Floorplan and scan targets on the stitched design
+check-floorplan: $(BUILD)/scan_stitch.stamp
+	CHECK_DEF=$(BUILD)/scan_stitch.def openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# The same check must refuse a layout with one SRAM rotated
+check-floorplan-bad: $(BUILD)/scan_stitch.stamp
+	sed -E '0,/u_corner_turn.u_bank_a0.u_macro RM_IHPSG13_1P_256x32_c2_bm_bist \+ (FIXED|FIRM|PLACED) \( ([0-9]+) ([0-9]+) \) N/s//u_corner_turn.u_bank_a0.u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + \1 ( \2 \3 ) S/' \
+	  $(BUILD)/scan_stitch.def > $(BUILD)/rotated.def
+	@if cmp -s $(BUILD)/scan_stitch.def $(BUILD)/rotated.def; then echo "no macro was rotated"; exit 1; fi
+	@if CHECK_DEF=$(BUILD)/rotated.def openroad -no_splash -exit scripts/check_floorplan.tcl; then \
+	  echo "The floorplan check passed a rotated SRAM"; exit 1; \
+	else \
+	  echo "The floorplan check refused the rotated SRAM, as it must"; \
+	fi
+
+clean-flow:
+	rm -rf $(BUILD)

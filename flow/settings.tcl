@@ -1,0 +1,108 @@
+# Flow settings
+
+# Kit
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set macro_lef $kit/sg13g2_sram/lef/$macro_master.lef
+set slow_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/${macro_master}_slow_1p08V_125C.lib]
+set site CoreSite
+
+# Run
+set top feldspar_bf
+set build_dir $::env(FLOW_BUILD)
+set netlist $::env(SYNTH_NETLIST)
+set func_sdc constraints/func.sdc
+set threads $::env(FLOW_THREADS)
+
+# Floorplan sizes in um
+set target_utilization 0.50
+set aspect_ratio 1.5
+set core_margin_x 9.60
+set core_margin_y 7.56
+set halo 20.0
+set column_gap 20.0
+set corridor 80.0
+set back_gap 20.0
+set least_middle_gap 60.0
+set west_share 0.65
+set row_gap 1.0
+
+# Macro slots as block, row from the south, column from the west, orientation and instance path
+set macro_slots {
+  south 0 0 MX u_corner_turn.u_bank_b2.u_macro
+  south 0 1 MX u_corner_turn.u_bank_b3.u_macro
+  south 1 0 R0 u_corner_turn.u_bank_b0.u_macro
+  south 1 1 R0 u_corner_turn.u_bank_b1.u_macro
+  south 2 0 MX u_corner_turn.u_bank_a2.u_macro
+  south 2 1 MX u_corner_turn.u_bank_a3.u_macro
+  south 3 0 R0 u_corner_turn.u_bank_a0.u_macro
+  south 3 1 R0 u_corner_turn.u_bank_a1.u_macro
+  north 0 0 MX u_cal.u_bank2.u_macro
+  north 0 1 MX u_cal.u_bank3.u_macro
+  north 1 0 R0 u_cal.u_bank0.u_macro
+  north 1 1 R0 u_cal.u_bank1.u_macro
+}
+
+# Pins by edge and part of the edge, in order along it
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set pin_pitch_vertical 4.80
+set pin_pitch_horizontal 3.36
+set pin_groups {
+  west middle {smp_valid smp_ready smp_first smp_bin smp_zone smp_i smp_q}
+  east middle {beam_valid beam_ready beam_first beam_last beam_exp beam_i beam_q}
+  north west {hclk hresetn hsel hready hreadyout hresp htrans hwrite hsize hburst hprot hmastlock haddr hwdata hrdata}
+  south column {clk rst_n test_mode scan_en scan_in scan_out}
+}
+
+# Routing
+set signal_layers Metal2-Metal5
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Power grid
+set rail_width 0.44
+set topmetal_track_pitch 3.28
+set topmetal_width 2.2
+set topmetal_pitch 75.6
+set topmetal_offset 13.6
+# Keep the Metal5 straps over standard cells midway between two rails, 28 rows apart for each net and 13 rows between the nets,
+# because a strap over a rail blocks that rail's vias up to TopMetal1. This leaves 97% of Metal5 free there.
+set core_strap_width 1.6
+set core_strap_pitch 105.84
+set core_strap_offset 1.89
+set core_strap_spacing 47.54
+set macro_strap_width 2.0
+set macro_strap_pitch 30.0
+set macro_strap_offset 19.0
+
+# Scan
+set scan_map {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_enable scan_en
+set scan_chains {
+  0 clk
+  1 clk
+  2 clk
+  3 clk
+  4 clk
+  5 clk
+  6 clk
+  7 hclk
+}
+set synchronizer_first_stage stage1
+set synchronizer_last_stage q
+
+# Placement
+set place_density 0.60
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
+set setup_margin 0.0
