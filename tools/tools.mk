@@ -13,7 +13,8 @@ PNR_RUN = $(PNR) -exit
 
 # Netlist options of the equivalence reference
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-EQUIV_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+PLATFORM_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+EQUIV_LIBS := $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # Prove the stitched netlist of the CI flow equal to the RTL, in functional mode
@@ -27,7 +28,7 @@ equivalence: $(BUILD)/scan_stitch.stamp
 	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL)
 	tclsh tools/remove_scan_out.tcl $(BUILD)/scan_stitch.v $(EQUIV_DIR)/in/net.v
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
-	sed -e 's/@THREADS@/$(THREADS)/' -e 's#@KIT@#$(KIT_LIBS)#g' tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+	sed -e 's/@THREADS@/$(THREADS)/' -e 's#@KIT@#$(KIT_LIBS)#g' -e 's#@PLATFORM@#$(PLATFORM_LIBS)#g' tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
 	@echo "Equivalence: proving in $(EQUIV_DIR)"
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
 	@echo "Equivalence: passed"
