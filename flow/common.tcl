@@ -10,11 +10,11 @@ set_thread_count $threads
 
 # Open the previous stage's database with the functional constraints
 proc open_stage {name} {
-  global build_dir func_sdc
+  global build_dir func_sdc platform
   puts "Reading $build_dir/$name.odb"
   read_db $build_dir/$name.odb
   read_sdc $func_sdc
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $platform/setRC.tcl
 }
 
 # Save a stage's database and its DEF

@@ -10,7 +10,7 @@ read_lef $macro_lef
 read_verilog $netlist
 link_design $top
 read_sdc $func_sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $platform/setRC.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,13 +1,14 @@
 # Flow settings
 
-# Kit
+# Kit views, the cells' as the open flow's platform holds them, which is what sign-off reads
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
 set macro_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set macro_lef $kit/sg13g2_sram/lef/$macro_master.lef
 set slow_libs [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/${macro_master}_slow_1p08V_125C.lib]
 set site CoreSite
 
@@ -67,7 +68,7 @@ set track_pitch_y 0.42
 
 # Power grid
 set rail_width 0.44
-set topmetal_track_pitch 3.28
+set topmetal_track_pitch 2.28
 set topmetal_width 2.2
 set topmetal_pitch 75.6
 set topmetal_offset 13.6
