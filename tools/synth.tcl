@@ -1,7 +1,7 @@
 # Synthesis of feldspar_bf
 
-lassign $argv out_dir threads zones
-set rtl_files [lrange $argv 3 end]
+lassign $argv out_dir threads zones hierarchy
+set rtl_files [lrange $argv 4 end]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $threads
@@ -20,6 +20,11 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# Keep the units apart for a count of each, else build flat
+if {$hierarchy eq "units"} {
+  set_keep_hierarchy {calibration_input phase_generator premultiplier fft32_dif corner_turn fft32_dit beam_output ahb_registers}
+}
 
 # Read the design and its functional constraints
 read_rtl -top feldspar_bf -parameter ZONES=$zones {*}$rtl_files

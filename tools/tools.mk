@@ -5,8 +5,14 @@ PNR := laypnr
 EQUIV := eqcheck
 SIM := poppy
 
-# Synthesis: script, output folder, threads, ZONES and the RTL files
+# Synthesis: script, output folder, threads, ZONES, flat or units, and the RTL files
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# Cells of each unit, from a run that keeps the units apart; the flow uses the flat netlist
+synth-units:
+	mkdir -p $(BUILD)/synth_units
+	$(SYNTH_RUN) $(BUILD)/synth_units $(THREADS) $(ZONES) units $(RTL) > $(BUILD)/synth_units.log 2>&1
+	grep -E "^=== |cells$$" $(BUILD)/synth_units/cells.rpt
 
 # A layout stage script, run to its end
 PNR_RUN = $(PNR) -exit
