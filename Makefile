@@ -12,7 +12,7 @@ export FLOW_BUILD := $(BUILD)
 export SYNTH_NETLIST := $(BUILD)/synth/synth.v
 export FLOW_THREADS := $(THREADS)
 
-.PHONY: synth floorplan scan_swap pdn global_place scan_stitch place picture ci-flow check-floorplan check-floorplan-bad equivalence clean-flow FORCE
+.PHONY: synth synth-units floorplan scan_swap pdn global_place scan_stitch place picture ci-flow check-floorplan check-floorplan-bad equivalence clean-flow FORCE
 
 # Stages are redone when the content of their inputs changes, not their dates.
 # Each stamp holds the hash of its inputs, the previous stage's stamp among them.
@@ -32,7 +32,7 @@ endef
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc tools/tools.mk
 
 $(BUILD)/synth.stamp: $(RTL) tools/synth.tcl constraints/func.sdc FORCE
-	$(call stage,$(RTL) tools/synth.tcl constraints/func.sdc tools/tools.mk <(echo $(ZONES)),$(SYNTH_NETLIST),mkdir -p $(BUILD)/synth && $(SYNTH_RUN) $(BUILD)/synth $(THREADS) $(ZONES) $(RTL))
+	$(call stage,$(RTL) tools/synth.tcl constraints/func.sdc tools/tools.mk <(echo $(ZONES)),$(SYNTH_NETLIST),mkdir -p $(BUILD)/synth && $(SYNTH_RUN) $(BUILD)/synth $(THREADS) $(ZONES) flat $(RTL))
 	@grep -E "FLOW-040" $(BUILD)/synth.log || true
 
 $(BUILD)/floorplan.stamp: $(BUILD)/synth.stamp flow/floorplan.tcl flow/regions.tcl $(FLOW_COMMON) FORCE
