@@ -6,4 +6,4 @@ read_lef $cell_lef
 read_lef $macro_lef
 read_def $::env(PICTURE_DEF)
 
-save_image -width 1600 $::env(PICTURE_FILE)
+save_image -width 1000 $::env(PICTURE_FILE)
