@@ -1,4 +1,5 @@
 # Feldspar-BF build
+
 SHELL := /bin/bash
 
 BUILD := build/flow
@@ -33,7 +34,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc tools/tool
 
 $(BUILD)/synth.stamp: $(RTL) tools/synth.tcl constraints/func.sdc FORCE
 	$(call stage,$(RTL) tools/synth.tcl constraints/func.sdc tools/tools.mk <(echo $(ZONES)),$(SYNTH_NETLIST),mkdir -p $(BUILD)/synth && $(SYNTH_RUN) $(BUILD)/synth $(THREADS) $(ZONES) flat $(RTL))
-	@grep -E "FLOW-040" $(BUILD)/synth.log || true
+	@$(SYNTH_SUMMARY) $(BUILD)/synth.log || true
 
 $(BUILD)/floorplan.stamp: $(BUILD)/synth.stamp flow/floorplan.tcl flow/regions.tcl $(FLOW_COMMON) FORCE
 	$(call stage,$(BUILD)/synth.stamp flow/floorplan.tcl flow/regions.tcl $(FLOW_COMMON),$(BUILD)/floorplan.odb,$(PNR_RUN) flow/floorplan.tcl)
