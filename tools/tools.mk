@@ -8,6 +8,9 @@ SIM := poppy
 # Synthesis: script, output folder, threads, ZONES, flat or units, and the RTL files
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
+# Lines of a synthesis log that give cells, area and the clock's slack
+SYNTH_SUMMARY = grep -E "FLOW-04[0-2]"
+
 # Cells of each unit, from a run that keeps the units apart; the flow uses the flat netlist
 synth-units:
 	mkdir -p $(BUILD)/synth_units
