@@ -1,7 +1,7 @@
 // Feldspar-BF beamformer top
 
 module feldspar_bf #(
-  parameter int ZONES = 64
+  parameter int ZONES = 32
 ) (
   // Clock, reset and test
   input  logic        clk,
