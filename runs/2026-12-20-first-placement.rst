@@ -151,6 +151,14 @@ delay), and once on a constraint that names a missing port (``STA-0366``).
 ``signoff run --early`` on the stitched DEF passed sdc, constrained and
 exceptions.
 
+``make equivalence`` proved the stitched netlist equal to the RTL in about a
+minute, with scan enable and test mode held low. The first jobs, which
+treated an x of the RTL as a fixed value, ended with no answer: the
+reference holds x where the transforms' last stage reads past the end of a
+one-word store (``fft_stage.sv``, line 79, in this RTL). With
+``golden_x: dont_care`` the proof passed. A copy of the netlist with one
+NAND2 changed to a NOR2 failed the same job.
+
 Not run: clock tree, routing, hold repair, the fast corner and the shift
 mode's timing after placement. Figures here rest on the SRAM's slow Liberty
 and on wire estimates from placement.
