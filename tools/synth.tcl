@@ -27,7 +27,11 @@ if {$hierarchy eq "units"} {
 }
 
 # Read the design and its functional constraints
-read_rtl -top feldspar_bf -parameter ZONES=$zones {*}$rtl_files
+set parameters {}
+if {$zones ne "rtl"} {
+  lappend parameters -parameter ZONES=$zones
+}
+read_rtl -top feldspar_bf {*}$parameters {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # Build

@@ -5,7 +5,7 @@ PNR := laypnr
 EQUIV := eqcheck
 SIM := poppy
 
-# Synthesis: script, output folder, threads, ZONES, flat or units, and the RTL files
+# Synthesis: script, output folder, threads, ZONES (rtl keeps the top's own value), flat or units, and the RTL files
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
 # Lines of a synthesis log that give cells, area and the clock's slack
@@ -33,7 +33,7 @@ equivalence: $(BUILD)/scan_stitch.stamp
 	@echo "Equivalence: writing the reference and the netlist without scan outputs"
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH) ref --top feldspar_bf $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -G ZONES=$(ZONES) \
+	$(SYNTH) ref --top feldspar_bf $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(if $(filter-out rtl,$(ZONES)),-G ZONES=$(ZONES)) \
 	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL)
 	tclsh tools/remove_scan_out.tcl $(BUILD)/scan_stitch.v $(EQUIV_DIR)/in/net.v
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
