@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 BUILD := build/flow
 THREADS ?= 4
-ZONES ?= 64
+ZONES ?= rtl
 RTL := $(sort $(wildcard rtl/*.sv))
 
 include tools/tools.mk
