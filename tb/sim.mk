@@ -52,15 +52,16 @@ sim: $(TB_BINARY)
 	echo "tb: $$(echo "$$(date +%s.%N) - $$total_start" | bc) s in all, $$failed of $(words $(TB_RUNS)) runs failed"; \
 	test $$failed -eq 0
 
-# The same runs in the team simulator, whose command line the tools include sets
+# The same runs in the team simulator; the tools include gives SIM_BENCH, its
+# command line up to the plusargs
 sim-poppy:
-	@if [ -z "$(SIMULATOR)" ]; then echo "tb: SIMULATOR is not set; include the tools make include"; exit 1; fi
+	@if [ -z "$(SIM_BENCH)" ]; then echo "tb: SIM_BENCH is not set; include the tools make include"; exit 1; fi
 	@mkdir -p $(TB_BUILD)/team
 	@failed=0; \
 	for run in $(TB_RUNS); do \
 	  plusargs=$$(echo "+$$run" | sed 's/,/ +/g'); \
 	  log=$(TB_BUILD)/team/$$(echo "$$run" | tr '=,' '-_').log; \
-	  $(SIMULATOR) -f tb/files.f --top feldspar_bf_tb --seed 1 $$plusargs +period_ns=$(TB_PERIOD) > $$log 2>&1; \
+	  $(SIM_BENCH) $$plusargs +period_ns=$(TB_PERIOD) > $$log 2>&1; \
 	  status=$$?; \
 	  verdict=$$(tail -n 1 $$log); \
 	  if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then failed=$$((failed + 1)); verdict="BENCH FAIL"; fi; \
