@@ -325,6 +325,7 @@ module calibration_input (
   // Calibration table banks
   sram_256x32 #(.HOST_PORT(1'b1)) u_bank0 (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
@@ -337,6 +338,7 @@ module calibration_input (
 
   sram_256x32 #(.HOST_PORT(1'b1)) u_bank1 (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
@@ -349,6 +351,7 @@ module calibration_input (
 
   sram_256x32 #(.HOST_PORT(1'b1)) u_bank2 (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (bank_enable[2]),
     .write      (bank_write[2]),
     .address    (bank_address[2]),
@@ -361,6 +364,7 @@ module calibration_input (
 
   sram_256x32 #(.HOST_PORT(1'b1)) u_bank3 (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (bank_enable[3]),
     .write      (bank_write[3]),
     .address    (bank_address[3]),

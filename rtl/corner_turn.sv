@@ -205,6 +205,7 @@ module corner_turn (
   /* verilator lint_off PINCONNECTEMPTY */
   sram_256x32 u_bank_a0 (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
@@ -217,6 +218,7 @@ module corner_turn (
 
   sram_256x32 u_bank_a1 (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
@@ -229,6 +231,7 @@ module corner_turn (
 
   sram_256x32 u_bank_a2 (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (bank_enable[2]),
     .write      (bank_write[2]),
     .address    (bank_address[2]),
@@ -241,6 +244,7 @@ module corner_turn (
 
   sram_256x32 u_bank_a3 (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (bank_enable[3]),
     .write      (bank_write[3]),
     .address    (bank_address[3]),
@@ -253,6 +257,7 @@ module corner_turn (
 
   sram_256x32 u_bank_b0 (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (bank_enable[4]),
     .write      (bank_write[4]),
     .address    (bank_address[4]),
@@ -265,6 +270,7 @@ module corner_turn (
 
   sram_256x32 u_bank_b1 (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (bank_enable[5]),
     .write      (bank_write[5]),
     .address    (bank_address[5]),
@@ -277,6 +283,7 @@ module corner_turn (
 
   sram_256x32 u_bank_b2 (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (bank_enable[6]),
     .write      (bank_write[6]),
     .address    (bank_address[6]),
@@ -289,6 +296,7 @@ module corner_turn (
 
   sram_256x32 u_bank_b3 (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (bank_enable[7]),
     .write      (bank_write[7]),
     .address    (bank_address[7]),

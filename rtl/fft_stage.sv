@@ -75,8 +75,15 @@ module fft_stage #(
   assign slot_write = !hold && in_valid;
   assign out_load   = !hold && (take_sum || take_drain);
 
-  assign stored_i = slot_i[read_index];
-  assign stored_q = slot_q[read_index];
+  // Read the stored word, with no index for a single slot
+  if (SPAN > 1) begin : g_read
+    assign stored_i = slot_i[read_index];
+    assign stored_q = slot_q[read_index];
+  end else begin : g_read_single
+    assign stored_i = slot_i[0];
+    assign stored_q = slot_q[0];
+  end
+
   assign new_i    = WIDTH'(in_i);
   assign new_q    = WIDTH'(in_q);
 

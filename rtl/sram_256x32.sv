@@ -4,6 +4,7 @@ module sram_256x32 #(
   parameter bit HOST_PORT = 1'b0
 ) (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -37,17 +38,33 @@ module sram_256x32 #(
   );
 
   // Capture read data at the macro's pins
-  always_ff @(posedge clk) begin
-    if (load_frame) begin
-      frame_data <= macro_data;
-    end
+  // The capture registers are clock gated, so that no enable mux adds to the
+  // macro's long read path.
+  logic frame_clk;
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (load_frame),
+    .test_enable (test_enable),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    frame_data <= macro_data;
   end
 
   if (HOST_PORT) begin : g_host
-    always_ff @(posedge clk) begin
-      if (load_host) begin
-        host_data <= macro_data;
-      end
+    logic host_clk;
+
+    clock_gate u_host_gate (
+      .clk         (clk),
+      .enable      (load_host),
+      .test_enable (test_enable),
+      .gated_clk   (host_clk)
+    );
+
+    always_ff @(posedge host_clk) begin
+      host_data <= macro_data;
     end
   end else begin : g_no_host
     assign host_data = 32'd0;
