@@ -8,6 +8,7 @@ ZONES ?= rtl
 RTL := $(sort $(wildcard rtl/*.sv))
 
 include tools/tools.mk
+include tb/sim.mk
 
 export FLOW_BUILD := $(BUILD)
 export SYNTH_NETLIST := $(BUILD)/synth/synth.v
