@@ -89,12 +89,15 @@ module fft_twiddle #(
   // Hold the coefficients of the next word
   // With t = S' (x_r + x_i), the product takes three multiplies:
   // y_r = x_r (C + S') - t and y_i = x_i (C - S') + t, exact before rounding.
-  always_ff @(posedge part_clk or negedge rst_n) begin
+  // These registers take the ungated clock with an enable, because their
+  // reset value is used by the first word and a reset on a gated clock is
+  // missed in simulation when the reset starts low.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_imag       <= 16'sd0;
       coef_sum        <= 16'sd16384;
       coef_difference <= 16'sd16384;
-    end else begin
+    end else if (accept) begin
       coef_imag       <= next_imag;
       coef_sum        <= next_real + next_imag;
       coef_difference <= next_real - next_imag;
