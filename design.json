@@ -63,7 +63,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bubbles +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2 +case=extreme",
+      "+test=gaps",
+      "+test=malformed",
+      "+test=calzone",
+      "+test=levels",
+      "+test=rst",
+      "+test=hrst",
+      "+test=enable",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",
@@ -75,8 +86,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {
