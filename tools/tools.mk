@@ -42,3 +42,6 @@ equivalence: $(BUILD)/scan_stitch.stamp
 	@echo "Equivalence: proving in $(EQUIV_DIR)"
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
 	@echo "Equivalence: passed"
+
+# Four-state run of a check bench, followed by its files and plusargs; kit cells run without their timing
+SIM_CHECK = $(SIM) sim --timescale 1ns/1ps -nospecify --top $(1)
