@@ -2,19 +2,21 @@
 
 SHELL := /bin/bash
 
-BUILD := build/flow
+REV ?= base
+BUILD := build/$(REV)
 THREADS ?= 4
 ZONES ?= rtl
 RTL := $(sort $(wildcard rtl/*.sv))
 
 include tools/tools.mk
 include tb/sim.mk
+include ci.mk
 
 export FLOW_BUILD := $(BUILD)
 export SYNTH_NETLIST := $(BUILD)/synth/synth.v
 export FLOW_THREADS := $(THREADS)
 
-.PHONY: synth synth-units floorplan scan_swap pdn global_place scan_stitch place picture ci-flow check-floorplan check-floorplan-bad equivalence clean-flow FORCE
+.PHONY: synth synth-units floorplan scan_swap pdn global_place scan_stitch place cts picture ci-flow check-floorplan check-floorplan-bad equivalence clean-flow FORCE
 
 # Stages are redone when the content of their inputs changes, not their dates.
 # Each stamp holds the hash of its inputs, the previous stage's stamp among them.
@@ -55,6 +57,9 @@ $(BUILD)/scan_stitch.stamp: $(BUILD)/global_place.stamp flow/scan_stitch.tcl $(F
 $(BUILD)/place.stamp: $(BUILD)/scan_stitch.stamp flow/place.tcl $(FLOW_COMMON) FORCE
 	$(call stage,$(BUILD)/scan_stitch.stamp flow/place.tcl $(FLOW_COMMON),$(BUILD)/place.odb,$(PNR_RUN) flow/place.tcl)
 
+$(BUILD)/cts.stamp: $(BUILD)/place.stamp flow/cts.tcl flow/clocks.tcl flow/regions.tcl $(FLOW_COMMON) FORCE
+	$(call stage,$(BUILD)/place.stamp flow/cts.tcl flow/clocks.tcl flow/regions.tcl $(FLOW_COMMON),$(BUILD)/cts.odb,$(PNR_RUN) flow/cts.tcl)
+
 synth: $(BUILD)/synth.stamp
 floorplan: $(BUILD)/floorplan.stamp
 scan_swap: $(BUILD)/scan_swap.stamp
@@ -62,6 +67,7 @@ pdn: $(BUILD)/pdn.stamp
 global_place: $(BUILD)/global_place.stamp
 scan_stitch: $(BUILD)/scan_stitch.stamp
 place: $(BUILD)/place.stamp
+cts: $(BUILD)/cts.stamp
 
 # Layout picture of the placed design
 PICTURE_DEF ?= $(BUILD)/place.def
