@@ -2,8 +2,8 @@
 
 CHECKS := build/checks
 CHECK_LIMIT ?= 900
-FINAL_DIR ?= build/base/final
-STITCH_DIR ?= build/flow
+FLOW_DIR ?= build/flow
+FINAL_DIR ?= $(FLOW_DIR)/final
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -14,14 +14,14 @@ CLOCK_GATE_MODEL := tb/models/sg13g2_slgcp_1.v
 CHECK_RTL := $(sort $(wildcard rtl/*.sv))
 
 # The routed netlist once the flow writes it, the stitched one until then
-FINAL_NETLIST ?= $(firstword $(wildcard $(FINAL_DIR)/feldspar_bf.v) $(STITCH_DIR)/scan_stitch.v)
+FINAL_NETLIST ?= $(firstword $(wildcard $(FINAL_DIR)/feldspar_bf.v) $(FLOW_DIR)/scan_stitch.v)
 SCAN_NETLIST ?= $(FINAL_NETLIST)
-SCAN_CHAINS ?= $(STITCH_DIR)/scan_chains.tsv
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.tsv
 XPROP_NETLIST ?= $(FINAL_NETLIST)
 LATENCY_DEF ?= $(FINAL_DIR)/feldspar_bf.def
-LATENCY_SPEF ?= $(FINAL_DIR)/feldspar_bf.spef
+LATENCY_SPEF ?= $(FINAL_DIR)/feldspar_bf_slow.spef
 LATENCY_LIMIT ?= 3.0
-UTILIZATION_DEF ?= $(STITCH_DIR)/scan_stitch.def
+UTILIZATION_DEF ?= $(FLOW_DIR)/scan_stitch.def
 UTILIZATION_LIMIT ?= 50
 
 .PHONY: checks check-scan check-scan-bad check-xprop check-xprop-bad check-clock-latency check-clock-latency-bad \
