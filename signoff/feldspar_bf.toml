@@ -8,7 +8,7 @@ design = "design.json"
 rev = "base"
 
 [files]
-synth = "build/$rev/synth/feldspar_bf.v"
+synth = "build/$rev/synth/synth.v"
 def = "build/$rev/final/feldspar_bf.def"
 gds = "build/$rev/final/feldspar_bf.gds"
 
