@@ -11,12 +11,13 @@ RTL := $(sort $(wildcard rtl/*.sv))
 include tools/tools.mk
 include tb/sim.mk
 include ci.mk
+include scripts/checks.mk
 
 export FLOW_BUILD := $(BUILD)
 export SYNTH_NETLIST := $(BUILD)/synth/synth.v
 export FLOW_THREADS := $(THREADS)
 
-.PHONY: synth synth-units floorplan scan_swap pdn global_place scan_stitch place cts picture ci-flow check-floorplan check-floorplan-bad equivalence clean-flow FORCE
+.PHONY: synth synth-units floorplan scan_swap pdn global_place scan_stitch place cts global_route route eco final gds picture ci-flow check-floorplan check-floorplan-bad equivalence clean-flow FORCE
 
 # Stages are redone when the content of their inputs changes, not their dates.
 # Each stamp holds the hash of its inputs, the previous stage's stamp among them.
@@ -60,6 +61,31 @@ $(BUILD)/place.stamp: $(BUILD)/scan_stitch.stamp flow/place.tcl $(FLOW_COMMON) F
 $(BUILD)/cts.stamp: $(BUILD)/place.stamp flow/cts.tcl flow/clocks.tcl flow/regions.tcl $(FLOW_COMMON) FORCE
 	$(call stage,$(BUILD)/place.stamp flow/cts.tcl flow/clocks.tcl flow/regions.tcl $(FLOW_COMMON),$(BUILD)/cts.odb,$(PNR_RUN) flow/cts.tcl)
 
+$(BUILD)/global_route.stamp: $(BUILD)/cts.stamp flow/global_route.tcl $(FLOW_COMMON) FORCE
+	$(call stage,$(BUILD)/cts.stamp flow/global_route.tcl $(FLOW_COMMON),$(BUILD)/global_route.odb,$(PNR_RUN) flow/global_route.tcl)
+
+$(BUILD)/route.stamp: $(BUILD)/global_route.stamp flow/detail_route.tcl $(FLOW_COMMON) FORCE
+	$(call stage,$(BUILD)/global_route.stamp flow/detail_route.tcl $(FLOW_COMMON),$(BUILD)/route.odb,$(PNR_RUN) flow/detail_route.tcl)
+
+$(BUILD)/eco.stamp: $(BUILD)/route.stamp flow/eco.tcl $(FLOW_COMMON) FORCE
+	$(call stage,$(BUILD)/route.stamp flow/eco.tcl $(FLOW_COMMON),$(BUILD)/eco.odb,$(PNR_RUN) flow/eco.tcl)
+
+$(BUILD)/final.stamp: $(BUILD)/eco.stamp flow/finish.tcl $(FLOW_COMMON) FORCE
+	$(call stage,$(BUILD)/eco.stamp flow/finish.tcl $(FLOW_COMMON),$(BUILD)/final/feldspar_bf.def,$(PNR_RUN) flow/finish.tcl)
+
+# GDS merge: the routed DEF with the drawn cells and SRAMs
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export FINISH_DEF := $(BUILD)/final/feldspar_bf.def
+export FINISH_GDS := $(BUILD)/final/feldspar_bf.gds
+export FINISH_TOP := feldspar_bf
+export FINISH_MAP := $(PLATFORM_DIR)/sg13g2.map
+export FINISH_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+export FINISH_CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+export FINISH_ALLOW_EMPTY := ^RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$$
+$(BUILD)/gds.stamp: $(BUILD)/final.stamp flow/finish.py FORCE
+	$(call stage,$(BUILD)/final.stamp flow/finish.py,$(FINISH_GDS),klayout -zz -r flow/finish.py)
+
 synth: $(BUILD)/synth.stamp
 floorplan: $(BUILD)/floorplan.stamp
 scan_swap: $(BUILD)/scan_swap.stamp
@@ -68,6 +94,11 @@ global_place: $(BUILD)/global_place.stamp
 scan_stitch: $(BUILD)/scan_stitch.stamp
 place: $(BUILD)/place.stamp
 cts: $(BUILD)/cts.stamp
+global_route: $(BUILD)/global_route.stamp
+route: $(BUILD)/route.stamp
+eco: $(BUILD)/eco.stamp
+final: $(BUILD)/final.stamp
+gds: $(BUILD)/gds.stamp
 
 # Layout picture of the placed design
 PICTURE_DEF ?= $(BUILD)/place.def

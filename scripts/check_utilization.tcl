@@ -159,6 +159,12 @@ if {$total_cells == 0} {
   exit 1
 }
 
+# Give only the cell area of a netlist taken before placement
+if {[info exists ::env(UTILIZATION_AREA_ONLY)]} {
+  puts [format "cell area %.0f um2 in %d standard cells" [um2 $total_area] $total_cells]
+  exit 0
+}
+
 # Report each region and the whole core
 set blocked [concat $macros $keepouts]
 puts [format "%-8s %14s %14s %8s" region placeable_um2 cells_um2 util_pct]
@@ -184,6 +190,19 @@ puts "$total_cells standard cells, $outside of them unplaced or outside the core
 if {$outside} {
   puts "FAIL: $outside cells are unplaced or outside the core"
   exit 1
+}
+
+# Judge the area after scan insertion and before any repair, when it is given
+# Timing-driven placement adds buffers, which the utilization target leaves out,
+# so the regions above include them and the whole figure below does not.
+if {[info exists ::env(UTILIZATION_CELL_AREA_UM2)]} {
+  set before_repair $::env(UTILIZATION_CELL_AREA_UM2)
+  if {![string is double -strict $before_repair] || $before_repair <= 0} {
+    puts "FAIL: unreadable cell area before repair '$before_repair'"
+    exit 1
+  }
+  set util [expr {100.0 * $before_repair / [um2 $whole_free]}]
+  puts [format "before repair: %.0f um2 of cells, %.1f%% of the placeable area" $before_repair $util]
 }
 if {$util > $limit} {
   puts [format "FAIL: utilization %.1f%% is above %s%%" $util $limit]

@@ -2,7 +2,7 @@
 
 CHECKS := build/checks
 CHECK_LIMIT ?= 900
-FLOW_DIR ?= build/flow
+FLOW_DIR ?= $(BUILD)
 FINAL_DIR ?= $(FLOW_DIR)/final
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -22,6 +22,10 @@ LATENCY_DEF ?= $(FINAL_DIR)/feldspar_bf.def
 LATENCY_SPEF ?= $(FINAL_DIR)/feldspar_bf_slow.spef
 LATENCY_LIMIT ?= 3.0
 UTILIZATION_DEF ?= $(FLOW_DIR)/scan_stitch.def
+UTILIZATION_SWAP_DEF ?= $(FLOW_DIR)/scan_swap.def
+
+# Cell area of a netlist before placement, as a shell expansion for a check's variables
+cell_area = $$(UTILIZATION_AREA_ONLY=1 UTILIZATION_DEF=$(1) UTILIZATION_LIMIT=0 openroad -no_splash -exit scripts/check_utilization.tcl 2>/dev/null | sed -n 's/^cell area \([0-9]*\) um2.*/\1/p')
 UTILIZATION_LIMIT ?= 50
 
 .PHONY: checks check-scan check-scan-bad check-xprop check-xprop-bad check-clock-latency check-clock-latency-bad \
@@ -143,7 +147,7 @@ check-clock-latency-bad:
 
 # Standard-cell utilization after scan insertion, before the clock tree and repair
 check-utilization:
-	$(call run_layout_check,utilization,scripts/check_utilization.tcl,UTILIZATION_DEF=$(UTILIZATION_DEF) UTILIZATION_LIMIT=$(UTILIZATION_LIMIT))
+	$(call run_layout_check,utilization,scripts/check_utilization.tcl,UTILIZATION_DEF=$(UTILIZATION_DEF) UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) UTILIZATION_CELL_AREA_UM2=$(call cell_area,$(UTILIZATION_SWAP_DEF)))
 
 # The same check must refuse a copy in which every single-strength inverter is upsized eightfold
 check-utilization-bad:
@@ -151,4 +155,5 @@ check-utilization-bad:
 	@mkdir -p $(CHECKS)
 	sed 's/ sg13g2_inv_1 / sg13g2_inv_8 /' $(UTILIZATION_DEF) > $(CHECKS)/utilization_upsized.def
 	@if cmp -s $(UTILIZATION_DEF) $(CHECKS)/utilization_upsized.def; then echo "utilization: no inverter was upsized"; exit 1; fi
-	$(call expect_layout_failure,utilization_bad,scripts/check_utilization.tcl,UTILIZATION_DEF=$(CHECKS)/utilization_upsized.def UTILIZATION_LIMIT=$(UTILIZATION_LIMIT),FAIL: utilization)
+	sed 's/ sg13g2_inv_1 / sg13g2_inv_8 /' $(UTILIZATION_SWAP_DEF) > $(CHECKS)/utilization_swap_upsized.def
+	$(call expect_layout_failure,utilization_bad,scripts/check_utilization.tcl,UTILIZATION_DEF=$(CHECKS)/utilization_upsized.def UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) UTILIZATION_CELL_AREA_UM2=$(call cell_area,$(CHECKS)/utilization_swap_upsized.def),FAIL: utilization)
