@@ -388,28 +388,158 @@ late.
 Latency
 -------
 
+The figures are measured: the units' by their unit benches, the total by the
+top-level bench in every run without back-pressure (commit 46b83dd).
+
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Budget (cycles)
-   * - Input flop, skid buffer and framing to the calibration product
+     - Measured
+   * - Input flop, skid buffer and framing to the calibration product and the
+       phase factor (three chained products for the phase)
      - 9
+     - 10
    * - Premultiplier
      - 4
+     - 3
    * - Row transform, filling its 31 words of delay and its pipeline
      - 31 + 12
+     - 42
    * - Frame (the last sample of the frame enters 1,023 cycles after the
        first)
      - 1,023
-   * - Corner turn, write to first read and the read pipeline
+     - 1,023
+   * - Corner turn, last write to the first word at the column transform
      - 6
+     - 4
    * - Column transform
      - 31 + 12
+     - 42
    * - Beam output
      - 3
+     - 1
    * - Total, first sample to first beam
      - 1,131
+     - 1,126
 
-The figure is measured by the testbench in every run without back-pressure,
-against the limit of 1,200 cycles.
+The total is held to 1,200 cycles, and a gap or a slow next frame adds
+nothing because the transforms empty themselves.
+
+Floorplan
+---------
+
+The sizes below come from the placement run at 32 zones
+(``runs/2026-12-20-placement-zones-32.rst``, commit 21f3e82).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Standard cells after scan insertion
+     - 810,937 um2
+   * - Twelve SRAMs, 416.64 by 118.78 um each
+     - 593,862 um2
+   * - Hard keep-outs (20 um halos and corridor edges)
+     - 97,450 um2
+   * - Placeable area, core less macros and keep-outs
+     - 1,628,988 um2
+   * - Core at 3:2
+     - 1,865.76 by 1,243.62 um
+   * - Utilization of the placeable area
+     - 49.8%
+
+The core is sized so that the cells fill half of the placeable area. With the
+macros and keep-outs fixed at 691,312 um2, 50% needs 2.31 mm2 of core, which
+at 3:2 gives 1,863 by 1,242 um, rounded up to whole sites and rows.
+
+All twelve SRAMs stand in one column just east of the centre. The column is
+853.3 um wide (two macros and a 20 um gap) and starts 691.6 um from the
+core's west edge. That leaves a west band of 671.6 um for the front end and
+the row transform, which hold about half of the cells, and an east band of
+351.6 um for the column transform and the output stage, both outside the
+20 um side keep-outs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Height used (um)
+   * - Column, south
+     - Corner turn, flush with the south edge, two macros wide by four high.
+       Buffer A is the upper pair of rows and buffer B the lower pair. Each
+       pair faces an 80 um corridor for its capture registers and write
+       drivers, with the upper macro in R0 (pins down) and the lower in MX
+       (pins up).
+     - 4 x 118.78 + 2 x 80 + 40 = 675
+   * - Column, north
+     - Calibration table, flush with the north edge, two wide by two high,
+       facing one 80 um corridor that opens to the west.
+     - 2 x 118.78 + 80 = 318
+   * - West band
+     - Sample pins at the middle of the west edge, front end, row transform.
+       AHB-Lite pins on the north edge above it, ``clk``, ``rst_n`` and the
+       test ports on the south edge near the column.
+     - full height
+   * - East band
+     - Column transform, output stage, beam pins at the middle of the east
+       edge.
+     - full height
+
+The floorplan script (``flow/floorplan.tcl``) finds the macros by master name
+and instance path and places them from the die size, so the final revision
+reuses it unchanged.
+
+Timing margins
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Left inside the block
+   * - Sample input to its pin flop, ``smp_ready`` from its flop
+     - 4.67 ns outside
+     - 7.18 - 4.67 - 0.215 = 2.30 ns for the pin buffer, the wire and the
+       flop
+   * - Beam output, ``beam_ready`` to the output flops' enables
+     - 2.87 ns outside
+     - 4.09 ns
+   * - AHB-Lite ports
+     - 10 ns outside
+     - 9.4 ns
+   * - SRAM read to its capture register
+     - 5.2 ns read, 5.46 ns with the 5% derate
+     - about 1.4 ns for the wire and the capture flop's setup, which is why
+       the capture register sits at the macro's pins on a gated clock and
+       bank selection follows it
+
+Power grid
+----------
+
+Supplies are ``VDD`` and ``VSS``. Metal1 rails feed the rows. Metal5 straps,
+1.6 um wide, run east to west over the standard cells at a pitch of
+105.84 um for each net, placed midway between rails so that they block no
+rail's vias, which leaves 97% of the Metal5 tracks there free for signals.
+Over each SRAM, Metal5 straps 2.0 um wide at a pitch of 30 um cross both
+supply bands of the macro, so ``VDD!`` (a band of about 39 um next to the
+signal pins) and ``VDDARRAY!`` are both reached. TopMetal1 straps run north
+to south at a pitch of 75.6 um and are the block's supply pins. TopMetal2
+belongs to the chip top, whose straps feed the block where they cross the
+TopMetal1 straps (integration.rst).
+
+Clock trees
+-----------
+
+``clk`` enters on the south edge next to the macro column and ``hclk`` on the
+north edge above the AHB-Lite logic. Each has its own tree. The twelve SRAM
+clock pins hang on the register tree of ``clk`` rather than on a separate
+macro tree, and may be clocked up to 0.4 ns early, because their address and
+data paths have several nanoseconds to spare. The port registers sit near the
+mean clock arrival, since the port budgets count from it. Insertion delay is
+held to 3.0 ns at the slow corner, because the chip top balances it against
+the front-end.
