@@ -89,3 +89,19 @@ reason = "the table index (b + 32) >> 6 is at most 128 because b is at most 8192
 module = "reset_sync"
 text = ["assign sync_reset_n = test_mode ? reset_n : released;"]
 reason = "test_mode is 0 in operation and 1 only for scan test, which the functional bench does not run"
+
+# Coverage points that no legal input reaches
+[[coverage.exclude]]
+module = "fft_twiddle_table"
+text = ["3'd6: {cos_value, sin_value} = {base_sin, -base_cos};", "default: {cos_value, sin_value} = {base_cos, -base_sin};"]
+reason = "the twiddle exponent is at most 21 (p[2:0] = 7 times p4 + 2 p3 = 3), so octants 6 and 7 never occur"
+
+[[coverage.exclude]]
+module = "phase_table"
+text = ["default: {cos_value, sin_value} = 30'd0;"]
+reason = "the table index (b + 32) >> 6 is at most 128 because b is at most 8192, so no index selects the default"
+
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["assign sync_reset_n = test_mode ? reset_n : released;"]
+reason = "test_mode is 0 in operation and 1 only for scan test, which the functional bench does not run"
