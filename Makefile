@@ -11,13 +11,13 @@ RTL := $(sort $(wildcard rtl/*.sv))
 include tools/tools.mk
 include tb/sim.mk
 include ci.mk
-include scripts/checks.mk
+-include scripts/checks.mk
 
 export FLOW_BUILD := $(BUILD)
 export SYNTH_NETLIST := $(BUILD)/synth/synth.v
 export FLOW_THREADS := $(THREADS)
 
-.PHONY: synth synth-units floorplan scan_swap pdn global_place scan_stitch place cts global_route route eco final gds picture ci-flow check-floorplan check-floorplan-bad equivalence clean-flow FORCE
+.PHONY: synth synth-units floorplan scan_swap pdn global_place scan_stitch place cts global_route route eco final gds lib lef sdc netlist spef views picture picture-routed signoff ci-flow check-floorplan check-floorplan-bad equivalence clean-flow FORCE
 
 # Stages are redone when the content of their inputs changes, not their dates.
 # Each stamp holds the hash of its inputs, the previous stage's stamp among them.
@@ -86,6 +86,28 @@ export FINISH_ALLOW_EMPTY := ^RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_c
 $(BUILD)/gds.stamp: $(BUILD)/final.stamp flow/finish.py FORCE
 	$(call stage,$(BUILD)/final.stamp flow/finish.py,$(FINISH_GDS),klayout -zz -r flow/finish.py)
 
+# Hand-off views, each corner's timing model from a session of its own
+VIEWS := $(BUILD)/views
+$(VIEWS)/feldspar_bf_%.lib: $(BUILD)/final.stamp flow/views.tcl flow/settings.tcl
+	@mkdir -p $(VIEWS)
+	@echo "Writing the $* timing model"
+	VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || { tail -20 $(VIEWS)/views_$*.log; exit 1; }
+$(VIEWS)/feldspar_bf.lef $(VIEWS)/feldspar_bf.sdc: $(VIEWS)/feldspar_bf_typ.lib
+$(VIEWS)/feldspar_bf.v: $(BUILD)/final.stamp
+	cp $(BUILD)/final/feldspar_bf.v $@
+$(VIEWS)/feldspar_bf_%.spef: $(BUILD)/final.stamp
+	cp $(BUILD)/final/feldspar_bf_$*.spef $@
+$(VIEWS)/feldspar_bf.gds: $(BUILD)/gds.stamp
+	cp $(FINISH_GDS) $@
+
+lib: $(foreach corner,slow typ fast,$(VIEWS)/feldspar_bf_$(corner).lib)
+lef: $(VIEWS)/feldspar_bf.lef
+sdc: $(VIEWS)/feldspar_bf.sdc
+netlist: $(VIEWS)/feldspar_bf.v
+spef: $(VIEWS)/feldspar_bf_slow.spef $(VIEWS)/feldspar_bf_fast.spef
+views: lib lef sdc netlist spef $(VIEWS)/feldspar_bf.gds
+	@ls -l $(VIEWS)
+
 synth: $(BUILD)/synth.stamp
 floorplan: $(BUILD)/floorplan.stamp
 scan_swap: $(BUILD)/scan_swap.stamp
@@ -107,6 +129,26 @@ picture: $(BUILD)/place.stamp
 	mkdir -p runs
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=$(PICTURE_FILE) openroad -no_splash -exit flow/picture.tcl
 	@echo "Picture in $(PICTURE_FILE)"
+
+# Layout picture of the routed design
+picture-routed: $(BUILD)/final.stamp
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/feldspar_bf.def PICTURE_FILE=runs/feldspar_bf_routed.png openroad -no_splash -exit flow/picture.tcl
+	@echo "Picture in runs/feldspar_bf_routed.png"
+
+# Whole sign-off: the flow to GDS and the views, one sign-off run, then the project's own checks
+# The run's verdict decides after the checks have run, so that one failure does not hide the others.
+SIGNOFF_OUT := build/signoff/feldspar_bf-$(REV)
+SIGNOFF_CHECKS := check-scan check-xprop check-clock-latency check-utilization
+signoff: views
+	@echo "Sign-off run, log in $(BUILD)/signoff.log"
+	signoff run signoff/feldspar_bf.toml -D rev=$(REV) > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status
+	@grep -E "^(PASS|FAIL|OPEN|N/A|ERROR|SIGNOFF)" $(BUILD)/signoff.log || tail -20 $(BUILD)/signoff.log
+	@failed=0; for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); done; \
+	  echo "Own checks: $$failed of $(words $(SIGNOFF_CHECKS)) failed"; \
+	  status=$$(cat $(BUILD)/signoff.status); \
+	  echo "Sign-off run exit status $$status"; \
+	  test $$status -eq 0 -a $$failed -eq 0
 
 # Flow through global placement and stitching, held to constraints, macros and supplies
 ci-flow: $(BUILD)/scan_stitch.stamp

@@ -9,11 +9,12 @@ set block [ord::get_db_block]
 remove_fillers
 
 # Resize and buffer on extracted wires, route the changes incrementally and extract again
-# The setup margin stands for the slow corner's 12% more capacitance than the nominal rules give.
+# The setup and slew margins stand for the slow corner's 12% more capacitance than the nominal rules give.
 repair_routed_timing \
   -setup_margin $eco_setup_margin \
   -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $extraction_rules] \
+  -design_args [list -slew_margin $slew_margin -cap_margin $slew_margin] \
   -route_args [list -droute_time_limit $route_time_limit]
 
 # Repair antennas that the new wires broke

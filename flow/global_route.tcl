@@ -18,7 +18,7 @@ global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 # Judge timing on the global routes and repair what they cost
 estimate_parasitics -global_routing
 report_stage global_route_before_repair
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -139,3 +139,6 @@ set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_time_limit 5400
 set eco_setup_margin 0.15
+
+# Keep slew and load under their limits by 15%: a net that runs round the SRAM column gains 12% at the slow corner's capacitance
+set slew_margin 15
