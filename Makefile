@@ -34,7 +34,7 @@ define stage
 	fi
 endef
 
-FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc tools/tools.mk
+FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc tools/tools.mk tools/layout_hooks.tcl
 
 $(BUILD)/synth.stamp: $(RTL) tools/synth.tcl constraints/func.sdc FORCE
 	$(call stage,$(RTL) tools/synth.tcl constraints/func.sdc tools/tools.mk <(echo $(ZONES)),$(SYNTH_NETLIST),mkdir -p $(BUILD)/synth && $(SYNTH_RUN) $(BUILD)/synth $(THREADS) $(ZONES) flat $(RTL))

@@ -1,6 +1,7 @@
 # Shared set-up of every stage
 
 source flow/settings.tcl
+source tools/layout_hooks.tcl
 
 # Timing views of the slow and fast corners, macros in both
 define_corners slow fast

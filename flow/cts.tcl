@@ -22,11 +22,9 @@ estimate_parasitics -placement
 clock_tree_synthesis \
   -sink_clustering_size $cts_cluster_size \
   -distance_between_buffers $cts_buffer_distance \
-  -max_skew $cts_max_skew \
-  -max_slew $cts_max_slew \
   -buf_list $cts_buffers \
   -root_buf $cts_root_buffer \
-  -no_inverters
+  {*}[tree_options]
 report_cts -out_file $build_dir/reports/cts.rpt
 
 # Hang each SRAM clock pin on a register tree net near it that leads the registers by the allowed time

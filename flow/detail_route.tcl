@@ -6,9 +6,7 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # Route on the global guides; the router cures antennas at its end
-detailed_route \
-  -output_drc $build_dir/reports/route_drc.rpt \
-  -droute_time_limit $route_time_limit
+detailed_route -output_drc $build_dir/reports/route_drc.rpt {*}[route_options]
 
 # Repair antennas that the router left, with diodes, and route again
 set antenna_violations [check_antennas -report_file $build_dir/reports/route_antenna.rpt]
@@ -17,16 +15,13 @@ for {set round 1} {$antenna_violations > 0 && $round <= 3} {incr round} {
   repair_antennas $antenna_cell -ratio_margin $antenna_margin
   detailed_placement
   global_connect
-  detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_time_limit $route_time_limit
+  detailed_route -output_drc $build_dir/reports/route_drc.rpt {*}[route_options]
   set antenna_violations [check_antennas -report_file $build_dir/reports/route_antenna.rpt]
 }
 puts "Antenna violations after routing: $antenna_violations"
 
 # Check the wires and cells
 check_placement -verbose
-set wiring_faults [check_wiring]
-puts "Wiring faults: $wiring_faults"
-set markers [detailed_route -check_only -output_drc $build_dir/reports/route_check.rpt]
-puts "Router markers: $markers"
+check_routes $build_dir/reports/route_check.rpt
 
 save_stage route

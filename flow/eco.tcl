@@ -8,14 +8,9 @@ set block [ord::get_db_block]
 # Free the rows for new and larger cells
 remove_fillers
 
-# Resize and buffer on extracted wires, route the changes incrementally and extract again
+# Repair on extracted wires and route the changes
 # The setup and slew margins stand for the slow corner's 12% more capacitance than the nominal rules give.
-repair_routed_timing \
-  -setup_margin $eco_setup_margin \
-  -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $extraction_rules] \
-  -design_args [list -slew_margin $slew_margin -cap_margin $slew_margin] \
-  -route_args [list -droute_time_limit $route_time_limit]
+repair_routed $eco_setup_margin $hold_margin $slew_margin $extraction_rules
 
 # Repair antennas that the new wires broke
 set antenna_violations [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
@@ -23,7 +18,7 @@ for {set round 1} {$antenna_violations > 0 && $round <= 3} {incr round} {
   puts "Antenna round $round: $antenna_violations nets"
   repair_antennas $antenna_cell -ratio_margin $antenna_margin
   detailed_placement
-  detailed_route -droute_time_limit $route_time_limit
+  detailed_route {*}[route_options]
   set antenna_violations [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
 }
 puts "Antenna violations after the repair: $antenna_violations"
@@ -32,8 +27,7 @@ puts "Antenna violations after the repair: $antenna_violations"
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-puts "Wiring faults: [check_wiring]"
-detailed_route -check_only -output_drc $build_dir/reports/eco_check.rpt
+check_routes $build_dir/reports/eco_check.rpt
 
 extract_parasitics -ext_model_file $extraction_rules
 report_stage eco

@@ -5,8 +5,7 @@ open_stage cts 1
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# Leave out the cures against switching neighbours, which no sign-off limit asks for and which cost thousands of buffers
-set_signoff_parts -noise_cures 0
+before_global_route
 
 # Route Metal2 to Metal5 with room kept on the crowded lower layers
 set_routing_layers -signal $signal_layers -clock $signal_layers
