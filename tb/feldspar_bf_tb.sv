@@ -185,8 +185,13 @@ module feldspar_bf_tb;
   int bubble_percent;
   bit source_on;
   int source_limit;
+  bit stray_on;
+  int stray_taken;
+  int stray_refused;
+  int zone_flip;
 
   // Source state
+  bit          source_offered;
   int          source_generation;
   int          source_index;
   int          source_idle;
@@ -488,6 +493,13 @@ module feldspar_bf_tb;
 
   // Sample source
 
+  // Move a frame's zone inside the table, so that the run reaches other table entries
+  function automatic logic [6:0] map_zone(input logic [6:0] zone);
+    if (int'(zone) >= 32)
+      return zone;
+    return zone ^ 7'(zone_flip);
+  endfunction
+
   function automatic void take_sample(input int index);
     int position;
     int frame;
@@ -526,30 +538,38 @@ module feldspar_bf_tb;
       source_generation <= stream_generation;
       index = 0;
       idle = gap_before[0];
-    end else if (smp_valid && smp_ready === 1'b1) begin
+    end else if (source_offered && smp_ready === 1'b1) begin
       take_sample(index);
       index = index + 1;
       idle = (index < stream_length) ? gap_before[index] : 0;
       idle = idle + draw_bubble(index);
-    end else if (!smp_valid && idle > 0) begin
+    end else if (!source_offered && idle > 0) begin
       idle = idle - 1;
+    end
+    if (smp_valid && !source_offered) begin
+      if (smp_ready === 1'b1)
+        stray_taken++;
+      else
+        stray_refused++;
     end
     if (source_on && index < source_limit && index < stream_length && idle == 0) begin
       word = samples[index % case_samples];
+      source_offered <= 1'b1;
       smp_valid <= 1'b1;
       smp_i     <= word[11:0];
       smp_q     <= word[23:12];
-      smp_zone  <= word[30:24];
+      smp_zone  <= map_zone(word[30:24]);
       smp_bin   <= word[38:31];
       smp_first <= word[39];
     end else begin
       source_random = xorshift(source_random);
-      smp_valid <= 1'b0;
+      source_offered <= 1'b0;
+      smp_valid <= stray_on;
       smp_i     <= source_random[11:0];
       smp_q     <= source_random[23:12];
       smp_zone  <= source_random[30:24];
       smp_bin   <= source_random[31:24];
-      smp_first <= source_random[3];
+      smp_first <= source_random[3] & !stray_on;
       if (source_on && index < stream_length) begin
         frame = frame_of_sample(index);
         if (frame >= 0 && frame < MAX_STREAMED_FRAMES && !sample_opens[index % case_samples])
@@ -907,9 +927,15 @@ module feldspar_bf_tb;
     judge_clk = 1'b1;
     judge_hclk = 1'b1;
 
-    // Release hresetn on an hclk edge
+    // Release hresetn on an hclk edge and read in the first cycle after it, while rst_n is still low
     hresetn <= #DRIVE_DELAY 1'b1;
-    repeat (2) @(posedge hclk);
+    batch_clear();
+    batch_add(1'b0, ADDR_CTRL, 32'd0);
+    batch_run(1'b1);
+    if (batch_response[0] != ERROR)
+      fail($sformatf("read in the first cycle after hresetn, with rst_n low: response %0d, expected ERROR",
+                     batch_response[0]));
+    @(posedge hclk);
     #7.3;
     rst_n = 1'b1;
     repeat (8) @(posedge clk);
@@ -964,7 +990,7 @@ module feldspar_bf_tb;
         batch_add(1'b1, ADDR_CAL + 13'(4 * i), cal1[i][31:0]);
     for (i = 0; i < 32; i++)
       if (zones1[i][31:0] != zones0[i][31:0])
-        batch_add(1'b1, ADDR_ZONE + 13'(4 * i), zones1[i][31:0]);
+        batch_add(1'b1, ADDR_ZONE + 13'(4 * map_zone(7'(i))), zones1[i][31:0]);
     if (setup1[0][31:0] != setup0[0][31:0])
       batch_add(1'b1, ADDR_BIN_BASE, setup1[0][31:0]);
     if (setup1[1][31:0] != setup0[1][31:0])
@@ -976,7 +1002,7 @@ module feldspar_bf_tb;
     for (i = 0; i < 1024; i++)
       cal_now[i] = cal1[i][31:0];
     for (i = 0; i < 32; i++)
-      zones_now[i] = zones1[i][23:0];
+      zones_now[map_zone(7'(i))] = zones1[i][23:0];
     bin_base_now = setup1[0][15:0];
     bin_step_now = setup1[1][15:0];
   endtask
@@ -993,7 +1019,7 @@ module feldspar_bf_tb;
                 BURST_INCR);
     if (write_zones)
       for (i = 0; i < 32; i++)
-        batch_add(1'b1, ADDR_ZONE + 13'(4 * i), zones0[i][31:0]);
+        batch_add(1'b1, ADDR_ZONE + 13'(4 * map_zone(7'(i))), zones0[i][31:0]);
     batch_add(1'b1, ADDR_BIN_BASE, setup0[0][31:0]);
     batch_add(1'b1, ADDR_BIN_STEP, setup0[1][31:0]);
     batch_add(1'b0, ADDR_ZONE_COUNT, 32'd0);
@@ -1009,7 +1035,7 @@ module feldspar_bf_tb;
       cal_now[i] = cal0[i][31:0];
     if (write_zones)
       for (i = 0; i < 32; i++)
-        zones_now[i] = zones0[i][23:0];
+        zones_now[map_zone(7'(i))] = zones0[i][23:0];
     bin_base_now = setup0[0][15:0];
     bin_step_now = setup0[1][15:0];
     if (case_has_set1 && set1_frame == 0)
@@ -1023,11 +1049,81 @@ module feldspar_bf_tb;
 
   // Configuration set 1 while frames flow
 
+  // Calibrated sample of the base revision, {c_q, c_i}
+  function automatic logic [31:0] calibrate(input logic [23:0] sample, input logic [15:0] gain);
+    longint product [2];
+    longint rounded;
+    logic [15:0] part [2];
+    product[0] = longint'($signed(sample[11:0])) * longint'($signed(gain));
+    product[1] = longint'($signed(sample[23:12])) * longint'($signed(gain));
+    for (int k = 0; k < 2; k++) begin
+      rounded = (product[k] + 512) >>> 10;
+      if (rounded > 32767)
+        rounded = 32767;
+      if (rounded < -32768)
+        rounded = -32768;
+      part[k] = 16'(rounded);
+    end
+    return {part[1], part[0]};
+  endfunction
+
+  // Find another word for an element that gives this sample the same calibrated value
+  function automatic logic [31:0] equal_gain_word(input logic [31:0] word, input logic [23:0] sample);
+    logic [15:0] gain;
+    for (int step = 1; step <= 256; step++) begin
+      if (step % 2 == 1)
+        gain = word[15:0] - 16'((step + 1) / 2);
+      else
+        gain = word[15:0] + 16'(step / 2);
+      if (calibrate(sample, gain) == calibrate(sample, word[15:0]))
+        return {word[31:16], gain};
+    end
+    return {~word[31:16], word[15:0]};
+  endfunction
+
+  // Write an element while its sample of the running frame is offered, where the order is free
+  // Both permitted gains give this sample the same value, so the frame's vector holds either way.
+  task automatic race_calibration_write(input int element, input int position, output bit between);
+    logic [31:0] word;
+    logic [31:0] data;
+    int          response;
+    int          at_address;
+    int          at_okay;
+    word = equal_gain_word(cal_now[element], samples[position][23:0]);
+    wait (source_index >= position - 8);
+    at_address = -1;
+    fork
+      host_write(ADDR_CAL + 13'(4 * element), word, response);
+      begin
+        wait (host_waiting);
+        at_address = source_index;
+      end
+    join
+    at_okay = source_index;
+    between = (at_address >= 0 && at_address <= position && at_okay > position);
+    progress($sformatf("CAL[%0d] 0x%08h written over 0x%08h as stream sample %0d is offered: address phase at %0d, OKAY at %0d%s",
+                       element, word, cal_now[element], position, at_address, at_okay,
+                       between ? ", between the bounds" : ""));
+    cal_now[element] = word;
+    if (response != OKAY)
+      fail($sformatf("racing write of CAL[%0d]: response %0d", element, response));
+    host_read(ADDR_CAL + 13'(4 * element), data, response);
+    if (response != OKAY || data !== word)
+      fail($sformatf("CAL[%0d] reads 0x%08h after its racing write (response %0d), expected 0x%08h", element, data,
+                     response, word));
+  endtask
+
   task automatic apply_set1();
     int i;
     int previous;
     int position;
     bit contiguous;
+    int first_race;
+    int between_count;
+    bit between;
+    bit raced [0:1023];
+    foreach (raced[element])
+      raced[element] = 1'b0;
     previous = set1_frame - 1;
     contiguous = 1'b1;
     for (i = 0; i < FRAME_SIZE; i++) begin
@@ -1042,7 +1138,7 @@ module feldspar_bf_tb;
     batch_clear();
     for (i = 0; i < 32; i++)
       if (zones1[i][31:0] != zones0[i][31:0])
-        batch_add(1'b1, ADDR_ZONE + 13'(4 * i), zones1[i][31:0]);
+        batch_add(1'b1, ADDR_ZONE + 13'(4 * map_zone(7'(i))), zones1[i][31:0]);
     if (setup1[0][31:0] != setup0[0][31:0])
       batch_add(1'b1, ADDR_BIN_BASE, setup1[0][31:0]);
     if (setup1[1][31:0] != setup0[1][31:0])
@@ -1052,7 +1148,7 @@ module feldspar_bf_tb;
       if (batch_response[i] != OKAY)
         fail($sformatf("set 1 write to 0x%04h: response %0d", batch_address[i], batch_response[i]));
     for (i = 0; i < 32; i++)
-      zones_now[i] = zones1[i][23:0];
+      zones_now[map_zone(7'(i))] = zones1[i][23:0];
     bin_base_now = setup1[0][15:0];
     bin_step_now = setup1[1][15:0];
 
@@ -1066,11 +1162,26 @@ module feldspar_bf_tb;
         cal_now[i] = cal1[i][31:0];
       end
 
+    // Race four elements, one in each bank, against their samples
+    if (contiguous) begin
+      between_count = 0;
+      first_race = source_index - frame_start[previous] + 40;
+      first_race = first_race - first_race % 4;
+      for (i = 0; i < 4; i++)
+        if (first_race + 64 * i + i < FRAME_SIZE) begin
+          race_calibration_write(first_race + 64 * i + i, frame_start[previous] + first_race + 64 * i + i, between);
+          raced[first_race + 64 * i + i] = 1'b1;
+          between_count += int'(between);
+        end
+      if (between_count == 0)
+        fail("no racing calibration write fell between the bounds");
+    end
+
     // Write the high elements while the input pauses before the new frame
     wait (source_index >= frame_start[set1_frame]);
-    progress("writing calibration changes of elements 512 to 1023 during an input pause");
-    for (i = FRAME_SIZE / 2; i < FRAME_SIZE; i++)
-      if (cal1[i][31:0] != cal0[i][31:0]) begin
+    progress("writing calibration changes of elements 512 to 1023 and of the raced elements during an input pause");
+    for (i = 0; i < FRAME_SIZE; i++)
+      if ((i >= FRAME_SIZE / 2 && cal1[i][31:0] != cal0[i][31:0]) || raced[i]) begin
         expect_write(ADDR_CAL + 13'(4 * i), cal1[i][31:0]);
         cal_now[i] = cal1[i][31:0];
       end
@@ -1157,6 +1268,7 @@ module feldspar_bf_tb;
     int frame;
     plan_stream(case_regular ? 10 : case_frames);
     bubble_percent = 25;
+    zone_flip = 7;
     for (frame = 1; frame < stream_frames; frame++)
       if (case_regular)
         gap_before[frame * FRAME_SIZE] = draw_host(41);
@@ -1200,6 +1312,8 @@ module feldspar_bf_tb;
       input_block_seen = 1'b0;
       watch_input_block = 1'b1;
       expect_cal_words(24);
+      if (sink_index != frame * FRAME_SIZE + 1000)
+        fail($sformatf("the calibration reads outlasted the stall in frame %0d", frame));
       wait (sink_index > frame * FRAME_SIZE + 1000);
       watch_input_block = 1'b0;
       if (source_index < stream_length && !input_block_seen)
@@ -1215,6 +1329,8 @@ module feldspar_bf_tb;
       fail("the gaps run needs a case that can be streamed as nine whole frames");
       return;
     end
+
+    zone_flip = 26;
 
     // Isolate frame 0, then gaps of 1, 15, 17 and 40 cycles
     gap_before[1 * FRAME_SIZE] = 4000;
@@ -1254,6 +1370,25 @@ module feldspar_bf_tb;
     expect_read(ADDR_STATUS, {30'd0, case_frame_error, 1'b0}, "STATUS after writing 0 to frame_error");
     expect_write(ADDR_STATUS, 32'h0000_0002);
     expect_read(ADDR_STATUS, 32'd0, "STATUS after writing 1 to frame_error");
+
+    // Clear frame_error while a stray sample is dropped in every cycle
+    // The clear lands in the clk domain at a cycle no port shows, so the strays cover the whole write, and an
+    // error after the clear cycle sets the bit as well.
+    progress("clearing STATUS.frame_error while a stray sample arrives in every cycle");
+    stray_taken = 0;
+    stray_refused = 0;
+    stray_on = 1'b1;
+    repeat (8) @(posedge clk);
+    expect_write(ADDR_STATUS, 32'h0000_0002);
+    repeat (40) @(posedge clk);
+    stray_on = 1'b0;
+    repeat (20) @(posedge clk);
+    progress($sformatf("%0d stray samples dropped, %0d refused", stray_taken, stray_refused));
+    if (stray_taken < 48 || stray_refused != 0)
+      fail("smp_ready did not take a stray sample in every cycle of the clear");
+    expect_read(ADDR_STATUS, 32'h0000_0002, "STATUS after a clear among new frame errors");
+    expect_write(ADDR_STATUS, 32'h0000_0002);
+    expect_read(ADDR_STATUS, 32'd0, "STATUS after a clear with no new frame error");
     report_latency();
   endtask
 
@@ -1280,6 +1415,7 @@ module feldspar_bf_tb;
     int frame;
     int stalls;
     plan_stream(case_frames);
+    zone_flip = 12;
 
     // Stall halfway through each loud frame that a quieter one follows
     stalls = 0;
@@ -1330,6 +1466,27 @@ module feldspar_bf_tb;
     expect_error(1'b0, ADDR_ZONE_COUNT, 3'd2, "in rst_n,");
   endtask
 
+  // Assert rst_n just after an hclk edge and write a spare zone with its address phase on a later edge
+  task automatic reset_before_address(input int edges);
+    logic [12:0] address;
+    address = ADDR_ZONE + 13'(4 * spare_zone);
+    @(posedge hclk);
+    #3.0;
+    assert_rst_n();
+    repeat (edges - 1) @(posedge hclk);
+    batch_clear();
+    batch_add(1'b1, address, {8'd0, ~zones_now[spare_zone]});
+    batch_run(1'b1);
+    progress($sformatf("write sampled on hclk edge %0d after rst_n fell: response %0d", edges, batch_response[0]));
+    if (batch_response[0] != ERROR)
+      fail($sformatf("write sampled on hclk edge %0d after rst_n fell: response %0d, expected ERROR", edges,
+                     batch_response[0]));
+    repeat (3) @(posedge clk);
+    rst_n = 1'b1;
+    wait_for_okay();
+    expect_read(address, {8'd0, zones_now[spare_zone]}, "spare ZONE after a write refused in rst_n");
+  endtask
+
   task automatic run_rst();
     int          round;
     int          response;
@@ -1376,20 +1533,32 @@ module feldspar_bf_tb;
     run_stream();
     finish_stream(stream_frames);
     report_latency();
+
+    // Assert rst_n one and two hclk edges before an address phase
+    spare_zone = find_spare_zone();
+    if (spare_zone < 0)
+      fail("every zone is used by the case, so no zone is left to probe the reset with");
+    else
+      for (int edges = 1; edges <= 2; edges++)
+        reset_before_address(edges);
   endtask
 
   // Pulse hresetn for one hclk cycle while an access waits, then access in the first cycle after it
-  task automatic pulse_during_access(input logic write, input int element, input int offset);
+  task automatic pulse_during_access(input logic write, input int element, input int offset, input bit zone_target,
+                                     input real delay);
     logic [23:0] marker;
     logic [12:0] address;
     batch_clear();
-    batch_add(write, ADDR_CAL + 13'(4 * element), cal_now[element]);
+    if (zone_target)
+      batch_add(1'b1, ADDR_ZONE + 13'(4 * spare_zone), 32'(draw_host(1 << 24)));
+    else
+      batch_add(write, ADDR_CAL + 13'(4 * element), cal_now[element]);
     fork
       batch_run(1'b0);
       begin
         wait (host_waiting);
         repeat (offset) @(posedge hclk);
-        #4.7;
+        #(delay);
         if (host_waiting)
           pulses_inside++;
         hresetn = 1'b0;
@@ -1433,7 +1602,7 @@ module feldspar_bf_tb;
       used[zone] = 1'b0;
     for (index = 0; index < case_samples; index++)
       if (sample_opens[index])
-        used[samples[index][30:24]] = 1'b1;
+        used[map_zone(samples[index][30:24])] = 1'b1;
     for (zone = zone_count - 1; zone >= 0; zone--)
       if (!used[zone])
         return zone;
@@ -1453,12 +1622,21 @@ module feldspar_bf_tb;
     progress("pulsing hresetn during calibration accesses");
     pulses_inside = 0;
     for (pulse = 0; pulse < 12; pulse++) begin
-      pulse_during_access(pulse % 2 == 1, draw_host(1024), draw_host(8));
+      pulse_during_access(pulse % 2 == 1, draw_host(1024), draw_host(8), 1'b0, 4.7);
       repeat (draw_host(600)) @(posedge clk);
     end
     progress($sformatf("%0d of 12 hresetn pulses cut an access", pulses_inside));
     if (pulses_inside == 0)
       fail("no hresetn pulse landed inside an access");
+
+    // Cut zone writes within one clk period of their request, so that the clk side may see the request once
+    if (spare_zone >= 0) begin
+      progress("pulsing hresetn just after zone writes start");
+      for (pulse = 0; pulse < 6; pulse++) begin
+        repeat (10) @(posedge hclk);
+        pulse_during_access(1'b1, 0, 1, 1'b1, 1.0 + 1.2 * pulse);
+      end
+    end
 
     // Hold hresetn low for several cycles and drive a write that the slave must ignore
     progress("holding hresetn low with a write on the bus");
@@ -1478,9 +1656,14 @@ module feldspar_bf_tb;
     repeat (4) @(posedge hclk);
     hresetn <= #DRIVE_DELAY 1'b1;
 
-    // Check that registers and tables kept their contents
-    progress("reading registers and tables back");
-    expect_read(ADDR_CTRL, 32'd1, "CTRL");
+    // Read in the first cycle after hresetn, then check that registers and tables kept their contents
+    progress("reading registers and tables back, the first in the first cycle after hresetn");
+    batch_clear();
+    batch_add(1'b0, ADDR_CTRL, 32'd0);
+    batch_run(1'b1);
+    if (batch_response[0] != OKAY || batch_read[0] !== 32'd1)
+      fail($sformatf("CTRL read in the first cycle after hresetn: 0x%08h, response %0d, expected 0x00000001",
+                     batch_read[0], batch_response[0]));
     expect_read(ADDR_BIN_BASE, {16'd0, bin_base_now}, "BIN_BASE");
     expect_read(ADDR_BIN_STEP, {16'd0, bin_step_now}, "BIN_STEP");
     expect_zones_kept();
@@ -1542,6 +1725,30 @@ module feldspar_bf_tb;
     expect_write(ADDR_CTRL, 32'd1);
     finish_stream(stream_frames);
     report_latency();
+  endtask
+
+  // Write every zone, then read every zone back, so that each entry is seen apart from the others
+  task automatic check_zone_pass(input int pass);
+    int          zone;
+    logic [23:0] word [0:127];
+    batch_clear();
+    for (zone = 0; zone < zone_count; zone++) begin
+      case (pass)
+        0:       word[zone] = {8'(zone), ~8'(zone), 8'(zone * 37)};
+        1:       word[zone] = (zone % 2 == 0) ? 24'hFF_FFFF : 24'h00_0000;
+        default: word[zone] = (zone % 2 == 0) ? 24'h00_0000 : 24'hFF_FFFF;
+      endcase
+      batch_add(1'b1, ADDR_ZONE + 13'(4 * zone), {~8'd0, word[zone]});
+    end
+    for (zone = 0; zone < zone_count; zone++)
+      batch_add(1'b0, ADDR_ZONE + 13'(4 * zone), 32'd0);
+    batch_run(1'b0);
+    for (zone = 0; zone < zone_count; zone++)
+      if (batch_response[zone] != OKAY || batch_response[zone_count + zone] != OKAY
+          || batch_read[zone_count + zone] !== {8'd0, word[zone]})
+        fail($sformatf("zone pass %0d: ZONE[%0d] reads 0x%08h (responses %0d, %0d), expected 0x%08h", pass, zone,
+                       batch_read[zone_count + zone], batch_response[zone], batch_response[zone_count + zone],
+                       word[zone]));
   endtask
 
   task automatic run_registers();
@@ -1646,6 +1853,12 @@ module feldspar_bf_tb;
       fail($sformatf("LAST_EXP reads 0x%08h after a write", batch_read[17]));
     if (batch_read[19] !== 32'(zone_count))
       fail($sformatf("ZONE_COUNT reads 0x%08h after a write", batch_read[19]));
+
+    // Zone table with distinct words, then alternate entries all ones
+    progress("checking that every zone entry is written and read apart from the others");
+    check_zone_pass(0);
+    check_zone_pass(1);
+    check_zone_pass(2);
 
     // Frames and counters
     plan_stream(case_regular ? 3 : case_frames);
@@ -1782,6 +1995,11 @@ module feldspar_bf_tb;
     sink_generation = 0;
     source_on = 1'b0;
     source_limit = 0;
+    source_offered = 1'b0;
+    stray_on = 1'b0;
+    stray_taken = 0;
+    stray_refused = 0;
+    zone_flip = 0;
     source_index = 0;
     source_idle = 0;
     sink_index = 0;
