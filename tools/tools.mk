@@ -27,21 +27,26 @@ PLATFORM_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 EQUIV_LIBS := $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-# Prove the stitched netlist of the CI flow equal to the RTL, in functional mode
+# Prove a netlist equal to the RTL in functional mode: the stitched one of the CI flow, or with equivalence-routed the routed one
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder with inputs one below.
+EQUIV_NETLIST ?= $(BUILD)/scan_stitch.v
+EQUIV_STAMP ?= $(BUILD)/scan_stitch.stamp
 EQUIV_DIR = $(realpath $(BUILD))/eqcheck
-equivalence: $(BUILD)/scan_stitch.stamp
-	@echo "Equivalence: writing the reference and the netlist without scan outputs"
+equivalence: $(EQUIV_STAMP)
+	@echo "Equivalence: writing the reference and $(EQUIV_NETLIST) without scan outputs"
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH) ref --top feldspar_bf $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(if $(filter-out rtl,$(ZONES)),-G ZONES=$(ZONES)) \
 	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL)
-	tclsh tools/remove_scan_out.tcl $(BUILD)/scan_stitch.v $(EQUIV_DIR)/in/net.v
+	tclsh tools/remove_scan_out.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
 	sed -e 's/@THREADS@/$(THREADS)/' -e 's#@KIT@#$(KIT_LIBS)#g' -e 's#@PLATFORM@#$(PLATFORM_LIBS)#g' tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
 	@echo "Equivalence: proving in $(EQUIV_DIR)"
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
 	@echo "Equivalence: passed"
+
+equivalence-routed:
+	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(BUILD)/final/feldspar_bf.v EQUIV_STAMP=$(BUILD)/final.stamp
 
 # Four-state run of a check bench, followed by its files and plusargs; kit cells run without their timing
 SIM_CHECK = $(SIM) sim --timescale 1ns/1ps -nospecify --top $(1)
