@@ -34,7 +34,8 @@ estimate_parasitics -placement
 set mean [mean_clock_arrival clk slow]
 dict for {name entry} $sram_pins {
   lassign $entry iterm root_net
-  set net [leaf_net_for_macro $block $iterm [expr {round($sram_search_radius * $dbu)}] $cts_cluster_size $mean $sram_clock_lead]
+  set net [clock_net_for_macro $block $iterm [expr {round($sram_search_radius * $dbu)}] $cts_cluster_size $mean $sram_clock_lead \
+    $sram_clock_buffer $sram_buffer_delay]
   $iterm connect $net
   puts "Clocked $name from [$net getName]"
 }
@@ -50,6 +51,7 @@ repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+global_connect
 
 estimate_parasitics -placement
 report_clock_arrivals $block $macro_master $sram_clock_pin

@@ -127,8 +127,10 @@ set cts_max_slew 0.2
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set sram_clock_pin A_CLK
-set sram_search_radius 150.0
+set sram_search_radius 200.0
 set sram_clock_lead {0.0 0.4}
+set sram_clock_buffer sg13g2_buf_8
+set sram_buffer_delay 0.15
 set hold_margin 0.1
 set cts_setup_margin 0.05
 
