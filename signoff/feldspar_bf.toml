@@ -15,305 +15,329 @@ gds = "build/$rev/final/feldspar_bf.gds"
 # Feed points where the top's TopMetal2 straps cross the block's TopMetal1 straps (flow/power_sources.py)
 [power]
 workload = "test=workload"
-# 144 crossings of 24 straps
+# 168 crossings of 24 straps
 sources.VDD = [
-  ["TopMetal1", 81.520, 50.0],
-  ["TopMetal1", 81.520, 250.0],
-  ["TopMetal1", 81.520, 450.0],
-  ["TopMetal1", 81.520, 650.0],
-  ["TopMetal1", 81.520, 850.0],
-  ["TopMetal1", 81.520, 1050.0],
-  ["TopMetal1", 157.120, 50.0],
-  ["TopMetal1", 157.120, 250.0],
-  ["TopMetal1", 157.120, 450.0],
-  ["TopMetal1", 157.120, 650.0],
-  ["TopMetal1", 157.120, 850.0],
-  ["TopMetal1", 157.120, 1050.0],
-  ["TopMetal1", 232.720, 50.0],
-  ["TopMetal1", 232.720, 250.0],
-  ["TopMetal1", 232.720, 450.0],
-  ["TopMetal1", 232.720, 650.0],
-  ["TopMetal1", 232.720, 850.0],
-  ["TopMetal1", 232.720, 1050.0],
-  ["TopMetal1", 308.320, 50.0],
-  ["TopMetal1", 308.320, 250.0],
-  ["TopMetal1", 308.320, 450.0],
-  ["TopMetal1", 308.320, 650.0],
-  ["TopMetal1", 308.320, 850.0],
-  ["TopMetal1", 308.320, 1050.0],
-  ["TopMetal1", 383.920, 50.0],
-  ["TopMetal1", 383.920, 250.0],
-  ["TopMetal1", 383.920, 450.0],
-  ["TopMetal1", 383.920, 650.0],
-  ["TopMetal1", 383.920, 850.0],
-  ["TopMetal1", 383.920, 1050.0],
-  ["TopMetal1", 459.520, 50.0],
-  ["TopMetal1", 459.520, 250.0],
-  ["TopMetal1", 459.520, 450.0],
-  ["TopMetal1", 459.520, 650.0],
-  ["TopMetal1", 459.520, 850.0],
-  ["TopMetal1", 459.520, 1050.0],
-  ["TopMetal1", 535.120, 50.0],
-  ["TopMetal1", 535.120, 250.0],
-  ["TopMetal1", 535.120, 450.0],
-  ["TopMetal1", 535.120, 650.0],
-  ["TopMetal1", 535.120, 850.0],
-  ["TopMetal1", 535.120, 1050.0],
-  ["TopMetal1", 610.720, 50.0],
-  ["TopMetal1", 610.720, 250.0],
-  ["TopMetal1", 610.720, 450.0],
-  ["TopMetal1", 610.720, 650.0],
-  ["TopMetal1", 610.720, 850.0],
-  ["TopMetal1", 610.720, 1050.0],
-  ["TopMetal1", 686.320, 50.0],
-  ["TopMetal1", 686.320, 250.0],
-  ["TopMetal1", 686.320, 450.0],
-  ["TopMetal1", 686.320, 650.0],
-  ["TopMetal1", 686.320, 850.0],
-  ["TopMetal1", 686.320, 1050.0],
-  ["TopMetal1", 761.920, 50.0],
-  ["TopMetal1", 761.920, 250.0],
-  ["TopMetal1", 761.920, 450.0],
-  ["TopMetal1", 761.920, 650.0],
-  ["TopMetal1", 761.920, 850.0],
-  ["TopMetal1", 761.920, 1050.0],
-  ["TopMetal1", 837.520, 50.0],
-  ["TopMetal1", 837.520, 250.0],
-  ["TopMetal1", 837.520, 450.0],
-  ["TopMetal1", 837.520, 650.0],
-  ["TopMetal1", 837.520, 850.0],
-  ["TopMetal1", 837.520, 1050.0],
-  ["TopMetal1", 913.120, 50.0],
-  ["TopMetal1", 913.120, 250.0],
-  ["TopMetal1", 913.120, 450.0],
-  ["TopMetal1", 913.120, 650.0],
-  ["TopMetal1", 913.120, 850.0],
-  ["TopMetal1", 913.120, 1050.0],
-  ["TopMetal1", 988.720, 50.0],
-  ["TopMetal1", 988.720, 250.0],
-  ["TopMetal1", 988.720, 450.0],
-  ["TopMetal1", 988.720, 650.0],
-  ["TopMetal1", 988.720, 850.0],
-  ["TopMetal1", 988.720, 1050.0],
-  ["TopMetal1", 1064.320, 50.0],
-  ["TopMetal1", 1064.320, 250.0],
-  ["TopMetal1", 1064.320, 450.0],
-  ["TopMetal1", 1064.320, 650.0],
-  ["TopMetal1", 1064.320, 850.0],
-  ["TopMetal1", 1064.320, 1050.0],
-  ["TopMetal1", 1139.920, 50.0],
-  ["TopMetal1", 1139.920, 250.0],
-  ["TopMetal1", 1139.920, 450.0],
-  ["TopMetal1", 1139.920, 650.0],
-  ["TopMetal1", 1139.920, 850.0],
-  ["TopMetal1", 1139.920, 1050.0],
-  ["TopMetal1", 1215.520, 50.0],
-  ["TopMetal1", 1215.520, 250.0],
-  ["TopMetal1", 1215.520, 450.0],
-  ["TopMetal1", 1215.520, 650.0],
-  ["TopMetal1", 1215.520, 850.0],
-  ["TopMetal1", 1215.520, 1050.0],
-  ["TopMetal1", 1291.120, 50.0],
-  ["TopMetal1", 1291.120, 250.0],
-  ["TopMetal1", 1291.120, 450.0],
-  ["TopMetal1", 1291.120, 650.0],
-  ["TopMetal1", 1291.120, 850.0],
-  ["TopMetal1", 1291.120, 1050.0],
-  ["TopMetal1", 1366.720, 50.0],
-  ["TopMetal1", 1366.720, 250.0],
-  ["TopMetal1", 1366.720, 450.0],
-  ["TopMetal1", 1366.720, 650.0],
-  ["TopMetal1", 1366.720, 850.0],
-  ["TopMetal1", 1366.720, 1050.0],
-  ["TopMetal1", 1442.320, 50.0],
-  ["TopMetal1", 1442.320, 250.0],
-  ["TopMetal1", 1442.320, 450.0],
-  ["TopMetal1", 1442.320, 650.0],
-  ["TopMetal1", 1442.320, 850.0],
-  ["TopMetal1", 1442.320, 1050.0],
-  ["TopMetal1", 1517.920, 50.0],
-  ["TopMetal1", 1517.920, 250.0],
-  ["TopMetal1", 1517.920, 450.0],
-  ["TopMetal1", 1517.920, 650.0],
-  ["TopMetal1", 1517.920, 850.0],
-  ["TopMetal1", 1517.920, 1050.0],
-  ["TopMetal1", 1593.520, 50.0],
-  ["TopMetal1", 1593.520, 250.0],
-  ["TopMetal1", 1593.520, 450.0],
-  ["TopMetal1", 1593.520, 650.0],
-  ["TopMetal1", 1593.520, 850.0],
-  ["TopMetal1", 1593.520, 1050.0],
-  ["TopMetal1", 1669.120, 50.0],
-  ["TopMetal1", 1669.120, 250.0],
-  ["TopMetal1", 1669.120, 450.0],
-  ["TopMetal1", 1669.120, 650.0],
-  ["TopMetal1", 1669.120, 850.0],
-  ["TopMetal1", 1669.120, 1050.0],
-  ["TopMetal1", 1744.720, 50.0],
-  ["TopMetal1", 1744.720, 250.0],
-  ["TopMetal1", 1744.720, 450.0],
-  ["TopMetal1", 1744.720, 650.0],
-  ["TopMetal1", 1744.720, 850.0],
-  ["TopMetal1", 1744.720, 1050.0],
-  ["TopMetal1", 1820.320, 50.0],
-  ["TopMetal1", 1820.320, 250.0],
-  ["TopMetal1", 1820.320, 450.0],
-  ["TopMetal1", 1820.320, 650.0],
-  ["TopMetal1", 1820.320, 850.0],
-  ["TopMetal1", 1820.320, 1050.0],
+  ["TopMetal1", 90.640, 50.0],
+  ["TopMetal1", 90.640, 250.0],
+  ["TopMetal1", 90.640, 450.0],
+  ["TopMetal1", 90.640, 650.0],
+  ["TopMetal1", 90.640, 850.0],
+  ["TopMetal1", 90.640, 1050.0],
+  ["TopMetal1", 90.640, 1250.0],
+  ["TopMetal1", 166.240, 50.0],
+  ["TopMetal1", 166.240, 250.0],
+  ["TopMetal1", 166.240, 450.0],
+  ["TopMetal1", 166.240, 650.0],
+  ["TopMetal1", 166.240, 850.0],
+  ["TopMetal1", 166.240, 1050.0],
+  ["TopMetal1", 166.240, 1250.0],
+  ["TopMetal1", 241.840, 50.0],
+  ["TopMetal1", 241.840, 250.0],
+  ["TopMetal1", 241.840, 450.0],
+  ["TopMetal1", 241.840, 650.0],
+  ["TopMetal1", 241.840, 850.0],
+  ["TopMetal1", 241.840, 1050.0],
+  ["TopMetal1", 241.840, 1250.0],
+  ["TopMetal1", 317.440, 50.0],
+  ["TopMetal1", 317.440, 250.0],
+  ["TopMetal1", 317.440, 450.0],
+  ["TopMetal1", 317.440, 650.0],
+  ["TopMetal1", 317.440, 850.0],
+  ["TopMetal1", 317.440, 1050.0],
+  ["TopMetal1", 317.440, 1250.0],
+  ["TopMetal1", 393.040, 50.0],
+  ["TopMetal1", 393.040, 250.0],
+  ["TopMetal1", 393.040, 450.0],
+  ["TopMetal1", 393.040, 650.0],
+  ["TopMetal1", 393.040, 850.0],
+  ["TopMetal1", 393.040, 1050.0],
+  ["TopMetal1", 393.040, 1250.0],
+  ["TopMetal1", 468.640, 50.0],
+  ["TopMetal1", 468.640, 250.0],
+  ["TopMetal1", 468.640, 450.0],
+  ["TopMetal1", 468.640, 650.0],
+  ["TopMetal1", 468.640, 850.0],
+  ["TopMetal1", 468.640, 1050.0],
+  ["TopMetal1", 468.640, 1250.0],
+  ["TopMetal1", 544.240, 50.0],
+  ["TopMetal1", 544.240, 250.0],
+  ["TopMetal1", 544.240, 450.0],
+  ["TopMetal1", 544.240, 650.0],
+  ["TopMetal1", 544.240, 850.0],
+  ["TopMetal1", 544.240, 1050.0],
+  ["TopMetal1", 544.240, 1250.0],
+  ["TopMetal1", 619.840, 50.0],
+  ["TopMetal1", 619.840, 250.0],
+  ["TopMetal1", 619.840, 450.0],
+  ["TopMetal1", 619.840, 650.0],
+  ["TopMetal1", 619.840, 850.0],
+  ["TopMetal1", 619.840, 1050.0],
+  ["TopMetal1", 619.840, 1250.0],
+  ["TopMetal1", 695.440, 50.0],
+  ["TopMetal1", 695.440, 250.0],
+  ["TopMetal1", 695.440, 450.0],
+  ["TopMetal1", 695.440, 650.0],
+  ["TopMetal1", 695.440, 850.0],
+  ["TopMetal1", 695.440, 1050.0],
+  ["TopMetal1", 695.440, 1250.0],
+  ["TopMetal1", 771.040, 50.0],
+  ["TopMetal1", 771.040, 250.0],
+  ["TopMetal1", 771.040, 450.0],
+  ["TopMetal1", 771.040, 650.0],
+  ["TopMetal1", 771.040, 850.0],
+  ["TopMetal1", 771.040, 1050.0],
+  ["TopMetal1", 771.040, 1250.0],
+  ["TopMetal1", 846.640, 50.0],
+  ["TopMetal1", 846.640, 250.0],
+  ["TopMetal1", 846.640, 450.0],
+  ["TopMetal1", 846.640, 650.0],
+  ["TopMetal1", 846.640, 850.0],
+  ["TopMetal1", 846.640, 1050.0],
+  ["TopMetal1", 846.640, 1250.0],
+  ["TopMetal1", 922.240, 50.0],
+  ["TopMetal1", 922.240, 250.0],
+  ["TopMetal1", 922.240, 450.0],
+  ["TopMetal1", 922.240, 650.0],
+  ["TopMetal1", 922.240, 850.0],
+  ["TopMetal1", 922.240, 1050.0],
+  ["TopMetal1", 922.240, 1250.0],
+  ["TopMetal1", 997.840, 50.0],
+  ["TopMetal1", 997.840, 250.0],
+  ["TopMetal1", 997.840, 450.0],
+  ["TopMetal1", 997.840, 650.0],
+  ["TopMetal1", 997.840, 850.0],
+  ["TopMetal1", 997.840, 1050.0],
+  ["TopMetal1", 997.840, 1250.0],
+  ["TopMetal1", 1073.440, 50.0],
+  ["TopMetal1", 1073.440, 250.0],
+  ["TopMetal1", 1073.440, 450.0],
+  ["TopMetal1", 1073.440, 650.0],
+  ["TopMetal1", 1073.440, 850.0],
+  ["TopMetal1", 1073.440, 1050.0],
+  ["TopMetal1", 1073.440, 1250.0],
+  ["TopMetal1", 1149.040, 50.0],
+  ["TopMetal1", 1149.040, 250.0],
+  ["TopMetal1", 1149.040, 450.0],
+  ["TopMetal1", 1149.040, 650.0],
+  ["TopMetal1", 1149.040, 850.0],
+  ["TopMetal1", 1149.040, 1050.0],
+  ["TopMetal1", 1149.040, 1250.0],
+  ["TopMetal1", 1224.640, 50.0],
+  ["TopMetal1", 1224.640, 250.0],
+  ["TopMetal1", 1224.640, 450.0],
+  ["TopMetal1", 1224.640, 650.0],
+  ["TopMetal1", 1224.640, 850.0],
+  ["TopMetal1", 1224.640, 1050.0],
+  ["TopMetal1", 1224.640, 1250.0],
+  ["TopMetal1", 1300.240, 50.0],
+  ["TopMetal1", 1300.240, 250.0],
+  ["TopMetal1", 1300.240, 450.0],
+  ["TopMetal1", 1300.240, 650.0],
+  ["TopMetal1", 1300.240, 850.0],
+  ["TopMetal1", 1300.240, 1050.0],
+  ["TopMetal1", 1300.240, 1250.0],
+  ["TopMetal1", 1375.840, 50.0],
+  ["TopMetal1", 1375.840, 250.0],
+  ["TopMetal1", 1375.840, 450.0],
+  ["TopMetal1", 1375.840, 650.0],
+  ["TopMetal1", 1375.840, 850.0],
+  ["TopMetal1", 1375.840, 1050.0],
+  ["TopMetal1", 1375.840, 1250.0],
+  ["TopMetal1", 1451.440, 50.0],
+  ["TopMetal1", 1451.440, 250.0],
+  ["TopMetal1", 1451.440, 450.0],
+  ["TopMetal1", 1451.440, 650.0],
+  ["TopMetal1", 1451.440, 850.0],
+  ["TopMetal1", 1451.440, 1050.0],
+  ["TopMetal1", 1451.440, 1250.0],
+  ["TopMetal1", 1527.040, 50.0],
+  ["TopMetal1", 1527.040, 250.0],
+  ["TopMetal1", 1527.040, 450.0],
+  ["TopMetal1", 1527.040, 650.0],
+  ["TopMetal1", 1527.040, 850.0],
+  ["TopMetal1", 1527.040, 1050.0],
+  ["TopMetal1", 1527.040, 1250.0],
+  ["TopMetal1", 1602.640, 50.0],
+  ["TopMetal1", 1602.640, 250.0],
+  ["TopMetal1", 1602.640, 450.0],
+  ["TopMetal1", 1602.640, 650.0],
+  ["TopMetal1", 1602.640, 850.0],
+  ["TopMetal1", 1602.640, 1050.0],
+  ["TopMetal1", 1602.640, 1250.0],
+  ["TopMetal1", 1678.240, 50.0],
+  ["TopMetal1", 1678.240, 250.0],
+  ["TopMetal1", 1678.240, 450.0],
+  ["TopMetal1", 1678.240, 650.0],
+  ["TopMetal1", 1678.240, 850.0],
+  ["TopMetal1", 1678.240, 1050.0],
+  ["TopMetal1", 1678.240, 1250.0],
+  ["TopMetal1", 1753.840, 50.0],
+  ["TopMetal1", 1753.840, 250.0],
+  ["TopMetal1", 1753.840, 450.0],
+  ["TopMetal1", 1753.840, 650.0],
+  ["TopMetal1", 1753.840, 850.0],
+  ["TopMetal1", 1753.840, 1050.0],
+  ["TopMetal1", 1753.840, 1250.0],
+  ["TopMetal1", 1829.440, 50.0],
+  ["TopMetal1", 1829.440, 250.0],
+  ["TopMetal1", 1829.440, 450.0],
+  ["TopMetal1", 1829.440, 650.0],
+  ["TopMetal1", 1829.440, 850.0],
+  ["TopMetal1", 1829.440, 1050.0],
+  ["TopMetal1", 1829.440, 1250.0],
 ]
 # 150 crossings of 25 straps
 sources.VSS = [
-  ["TopMetal1", 43.720, 150.0],
-  ["TopMetal1", 43.720, 350.0],
-  ["TopMetal1", 43.720, 550.0],
-  ["TopMetal1", 43.720, 750.0],
-  ["TopMetal1", 43.720, 950.0],
-  ["TopMetal1", 43.720, 1150.0],
-  ["TopMetal1", 119.320, 150.0],
-  ["TopMetal1", 119.320, 350.0],
-  ["TopMetal1", 119.320, 550.0],
-  ["TopMetal1", 119.320, 750.0],
-  ["TopMetal1", 119.320, 950.0],
-  ["TopMetal1", 119.320, 1150.0],
-  ["TopMetal1", 194.920, 150.0],
-  ["TopMetal1", 194.920, 350.0],
-  ["TopMetal1", 194.920, 550.0],
-  ["TopMetal1", 194.920, 750.0],
-  ["TopMetal1", 194.920, 950.0],
-  ["TopMetal1", 194.920, 1150.0],
-  ["TopMetal1", 270.520, 150.0],
-  ["TopMetal1", 270.520, 350.0],
-  ["TopMetal1", 270.520, 550.0],
-  ["TopMetal1", 270.520, 750.0],
-  ["TopMetal1", 270.520, 950.0],
-  ["TopMetal1", 270.520, 1150.0],
-  ["TopMetal1", 346.120, 150.0],
-  ["TopMetal1", 346.120, 350.0],
-  ["TopMetal1", 346.120, 550.0],
-  ["TopMetal1", 346.120, 750.0],
-  ["TopMetal1", 346.120, 950.0],
-  ["TopMetal1", 346.120, 1150.0],
-  ["TopMetal1", 421.720, 150.0],
-  ["TopMetal1", 421.720, 350.0],
-  ["TopMetal1", 421.720, 550.0],
-  ["TopMetal1", 421.720, 750.0],
-  ["TopMetal1", 421.720, 950.0],
-  ["TopMetal1", 421.720, 1150.0],
-  ["TopMetal1", 497.320, 150.0],
-  ["TopMetal1", 497.320, 350.0],
-  ["TopMetal1", 497.320, 550.0],
-  ["TopMetal1", 497.320, 750.0],
-  ["TopMetal1", 497.320, 950.0],
-  ["TopMetal1", 497.320, 1150.0],
-  ["TopMetal1", 572.920, 150.0],
-  ["TopMetal1", 572.920, 350.0],
-  ["TopMetal1", 572.920, 550.0],
-  ["TopMetal1", 572.920, 750.0],
-  ["TopMetal1", 572.920, 950.0],
-  ["TopMetal1", 572.920, 1150.0],
-  ["TopMetal1", 648.520, 150.0],
-  ["TopMetal1", 648.520, 350.0],
-  ["TopMetal1", 648.520, 550.0],
-  ["TopMetal1", 648.520, 750.0],
-  ["TopMetal1", 648.520, 950.0],
-  ["TopMetal1", 648.520, 1150.0],
-  ["TopMetal1", 724.120, 150.0],
-  ["TopMetal1", 724.120, 350.0],
-  ["TopMetal1", 724.120, 550.0],
-  ["TopMetal1", 724.120, 750.0],
-  ["TopMetal1", 724.120, 950.0],
-  ["TopMetal1", 724.120, 1150.0],
-  ["TopMetal1", 799.720, 150.0],
-  ["TopMetal1", 799.720, 350.0],
-  ["TopMetal1", 799.720, 550.0],
-  ["TopMetal1", 799.720, 750.0],
-  ["TopMetal1", 799.720, 950.0],
-  ["TopMetal1", 799.720, 1150.0],
-  ["TopMetal1", 875.320, 150.0],
-  ["TopMetal1", 875.320, 350.0],
-  ["TopMetal1", 875.320, 550.0],
-  ["TopMetal1", 875.320, 750.0],
-  ["TopMetal1", 875.320, 950.0],
-  ["TopMetal1", 875.320, 1150.0],
-  ["TopMetal1", 950.920, 150.0],
-  ["TopMetal1", 950.920, 350.0],
-  ["TopMetal1", 950.920, 550.0],
-  ["TopMetal1", 950.920, 750.0],
-  ["TopMetal1", 950.920, 950.0],
-  ["TopMetal1", 950.920, 1150.0],
-  ["TopMetal1", 1026.520, 150.0],
-  ["TopMetal1", 1026.520, 350.0],
-  ["TopMetal1", 1026.520, 550.0],
-  ["TopMetal1", 1026.520, 750.0],
-  ["TopMetal1", 1026.520, 950.0],
-  ["TopMetal1", 1026.520, 1150.0],
-  ["TopMetal1", 1102.120, 150.0],
-  ["TopMetal1", 1102.120, 350.0],
-  ["TopMetal1", 1102.120, 550.0],
-  ["TopMetal1", 1102.120, 750.0],
-  ["TopMetal1", 1102.120, 950.0],
-  ["TopMetal1", 1102.120, 1150.0],
-  ["TopMetal1", 1177.720, 150.0],
-  ["TopMetal1", 1177.720, 350.0],
-  ["TopMetal1", 1177.720, 550.0],
-  ["TopMetal1", 1177.720, 750.0],
-  ["TopMetal1", 1177.720, 950.0],
-  ["TopMetal1", 1177.720, 1150.0],
-  ["TopMetal1", 1253.320, 150.0],
-  ["TopMetal1", 1253.320, 350.0],
-  ["TopMetal1", 1253.320, 550.0],
-  ["TopMetal1", 1253.320, 750.0],
-  ["TopMetal1", 1253.320, 950.0],
-  ["TopMetal1", 1253.320, 1150.0],
-  ["TopMetal1", 1328.920, 150.0],
-  ["TopMetal1", 1328.920, 350.0],
-  ["TopMetal1", 1328.920, 550.0],
-  ["TopMetal1", 1328.920, 750.0],
-  ["TopMetal1", 1328.920, 950.0],
-  ["TopMetal1", 1328.920, 1150.0],
-  ["TopMetal1", 1404.520, 150.0],
-  ["TopMetal1", 1404.520, 350.0],
-  ["TopMetal1", 1404.520, 550.0],
-  ["TopMetal1", 1404.520, 750.0],
-  ["TopMetal1", 1404.520, 950.0],
-  ["TopMetal1", 1404.520, 1150.0],
-  ["TopMetal1", 1480.120, 150.0],
-  ["TopMetal1", 1480.120, 350.0],
-  ["TopMetal1", 1480.120, 550.0],
-  ["TopMetal1", 1480.120, 750.0],
-  ["TopMetal1", 1480.120, 950.0],
-  ["TopMetal1", 1480.120, 1150.0],
-  ["TopMetal1", 1555.720, 150.0],
-  ["TopMetal1", 1555.720, 350.0],
-  ["TopMetal1", 1555.720, 550.0],
-  ["TopMetal1", 1555.720, 750.0],
-  ["TopMetal1", 1555.720, 950.0],
-  ["TopMetal1", 1555.720, 1150.0],
-  ["TopMetal1", 1631.320, 150.0],
-  ["TopMetal1", 1631.320, 350.0],
-  ["TopMetal1", 1631.320, 550.0],
-  ["TopMetal1", 1631.320, 750.0],
-  ["TopMetal1", 1631.320, 950.0],
-  ["TopMetal1", 1631.320, 1150.0],
-  ["TopMetal1", 1706.920, 150.0],
-  ["TopMetal1", 1706.920, 350.0],
-  ["TopMetal1", 1706.920, 550.0],
-  ["TopMetal1", 1706.920, 750.0],
-  ["TopMetal1", 1706.920, 950.0],
-  ["TopMetal1", 1706.920, 1150.0],
-  ["TopMetal1", 1782.520, 150.0],
-  ["TopMetal1", 1782.520, 350.0],
-  ["TopMetal1", 1782.520, 550.0],
-  ["TopMetal1", 1782.520, 750.0],
-  ["TopMetal1", 1782.520, 950.0],
-  ["TopMetal1", 1782.520, 1150.0],
-  ["TopMetal1", 1858.120, 150.0],
-  ["TopMetal1", 1858.120, 350.0],
-  ["TopMetal1", 1858.120, 550.0],
-  ["TopMetal1", 1858.120, 750.0],
-  ["TopMetal1", 1858.120, 950.0],
-  ["TopMetal1", 1858.120, 1150.0],
+  ["TopMetal1", 52.840, 150.0],
+  ["TopMetal1", 52.840, 350.0],
+  ["TopMetal1", 52.840, 550.0],
+  ["TopMetal1", 52.840, 750.0],
+  ["TopMetal1", 52.840, 950.0],
+  ["TopMetal1", 52.840, 1150.0],
+  ["TopMetal1", 128.440, 150.0],
+  ["TopMetal1", 128.440, 350.0],
+  ["TopMetal1", 128.440, 550.0],
+  ["TopMetal1", 128.440, 750.0],
+  ["TopMetal1", 128.440, 950.0],
+  ["TopMetal1", 128.440, 1150.0],
+  ["TopMetal1", 204.040, 150.0],
+  ["TopMetal1", 204.040, 350.0],
+  ["TopMetal1", 204.040, 550.0],
+  ["TopMetal1", 204.040, 750.0],
+  ["TopMetal1", 204.040, 950.0],
+  ["TopMetal1", 204.040, 1150.0],
+  ["TopMetal1", 279.640, 150.0],
+  ["TopMetal1", 279.640, 350.0],
+  ["TopMetal1", 279.640, 550.0],
+  ["TopMetal1", 279.640, 750.0],
+  ["TopMetal1", 279.640, 950.0],
+  ["TopMetal1", 279.640, 1150.0],
+  ["TopMetal1", 355.240, 150.0],
+  ["TopMetal1", 355.240, 350.0],
+  ["TopMetal1", 355.240, 550.0],
+  ["TopMetal1", 355.240, 750.0],
+  ["TopMetal1", 355.240, 950.0],
+  ["TopMetal1", 355.240, 1150.0],
+  ["TopMetal1", 430.840, 150.0],
+  ["TopMetal1", 430.840, 350.0],
+  ["TopMetal1", 430.840, 550.0],
+  ["TopMetal1", 430.840, 750.0],
+  ["TopMetal1", 430.840, 950.0],
+  ["TopMetal1", 430.840, 1150.0],
+  ["TopMetal1", 506.440, 150.0],
+  ["TopMetal1", 506.440, 350.0],
+  ["TopMetal1", 506.440, 550.0],
+  ["TopMetal1", 506.440, 750.0],
+  ["TopMetal1", 506.440, 950.0],
+  ["TopMetal1", 506.440, 1150.0],
+  ["TopMetal1", 582.040, 150.0],
+  ["TopMetal1", 582.040, 350.0],
+  ["TopMetal1", 582.040, 550.0],
+  ["TopMetal1", 582.040, 750.0],
+  ["TopMetal1", 582.040, 950.0],
+  ["TopMetal1", 582.040, 1150.0],
+  ["TopMetal1", 657.640, 150.0],
+  ["TopMetal1", 657.640, 350.0],
+  ["TopMetal1", 657.640, 550.0],
+  ["TopMetal1", 657.640, 750.0],
+  ["TopMetal1", 657.640, 950.0],
+  ["TopMetal1", 657.640, 1150.0],
+  ["TopMetal1", 733.240, 150.0],
+  ["TopMetal1", 733.240, 350.0],
+  ["TopMetal1", 733.240, 550.0],
+  ["TopMetal1", 733.240, 750.0],
+  ["TopMetal1", 733.240, 950.0],
+  ["TopMetal1", 733.240, 1150.0],
+  ["TopMetal1", 808.840, 150.0],
+  ["TopMetal1", 808.840, 350.0],
+  ["TopMetal1", 808.840, 550.0],
+  ["TopMetal1", 808.840, 750.0],
+  ["TopMetal1", 808.840, 950.0],
+  ["TopMetal1", 808.840, 1150.0],
+  ["TopMetal1", 884.440, 150.0],
+  ["TopMetal1", 884.440, 350.0],
+  ["TopMetal1", 884.440, 550.0],
+  ["TopMetal1", 884.440, 750.0],
+  ["TopMetal1", 884.440, 950.0],
+  ["TopMetal1", 884.440, 1150.0],
+  ["TopMetal1", 960.040, 150.0],
+  ["TopMetal1", 960.040, 350.0],
+  ["TopMetal1", 960.040, 550.0],
+  ["TopMetal1", 960.040, 750.0],
+  ["TopMetal1", 960.040, 950.0],
+  ["TopMetal1", 960.040, 1150.0],
+  ["TopMetal1", 1035.640, 150.0],
+  ["TopMetal1", 1035.640, 350.0],
+  ["TopMetal1", 1035.640, 550.0],
+  ["TopMetal1", 1035.640, 750.0],
+  ["TopMetal1", 1035.640, 950.0],
+  ["TopMetal1", 1035.640, 1150.0],
+  ["TopMetal1", 1111.240, 150.0],
+  ["TopMetal1", 1111.240, 350.0],
+  ["TopMetal1", 1111.240, 550.0],
+  ["TopMetal1", 1111.240, 750.0],
+  ["TopMetal1", 1111.240, 950.0],
+  ["TopMetal1", 1111.240, 1150.0],
+  ["TopMetal1", 1186.840, 150.0],
+  ["TopMetal1", 1186.840, 350.0],
+  ["TopMetal1", 1186.840, 550.0],
+  ["TopMetal1", 1186.840, 750.0],
+  ["TopMetal1", 1186.840, 950.0],
+  ["TopMetal1", 1186.840, 1150.0],
+  ["TopMetal1", 1262.440, 150.0],
+  ["TopMetal1", 1262.440, 350.0],
+  ["TopMetal1", 1262.440, 550.0],
+  ["TopMetal1", 1262.440, 750.0],
+  ["TopMetal1", 1262.440, 950.0],
+  ["TopMetal1", 1262.440, 1150.0],
+  ["TopMetal1", 1338.040, 150.0],
+  ["TopMetal1", 1338.040, 350.0],
+  ["TopMetal1", 1338.040, 550.0],
+  ["TopMetal1", 1338.040, 750.0],
+  ["TopMetal1", 1338.040, 950.0],
+  ["TopMetal1", 1338.040, 1150.0],
+  ["TopMetal1", 1413.640, 150.0],
+  ["TopMetal1", 1413.640, 350.0],
+  ["TopMetal1", 1413.640, 550.0],
+  ["TopMetal1", 1413.640, 750.0],
+  ["TopMetal1", 1413.640, 950.0],
+  ["TopMetal1", 1413.640, 1150.0],
+  ["TopMetal1", 1489.240, 150.0],
+  ["TopMetal1", 1489.240, 350.0],
+  ["TopMetal1", 1489.240, 550.0],
+  ["TopMetal1", 1489.240, 750.0],
+  ["TopMetal1", 1489.240, 950.0],
+  ["TopMetal1", 1489.240, 1150.0],
+  ["TopMetal1", 1564.840, 150.0],
+  ["TopMetal1", 1564.840, 350.0],
+  ["TopMetal1", 1564.840, 550.0],
+  ["TopMetal1", 1564.840, 750.0],
+  ["TopMetal1", 1564.840, 950.0],
+  ["TopMetal1", 1564.840, 1150.0],
+  ["TopMetal1", 1640.440, 150.0],
+  ["TopMetal1", 1640.440, 350.0],
+  ["TopMetal1", 1640.440, 550.0],
+  ["TopMetal1", 1640.440, 750.0],
+  ["TopMetal1", 1640.440, 950.0],
+  ["TopMetal1", 1640.440, 1150.0],
+  ["TopMetal1", 1716.040, 150.0],
+  ["TopMetal1", 1716.040, 350.0],
+  ["TopMetal1", 1716.040, 550.0],
+  ["TopMetal1", 1716.040, 750.0],
+  ["TopMetal1", 1716.040, 950.0],
+  ["TopMetal1", 1716.040, 1150.0],
+  ["TopMetal1", 1791.640, 150.0],
+  ["TopMetal1", 1791.640, 350.0],
+  ["TopMetal1", 1791.640, 550.0],
+  ["TopMetal1", 1791.640, 750.0],
+  ["TopMetal1", 1791.640, 950.0],
+  ["TopMetal1", 1791.640, 1150.0],
+  ["TopMetal1", 1867.240, 150.0],
+  ["TopMetal1", 1867.240, 350.0],
+  ["TopMetal1", 1867.240, 550.0],
+  ["TopMetal1", 1867.240, 750.0],
+  ["TopMetal1", 1867.240, 950.0],
+  ["TopMetal1", 1867.240, 1150.0],
 ]
 
 [[mode]]
