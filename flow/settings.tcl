@@ -41,7 +41,8 @@ set corridor 80.0
 set back_gap 20.0
 set least_middle_gap 60.0
 set west_share 0.65
-set row_gap 1.0
+# Cut rows within 2.5 um of an SRAM's pin edge: its NWell reaches 0.225 um past the edge and a row's 0.39 um, and PWell between them needs 1.8 um (NW.b1)
+set row_gap 2.5
 
 # Macro slots as block, row from the south, column from the west, orientation and instance path
 set macro_slots {
