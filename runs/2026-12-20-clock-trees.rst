@@ -95,3 +95,50 @@ SRAM's pin takes the clock from a tree net 0.15 ns earlier, and
 ``u_cal.u_bank3`` shares it. The routed netlist then proved equivalent to the
 RTL in about a minute, and the twelve SRAMs lead the registers' mean by 0.15
 to 0.21 ns at the slow corner and by 0.05 to 0.11 ns at the fast one.
+
+Longer spans between buffers
+----------------------------
+
+A core sized for 49.5% instead of 50% (the cells had filled 50.03% of the
+placeable area, over the utilization check's limit) gave a placement on
+which the same settings built a tree of 18 to 19 levels, 2.74 to 2.88 ns,
+and the routed layout reached 3.34 ns at ``u_col_fft.u_twiddle_2``. The
+path there went through nineteen ``buf_4`` and ``buf_8`` stages of 0.11 to
+0.25 ns, each no more than 300 um from the last. A stage costs about
+0.15 ns, while 500 um of Metal4 or Metal5 adds under 10 ps at these loads,
+so the spans were the cause. On that placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffers, longest span
+     - Depth
+     - Latency of ``clk`` (ns)
+     - Skew (ps)
+     - Slew at a register (ps)
+   * - ``buf_4`` to ``buf_16``, 300 um
+     - 18 to 19
+     - 2.74 to 2.88
+     - 144
+     - 168
+   * - ``buf_4`` to ``buf_16``, 600 um
+     - 7 to 8
+     - 1.62 to 1.72
+     - 103
+     - 156
+   * - ``buf_4`` to ``buf_16``, 1,000 um
+     - 7 to 8
+     - 1.62 to 1.73
+     - 103
+     - 155
+   * - ``buf_8`` and ``buf_16``, 600 um
+     - 8 to 9
+     - 1.63 to 1.72
+     - 96
+     - 126
+
+The flow takes the last. After routing, ``make check-clock-latency`` reads
+1.82 ns at worst and 1.68 ns on average for ``clk`` and 0.73 ns for
+``hclk`` at the slow corner, and the SRAMs lead the registers' mean by up to
+0.32 ns before routing and 0.37 ns after it. Three of them take their clock
+through a buffer at their pin.
