@@ -137,12 +137,14 @@ picture-routed: $(BUILD)/final.stamp
 	@echo "Picture in runs/feldspar_bf_routed.png"
 
 # Whole sign-off: the flow to GDS and the views, one sign-off run, then the project's own checks
+# SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv, which the record check compares with later.
 # The run's verdict decides after the checks have run, so that one failure does not hide the others.
 SIGNOFF_OUT := build/signoff/feldspar_bf-$(REV)
 SIGNOFF_CHECKS := check-scan check-xprop check-clock-latency check-utilization
+SIGNOFF_ARGS ?=
 signoff: views
 	@echo "Sign-off run, log in $(BUILD)/signoff.log"
-	signoff run signoff/feldspar_bf.toml -D rev=$(REV) > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status
+	signoff run signoff/feldspar_bf.toml -D rev=$(REV) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status
 	@grep -E "^(PASS|FAIL|OPEN|N/A|ERROR|SIGNOFF)" $(BUILD)/signoff.log || tail -20 $(BUILD)/signoff.log
 	@failed=0; for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); done; \
 	  echo "Own checks: $$failed of $(words $(SIGNOFF_CHECKS)) failed"; \
