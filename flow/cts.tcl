@@ -12,7 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 set sram_pins {}
 foreach inst [macro_insts $block $macro_master] {
   set iterm [$inst findITerm $sram_clock_pin]
-  dict set sram_pins [$inst getName] [list $iterm [$iterm getNet]]
+  dict set sram_pins [$inst getName] $iterm
   $iterm disconnect
 }
 puts "Took [dict size $sram_pins] SRAM clock pins off the clock"
@@ -32,8 +32,7 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set mean [mean_clock_arrival clk slow]
-dict for {name entry} $sram_pins {
-  lassign $entry iterm root_net
+dict for {name iterm} $sram_pins {
   set net [clock_net_for_macro $block $iterm [expr {round($sram_search_radius * $dbu)}] $cts_cluster_size $mean $sram_clock_lead \
     $sram_clock_buffer $sram_buffer_delay]
   $iterm connect $net

@@ -3,7 +3,6 @@
 source flow/common.tcl
 open_stage global_route 1
 set_dont_use $dont_use_cells
-set block [ord::get_db_block]
 
 # Route on the global guides; the router cures antennas at its end
 detailed_route -output_drc $build_dir/reports/route_drc.rpt {*}[route_options]

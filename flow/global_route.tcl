@@ -3,7 +3,6 @@
 source flow/common.tcl
 open_stage cts 1
 set_dont_use $dont_use_cells
-set block [ord::get_db_block]
 
 before_global_route
 
