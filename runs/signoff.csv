@@ -1,0 +1,16 @@
+name,figure,value
+feldspar_bf-base,bench_cycles_per_frame,1024
+feldspar_bf-base,bench_first_beam_latency,1126
+feldspar_bf-base,cell_area_um2,883700
+feldspar_bf-base,core_area_um2,2.3203e+06
+feldspar_bf-base,die_area_um2,2.37267e+06
+feldspar_bf-base,excepted_endpoints,326
+feldspar_bf-base,exceptions,14
+feldspar_bf-base,hold_slack_ns,0.070558
+feldspar_bf-base,max_delays_ns,7.18
+feldspar_bf-base,period_ns,7.1806
+feldspar_bf-base,power_mw,33.0707
+feldspar_bf-base,setup_slack_ns,0.322517
+feldspar_bf-base,synth_cells,44293
+feldspar_bf-base,timed_endpoints,30063
+feldspar_bf-base,wire_length_um,2.478e+06
