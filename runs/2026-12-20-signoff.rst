@@ -131,7 +131,7 @@ No endpoint fails, so every TNS is 0.
    * - Clock skew, port skew, clock slew at typical (sign-off)
      - 0.229 ns, 0.162 ns, 56 ps
    * - SRAM clock pins against the registers' mean
-     - up to 0.32 ns early at the slow corner, the last 0.05 ns late
+     - 0.27 ns early to 0.02 ns late before routing, up to 0.32 ns early after it (slow corner)
    * - Wire, vias, router markers
      - 2,477,998 um (none on Metal1, TopMetal1 or TopMetal2), 397,878, 0
    * - DRC, LVS, antenna
