@@ -9,9 +9,10 @@ that no run has measured yet is marked as open rather than estimated.
 Outline
 -------
 
-The figures come from the placement run at 32 zones
-(``runs/2026-12-20-placement-zones-32.rst``, commit 21f3e82). The outline is
-sized from the cell area, so it moves when the netlist grows.
+The outline was fixed at RTL freeze (commit 01150ae) from the base netlist.
+The figures come from the signed-off layout (``runs/2026-12-20-signoff.rst``,
+commit 9956b7e), whose outline equals that of the placement run at 32 zones
+(``runs/2026-12-20-placement-zones-32.rst``). The final revision keeps it.
 
 .. list-table::
    :header-rows: 1
@@ -83,17 +84,17 @@ Clocks
    * - ``clk``
      - 7.1806 ns (139.264 MHz); 40 ns in scan shift
      - Datapath, all SRAMs, register file, zone table
-     - open: the layout is not yet routed
+     - 1.761 ns worst, 1.597 ns mean
    * - ``hclk``
      - 20 ns (50 MHz), asynchronous to ``clk``; 40 ns in scan shift
      - AHB-Lite slave and its half of the bridge
-     - open: the layout is not yet routed
+     - 0.731 ns worst
 
 The insertion delay is the worst rising arrival at a register or SRAM clock
 pin, after the port, at the slow corner with the routed parasitics. Its limit
 is 3.0 ns for each clock. ``make check-clock-latency`` measures it once
-``make final`` has written the routed layout, and the figure goes into the
-table with the name of that run.
+``make final`` has written the routed layout. The figures above come from
+the signed-off layout (``runs/2026-12-20-signoff.rst``, commit 9956b7e).
 
 Port budgets
 ------------
@@ -199,7 +200,8 @@ yours; the block puts nothing on it.
      - Measured
    * - Block's own static drop on each rail, from the feed points above
      - 3% of the supply (36 mV)
-     - open: needs the routed layout and the workload's power
+     - ``VDD`` 0.11% (1.33 mV), ``VSS`` 0.09% (1.05 mV) at 33.07 mW of
+       workload power (``runs/2026-12-20-signoff.rst``)
 
 In a hierarchy the drops of the levels add: the 3% covers the block from
 its TopMetal1 straps down to the cells, and the drop of your grid down to
@@ -208,8 +210,10 @@ the feed points comes on top of it.
 Views
 -----
 
-The flow writes each view into ``build/flow``; the constraints are
-committed.
+The flow writes each view into ``build/base/views`` (``make views``); the
+constraints are committed. Each corner's Liberty view is written in an
+OpenROAD session of its own, so that the fast view carries the fast
+clock-to-output delays.
 
 .. list-table::
    :header-rows: 1
@@ -218,27 +222,26 @@ committed.
      - File
      - Built by
    * - GDS
-     - ``build/flow/final/feldspar_bf.gds``
-     - ``make gds``
+     - ``build/base/views/feldspar_bf.gds``
+     - ``make views``
    * - DEF
-     - ``build/flow/final/feldspar_bf.def``
+     - ``build/base/final/feldspar_bf.def``
      - ``make final``
    * - Netlist
-     - ``build/flow/final/feldspar_bf.v``
-     - ``make final``
-   * - SPEF, nominal and per corner
-     - ``build/flow/final/feldspar_bf.spef``, ``feldspar_bf_slow.spef``,
-       ``feldspar_bf_fast.spef``
-     - ``make final``
+     - ``build/base/views/feldspar_bf.v``
+     - ``make netlist``
+   * - SPEF, slow and fast
+     - ``build/base/views/feldspar_bf_slow.spef``, ``feldspar_bf_fast.spef``
+     - ``make spef``
    * - SDC, functional and scan shift
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
      - committed
    * - LEF abstract
-     - open
-     - not yet built
+     - ``build/base/views/feldspar_bf.lef``
+     - ``make lef``
    * - Liberty, one per corner
-     - open
-     - not yet built
+     - ``build/base/views/feldspar_bf_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``make lib``
 
 Test
 ----
@@ -260,7 +263,7 @@ Test
 Shift at 25 MHz (40 ns) on both clocks, with ``rst_n`` and ``hresetn`` held
 high. Each chain stays inside one clock domain, and each synchronizer's two
 flops follow each other in their chain. The chain lengths come from the
-flow's stitching report (``build/flow/scan_chains.tsv``) of the same run.
+flow's stitching report (``build/base/scan_chains.tsv``) of the same run.
 
 .. list-table::
    :header-rows: 1
