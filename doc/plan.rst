@@ -489,6 +489,14 @@ the row transform, which hold about half of the cells, and an east band of
        edge.
      - full height
 
+The RTL was frozen at commit 01150ae. The outline above, derived from the base
+netlist at that commit, is the frozen outline: die 1,884.96 by 1,258.74 um,
+core 1,865.76 by 1,243.62 um, a 3:2 rectangle. The flow sizes the core for
+49.5% rather than exactly 50%, so that rounding to whole rows and sites cannot
+take the cells over half of the placeable area; the signed-off layout
+(``runs/2026-12-20-signoff.rst``) has 49.2%. Later RTL changes need a reason
+from a report, a review or a failing test.
+
 The floorplan script (``flow/floorplan.tcl``) finds the macros by master name
 and instance path and places them from the die size, so the final revision
 reuses it unchanged.
