@@ -23,7 +23,7 @@ TB_RUNS := \
 
 TB_SOURCES := tb/files.f $(wildcard rtl/*.sv tb/*.sv tb/models/*.v)
 
-.PHONY: sim sim-poppy
+.PHONY: sim sim-team
 
 $(TB_BINARY): $(TB_SOURCES)
 	@mkdir -p $(TB_BUILD)
@@ -54,7 +54,7 @@ sim: $(TB_BINARY)
 
 # The same runs in the team simulator; the tools include gives SIM_BENCH, its
 # command line up to the plusargs
-sim-poppy:
+sim-team:
 	@if [ -z "$(SIM_BENCH)" ]; then echo "tb: SIM_BENCH is not set; include the tools make include"; exit 1; fi
 	@mkdir -p $(TB_BUILD)/team
 	@failed=0; \

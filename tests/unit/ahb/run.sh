@@ -30,7 +30,7 @@ LIST
 for seed in $seeds; do
   echo "== ahb unit bench, seed $seed"
   status=0
-  poppy sim -f files.f --top ahb_tb --seed "$seed" --timescale 1ns/100fs -nospecify 2>&1 | tee "seed_$seed.log" || status=$?
+  "$root/tools/unit_sim.sh" ahb_tb 1ns/100fs "$seed" @files.f 2>&1 | tee "seed_$seed.log" || status=$?
   if [ "$status" -ne 0 ] || ! grep -q '^PASS$' "seed_$seed.log"; then
     echo "== seed $seed FAILED"
     exit 1

@@ -34,7 +34,7 @@ for seed in $seeds; do
   echo "fft: seed $seed, reference"
   python3 "$here/reference.py" "$run" --seed "$seed"
   echo "fft: seed $seed, simulation"
-  poppy sim --timescale 1ns/1ps --top tb_fft "${rtl[@]}" "$here/tb_fft.sv" +dir="$run" | tee "$run/sim.log"
+  "$here/../../../tools/unit_sim.sh" tb_fft 1ns/1ps 1 "${rtl[@]}" "$here/tb_fft.sv" +dir="$run" | tee "$run/sim.log"
   grep -q "^tb: PASS" "$run/sim.log"
   echo "fft: seed $seed, timing"
   python3 "$here/check_timing.py" "$run"
