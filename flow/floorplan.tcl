@@ -71,26 +71,22 @@ set column_w [expr {2 * $macro_w + $column_gap}]
 set south_h [expr {4 * $macro_h + 2 * $corridor + $back_gap}]
 set north_h [expr {2 * $macro_h + $corridor}]
 
-# Keep-outs: side halos along each macro row, the gap inside each row, the back gap, and the halos facing the middle gap
-set keepout_area [expr {6 * $macro_h * (2 * $halo + $column_gap) + ($column_w + 2 * $halo) * ($back_gap + 2 * $halo)}]
-set macro_area [expr {12 * $macro_w * $macro_h}]
-
-# Derive the core from the cell area at the target utilization
-set core_area [expr {$cell_area / $target_utilization + $macro_area + $keepout_area}]
-set core_h [expr {sqrt($core_area / $aspect_ratio)}]
+# Take the frozen outline and check that the macro column fits it
+set core_w [expr {$die_width - 2 * $core_margin_x}]
+set core_h [expr {$die_height - 2 * $core_margin_y}]
 set least_h [expr {$south_h + $north_h + 2 * $halo + $least_middle_gap}]
 if {$core_h < $least_h} {
-  puts "Core height raised from [format %.1f $core_h] um to the macro column's [format %.1f $least_h] um"
-  set core_h $least_h
+  error [format "core height %.2f um is below the macro column's %.2f um" $core_h $least_h]
 }
-set core_h [snap_up $core_h $row_height]
-set core_w [snap_up [expr {$core_h * $aspect_ratio}] $site_width]
-set die_w [expr {$core_w + 2 * $core_margin_x}]
-set die_h [expr {$core_h + 2 * $core_margin_y}]
-puts [format "Cell area after scan swap %.0f um2, macros %.0f um2, keep-outs %.0f um2" $cell_area $macro_area $keepout_area]
-puts [format "Core %.2f x %.2f um, die %.2f x %.2f um" $core_w $core_h $die_w $die_h]
+foreach {size grid} [list $core_h $row_height $core_w $site_width] {
+  if {abs($size / $grid - round($size / $grid)) > 1e-6} {
+    error "core size $size um is off the $grid um grid"
+  }
+}
+puts [format "Cell area after scan swap %.0f um2" $cell_area]
+puts [format "Core %.2f x %.2f um, die %.2f x %.2f um" $core_w $core_h $die_width $die_height]
 
-initialize_floorplan -die_area [list 0 0 $die_w $die_h] \
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_w}] [expr {$core_margin_y + $core_h}]] \
   -site $site
 
@@ -167,7 +163,7 @@ proc bus_terms {block base} {
   }
   lmap term [lsort -integer -index 0 $terms] { lindex $term 1 }
 }
-set die_mid_y [expr {$die_h / 2}]
+set die_mid_y [expr {$die_height / 2}]
 foreach {edge part bases} $pin_groups {
   set names {}
   foreach base $bases {
@@ -178,12 +174,12 @@ foreach {edge part bases} $pin_groups {
     west - east {
       set pitch $pin_pitch_horizontal
       set start [expr {[snap_up [expr {$die_mid_y - $pitch * ($count - 1) / 2}] $track_pitch_y]}]
-      set x [expr {$edge eq "west" ? 0.5 : $die_w - 0.5}]
+      set x [expr {$edge eq "west" ? 0.5 : $die_width - 0.5}]
     }
     north {
       set pitch [expr {floor(($column_x - $halo - $x0 - 40.0) / ($count - 1) / $track_pitch_x) * $track_pitch_x}]
       set start [snap_up [expr {$x0 + 20.0}] $track_pitch_x]
-      set y [expr {$die_h - 0.5}]
+      set y [expr {$die_height - 0.5}]
     }
     south {
       set pitch $pin_pitch_vertical

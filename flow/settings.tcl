@@ -30,9 +30,9 @@ set func_sdc constraints/func.sdc
 set threads $::env(FLOW_THREADS)
 
 # Floorplan sizes in um
-# Aim half a point under the 50% limit: the keep-outs that the core is sized with miss about 1,100 um2 of cut rows beside the macros
-set target_utilization 0.495
-set aspect_ratio 1.5
+# The outline was frozen with the base netlist at 49.5% utilization and a 3:2 core, and both revisions keep it
+set die_width 1884.96
+set die_height 1258.74
 set core_margin_x 9.60
 set core_margin_y 7.56
 set halo 20.0

@@ -145,9 +145,20 @@ dict for {name box} $regions {
 }
 set util [expr {100.0 * $used_total / $free_total}]
 puts [format "Core utilization %.1f%%" $util]
-if {abs($util - 100.0 * $target_utilization) > 3.0} {
-  fail [format "core utilization %.1f%% is off the target of %.0f%%" $util [expr {100.0 * $target_utilization}]]
+
+# Frozen outline
+lassign [box_of [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+set die_size [list [um [expr {$die_x1 - $die_x0}]] [um [expr {$die_y1 - $die_y0}]]]
+if {abs([lindex $die_size 0] - $die_width) > 1e-3 || abs([lindex $die_size 1] - $die_height) > 1e-3} {
+  fail [format "die is %.2f x %.2f um, the frozen outline is %.2f x %.2f um" {*}$die_size $die_width $die_height]
 }
+set core_expected [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+foreach have [list $core_x0 $core_y0 $core_x1 $core_y1] want $core_expected {
+  if {abs([um $have] - $want) > 1e-3} {
+    fail [format "core box edge at %.3f um, the frozen outline has %.3f um" [um $have] $want]
+  }
+}
+puts [format "Die %.2f x %.2f um" {*}$die_size]
 
 # Pin sides and parts of each edge
 lassign [box_of [$block getDieArea]] die_x0 die_y0 die_x1 die_y1

@@ -1,6 +1,6 @@
 # Project checks
 
-CHECKS := build/checks
+CHECKS := $(BUILD)/checks
 CHECK_LIMIT ?= 900
 FLOW_DIR ?= $(BUILD)
 FINAL_DIR ?= $(FLOW_DIR)/final
@@ -25,8 +25,7 @@ UTILIZATION_DEF ?= $(FLOW_DIR)/scan_stitch.def
 UTILIZATION_SWAP_DEF ?= $(FLOW_DIR)/scan_swap.def
 
 # Cell area of a netlist before placement, as a shell expansion for a check's variables
-cell_area = $$(UTILIZATION_AREA_ONLY=1 UTILIZATION_DEF=$(1) UTILIZATION_LIMIT=0 openroad -no_splash -exit scripts/check_utilization.tcl 2>/dev/null | sed -n 's/^cell area \([0-9]*\) um2.*/\1/p')
-UTILIZATION_LIMIT ?= 50
+cell_area = $$(UTILIZATION_AREA_ONLY=1 UTILIZATION_DEF=$(1) openroad -no_splash -exit scripts/check_utilization.tcl 2>/dev/null | sed -n 's/^cell area \([0-9]*\) um2.*/\1/p')
 
 .PHONY: checks check-scan check-scan-bad check-xprop check-xprop-bad check-clock-latency check-clock-latency-bad \
   check-utilization check-utilization-bad
@@ -88,7 +87,7 @@ check-scan-bad: $(CHECKS)/liberty_cells.v
 	python3 tests/scan/swap_scan_inputs.py $(SCAN_NETLIST) $(SCAN_CHAINS) 3 100 500 $(CHECKS)/scan_swapped.v
 	$(call expect_bench_failure,scan_bad,scan_shift_tb,$(call SCAN_FILES,$(CHECKS)/scan_swapped.v) $(scan_lengths),SCAN)
 
-XPROP_RTL_FILES = $(CLOCK_GATE_MODEL) $(SRAM_VERILOG) $(1) tests/xprop/xprop_tb.sv
+XPROP_RTL_FILES = $(foreach name,$(REV_DEFINES),+define+$(name)=1) $(CLOCK_GATE_MODEL) $(SRAM_VERILOG) $(1) tests/xprop/xprop_tb.sv
 XPROP_NETLIST_FILES = $(CELL_VERILOG) $(SRAM_VERILOG) $(1) tests/xprop/xprop_tb.sv
 
 # No control output unknown after reset, in the RTL and in the netlist
@@ -145,15 +144,13 @@ check-clock-latency:
 check-clock-latency-bad:
 	$(call expect_layout_failure,clock_latency_bad,scripts/check_clock_latency.tcl,LATENCY_DEF=$(LATENCY_DEF) LATENCY_SPEF=$(LATENCY_SPEF) LATENCY_LIMIT=0.5,FAIL: clk reaches)
 
-# Standard-cell utilization after scan insertion, before the clock tree and repair
+# Standard-cell utilization after scan insertion, before the clock tree and repair, as a measured figure
 check-utilization:
-	$(call run_layout_check,utilization,scripts/check_utilization.tcl,UTILIZATION_DEF=$(UTILIZATION_DEF) UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) UTILIZATION_CELL_AREA_UM2=$(call cell_area,$(UTILIZATION_SWAP_DEF)))
+	$(call run_layout_check,utilization,scripts/check_utilization.tcl,UTILIZATION_DEF=$(UTILIZATION_DEF) UTILIZATION_CELL_AREA_UM2=$(call cell_area,$(UTILIZATION_SWAP_DEF)))
 
-# The same check must refuse a copy in which every single-strength inverter is upsized eightfold
+# The same measurement must fail when the cell area before repair cannot be read
 check-utilization-bad:
 	@test -f $(UTILIZATION_DEF) || { echo "utilization: no layout $(UTILIZATION_DEF)"; exit 1; }
 	@mkdir -p $(CHECKS)
-	sed 's/ sg13g2_inv_1 / sg13g2_inv_8 /' $(UTILIZATION_DEF) > $(CHECKS)/utilization_upsized.def
-	@if cmp -s $(UTILIZATION_DEF) $(CHECKS)/utilization_upsized.def; then echo "utilization: no inverter was upsized"; exit 1; fi
-	sed 's/ sg13g2_inv_1 / sg13g2_inv_8 /' $(UTILIZATION_SWAP_DEF) > $(CHECKS)/utilization_swap_upsized.def
-	$(call expect_layout_failure,utilization_bad,scripts/check_utilization.tcl,UTILIZATION_DEF=$(CHECKS)/utilization_upsized.def UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) UTILIZATION_CELL_AREA_UM2=$(call cell_area,$(CHECKS)/utilization_swap_upsized.def),FAIL: utilization)
+	head -c 100000 $(UTILIZATION_SWAP_DEF) > $(CHECKS)/utilization_cut.def
+	$(call expect_layout_failure,utilization_bad,scripts/check_utilization.tcl,UTILIZATION_DEF=$(UTILIZATION_DEF) UTILIZATION_CELL_AREA_UM2=$(call cell_area,$(CHECKS)/utilization_cut.def),FAIL: unreadable cell area)

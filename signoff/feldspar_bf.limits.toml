@@ -80,3 +80,10 @@ max = 1024
 [[goal]]
 figure = "bench_max_first_beam_latency"
 max = 1200
+
+# Outline fixed at RTL freeze, from the base netlist at 50% utilization: die 1,884.96 by 1,258.74 um (3:2 core)
+# Both revisions keep it
+[[goal]]
+figure = "die_area_um2"
+min = 2372600
+max = 2372750
