@@ -31,6 +31,9 @@ set parameters {}
 if {$zones ne "rtl"} {
   lappend parameters -parameter ZONES=$zones
 }
+foreach name [split [string trim $::env(SYNTH_DEFINES)]] {
+  lappend parameters -define $name=1
+}
 read_rtl -top feldspar_bf {*}$parameters {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 

@@ -36,7 +36,7 @@ equivalence: $(EQUIV_STAMP)
 	@echo "Equivalence: writing the reference and $(EQUIV_NETLIST) without scan outputs"
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH) ref --top feldspar_bf $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(if $(filter-out rtl,$(ZONES)),-G ZONES=$(ZONES)) \
+	$(SYNTH) ref --top feldspar_bf $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(if $(filter-out rtl,$(ZONES)),-G ZONES=$(ZONES)) $(foreach name,$(REV_DEFINES),-D $(name)=1) \
 	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL)
 	tclsh tools/remove_scan_out.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
