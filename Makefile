@@ -8,6 +8,13 @@ THREADS ?= 4
 ZONES ?= rtl
 RTL := $(sort $(wildcard rtl/*.sv))
 
+# Macros that select the revision, from its design description
+REV_DESIGN := designs/$(REV).json
+REV_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["defines"]))' $(REV_DESIGN))
+ifeq ($(wildcard $(REV_DESIGN)),)
+$(error no design description $(REV_DESIGN) for revision $(REV))
+endif
+
 include tools/tools.mk
 include tb/sim.mk
 include ci.mk
@@ -15,6 +22,7 @@ include ci.mk
 
 export FLOW_BUILD := $(BUILD)
 export SYNTH_NETLIST := $(BUILD)/synth/synth.v
+export SYNTH_DEFINES := $(REV_DEFINES)
 export FLOW_THREADS := $(THREADS)
 
 .PHONY: synth synth-units floorplan scan_swap pdn global_place scan_stitch place cts global_route route eco final gds lib lef sdc netlist spef views picture picture-routed signoff ci-flow check-floorplan check-floorplan-bad equivalence clean-flow FORCE
@@ -37,7 +45,7 @@ endef
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc tools/tools.mk tools/layout_hooks.tcl
 
 $(BUILD)/synth.stamp: $(RTL) tools/synth.tcl constraints/func.sdc FORCE
-	$(call stage,$(RTL) tools/synth.tcl constraints/func.sdc tools/tools.mk <(echo $(ZONES)),$(SYNTH_NETLIST),mkdir -p $(BUILD)/synth && $(SYNTH_RUN) $(BUILD)/synth $(THREADS) $(ZONES) flat $(RTL))
+	$(call stage,$(RTL) tools/synth.tcl constraints/func.sdc tools/tools.mk <(echo $(ZONES) $(REV_DEFINES)),$(SYNTH_NETLIST),mkdir -p $(BUILD)/synth && $(SYNTH_RUN) $(BUILD)/synth $(THREADS) $(ZONES) flat $(RTL))
 	@$(SYNTH_SUMMARY) $(BUILD)/synth.log || true
 
 $(BUILD)/floorplan.stamp: $(BUILD)/synth.stamp flow/floorplan.tcl flow/regions.tcl $(FLOW_COMMON) FORCE

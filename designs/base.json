@@ -75,7 +75,8 @@
       "+test=hrst",
       "+test=enable",
       "+test=registers"
-    ]
+    ],
+    "defines": []
   },
   "spec": "doc/plan.rst",
   "model": "model/feldspar_model.py",
@@ -96,5 +97,6 @@
   "lineage": {
     "kind": "own",
     "documents": []
-  }
+  },
+  "defines": []
 }

@@ -1,10 +1,12 @@
 Design review
 =============
 
-The plan was reviewed twice by readers who had no part in writing it and who
-worked concrete cases through it by hand. The first review gave DR1 to DR10,
+The plan was reviewed three times by readers who had no part in writing it
+and who worked concrete cases through it. The first review gave DR1 to DR10,
 which were fixed in the plan before design work began. The second review gave
-R1 to R6. Each row names the failing case, its severity, the fix, and the
+R1 to R6. The third took the final revision's complex product, given only the
+statement of work and the plan's sections on that revision, and gave F1 to
+F14 before the final's RTL was laid out. Each row names the failing case, its severity, the fix, and the
 testbench run (``tb/README.rst``) or flow run (``runs/``) that covers it.
 
 First review
@@ -150,3 +152,120 @@ Second review
      - ``hresetn``, released synchronously by the AHB system, drives the
        slave's flops directly, and its recovery and removal are timed.
      - ``hrst`` run, with a write in the first cycle after the reset.
+
+Final revision
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - ``x_i = x_q = -2048`` and ``g_r = g_q = -32768`` (word 0x80008000)
+       give a ``c_q`` sum of exactly 2^27, which wraps in the planned 28
+       bits, so ``c_q`` comes out as -32768 instead of 32767. The first RTL
+       of the final had the fault.
+     - serious
+     - Both sums are 29 bits wide and the shifted value 19 bits (plan.rst,
+       Final revision, Widths). The RTL was corrected before layout.
+     - Case ``final/extreme``, which carries this operand pair, in the
+       ``backpressure`` run of the final revision.
+   * - F2
+     - A one-cycle input gap inside the second half of a block. Read
+       literally, the plan lets the stored difference ``d0`` leave in the
+       gap, ahead of the block's sums ``s1`` to ``s15``.
+     - minor
+     - The plan's text was incomplete. The RTL starts draining only after the
+       block's last sum, and the plan now says so (Flow control).
+     - ``bubbles`` run (random gaps inside frames) in both revisions, and the
+       transform unit bench.
+   * - F3
+     - A freeze that starts between a calibration read and its capture edge,
+       with a host access to the same bank during the freeze, would give the
+       element another element's gain if the capture register froze too.
+     - minor
+     - The capture register loads in the cycle after every frame read,
+       whatever the hold. The plan now says so (Calibration table).
+     - ``backpressure`` runs, which read calibration words inside stalls.
+   * - F4
+     - Two halfword writes to one calibration word let a sample take the new
+       ``g_r`` with the old ``g_q``.
+     - none
+     - Already excluded: the slave answers every transfer with ``hsize``
+       other than 2 with ERROR and no effect (interface.rst).
+     - ``registers`` run, which sends byte and halfword transfers.
+   * - F5
+     - interface.rst kept ``smp_ready`` low after ``rst_n`` until a frame is
+       accepted, which can never happen.
+     - minor
+     - Split: ``smp_ready`` stays low until software sets ``CTRL.enable``,
+       and ``beam_valid`` until a frame accepted after the reset is done.
+     - ``rst`` run.
+   * - F6
+     - The ERROR window after ``rst_n`` was given as "a few cycles", so the
+       outcome of a write four cycles after the release was undefined.
+     - minor
+     - interface.rst gives the bound (three ``clk`` and three ``hclk``
+       cycles with no access in progress) and states that an ERROR access
+       has no effect.
+     - ``rst`` run, with an access in the first cycle after the reset.
+   * - F7
+     - The plan's list of added logic (four multipliers, two adders, about
+       110 flops) gives about 51.3% utilization, not the 54% it quoted from
+       the statement of work, and the flop count is +104, not +78.
+     - minor
+     - The plan gives the derived and the measured figures, with the
+       statement of work's estimate beside them.
+     - Floorplan of the final revision (runs/).
+   * - F8
+     - The east band is 300.9 um wide, not 351.6 um.
+     - minor
+     - Corrected in the plan.
+     - Placement of both revisions.
+   * - F9
+     - The Widths text said saturation needs both halves of the gain above
+       1.0; ``g_r = 20000, g_q = 0, x_i = 2047`` saturates, and so does
+       ``g_r = g_q = 16000`` with ``x = (2047, -2048)``.
+     - minor
+     - The plan states the condition on the exact sum.
+     - Saturation counts of the final's cases (model tests).
+   * - F10
+     - The text said the product takes two of the four delay stages, and its
+       table one. Built as written, the product would leave a cycle late.
+     - minor
+     - Text corrected to one stage. The RTL takes one.
+     - Every final run, bit for bit, with latency 1,126.
+   * - F11
+     - The measured stage latencies add to 1,125, not the measured total of
+       1,126, and the input stage's 10 cycles exceed its budget of 9.
+     - minor
+     - The total is the testbench's figure. The plan now says that the input
+       stage took a cycle of the premultiplier's and the output's spare
+       budget, and that the unit benches' figures miss one cycle of the
+       total, which is not assigned to a unit.
+     - Latency FIGURE of every run without back-pressure.
+   * - F12
+     - The 1,200-cycle bound holds only for a frame delivered without gaps. A
+       frame with 75 cycles of gaps inside it gives 1,201.
+     - minor
+     - The plan states the condition, which is the statement of work's
+       (a frame at one sample per cycle, without back-pressure).
+     - ``workload`` run.
+   * - F13
+     - The input margin of 2.30 ns leaves out the 5% derate.
+     - minor
+     - The plan gives the derated figure.
+     - Port timing in the sign-off of both revisions.
+   * - F14
+     - The base utilization was given as 49.5%, 49.8% and 49.2%.
+     - minor
+     - The plan says which figure is which: 49.5% is the flow's old sizing
+       target, 49.8% the placement run at 21f3e82, and 49.2% the frozen
+       netlist in the frozen outline.
+     - Utilization check of both revisions.
+

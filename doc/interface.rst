@@ -7,6 +7,11 @@ everything that you can see at its ports and registers. The arithmetic that
 turns samples into beams is in the plan (plan.rst, section Arithmetic), and
 the reference model in ``model/`` computes it bit for bit.
 
+Both revisions have the same ports, registers, framing, timing and latency.
+They differ only in the calibration product: the base revision multiplies
+each sample by the real gain of its element, and the final revision by the
+complex gain, whose quadrature half the base ignores.
+
 Clocks and resets
 -----------------
 
@@ -230,7 +235,9 @@ ignored. A write to a read-only register is ignored and answered OKAY.
      - none
      - Calibration word of element ``n``, 0 to 1,023. Bits 15:0 are the real
        gain and bits 31:16 the quadrature gain, both two's complement with
-       16384 for 1.0. The base revision ignores the quadrature gain.
+       16384 for 1.0. The base revision ignores the quadrature gain, and the
+       final revision forms the complex product of the sample and the gain
+       (plan.rst, Calibration).
 
 ``ZONES`` is a parameter of the design (``ZONE_COUNT`` reads it). A frame
 whose ``smp_zone`` is at or beyond ``ZONES`` is focused with a coefficient
@@ -240,15 +247,20 @@ Resets
 ------
 
 ``rst_n`` alone
-   Every frame in flight is discarded. ``smp_ready`` and ``beam_valid`` are
-   low during the reset and afterwards until a new frame is accepted and
-   processed. The registers return to their reset values, so ``CTRL.enable``
+   Every frame in flight is discarded. ``smp_ready`` is low during the reset
+   and afterwards until software sets ``CTRL.enable``. ``beam_valid`` is low
+   during the reset and afterwards until a frame accepted after the reset has
+   been processed. The registers return to their reset values, so ``CTRL.enable``
    is 0. The zone table keeps its contents. The calibration table is not
    guaranteed after ``rst_n``, because the reset can cut an SRAM access
    short: software must write it again before it sets ``CTRL.enable``. After
    the reset the block drops samples until one carries ``smp_first``. The
    AHB-Lite slave keeps working: while the ``clk`` domain is in reset and for
-   a few cycles after it, every access gets the ERROR response. An access
+   a few cycles after it, every access gets the ERROR response and has no
+   effect. With no access in progress at the reset, an access whose address
+   phase starts three ``clk`` cycles and three ``hclk`` cycles after ``rst_n``
+   is released is carried out. Software that must know can repeat an access
+   until it gets OKAY. An access
    that is in progress when ``rst_n`` is asserted ends with OKAY or ERROR.
    Whether a write in progress then takes effect is not defined.
 

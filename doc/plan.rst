@@ -95,9 +95,10 @@ Words carry a valid bit, and invalid words are never written or sent.
 
 Each transform stage empties itself. A butterfly stage of span ``D`` stores
 the first ``D`` words of each block and, when the second ``D`` words arrive,
-sends the sums and stores the differences. The stored differences leave one
-per cycle whenever the stage is not frozen and has no sum to send, whether or
-not new words arrive. A new first-half word is written into a slot whose
+sends the sums and stores the differences. Once the block's last sum has
+been sent, its stored differences leave one per cycle whenever the stage is
+not frozen and has no sum to send, whether or not new words arrive. A gap
+inside the second half therefore never lets a difference overtake a sum. A new first-half word is written into a slot whose
 difference has already left, and the stage never sends a sum while
 differences of the block before are still stored. The output order is
 therefore that of a plain single-path delay feedback stage, with gaps where
@@ -363,7 +364,9 @@ Calibration table
 The table holds 1,024 words of 32 bits in four SRAMs. Element ``n`` lives in
 bank ``n mod 4`` at word ``n / 4``. The read is issued from the registered
 accept, one cycle after the sample is taken, so the sample port has no logic
-ahead of its flops. An AHB-Lite access waits for a cycle in which its bank is
+ahead of its flops. The frame's capture register of each bank loads in the
+cycle after every frame read, whatever the hold, and the gain then waits in
+the frozen stage. An AHB-Lite access waits for a cycle in which its bank is
 idle and has its own capture register, so it never disturbs a gain that waits
 for a frozen multiplier.
 
@@ -424,42 +427,74 @@ top-level bench in every run without back-pressure (commit 46b83dd).
      - 1,131
      - 1,126
 
-The total is held to 1,200 cycles, and a gap or a slow next frame adds
-nothing because the transforms empty themselves.
+The total is held to 1,200 cycles for a frame delivered at one sample per
+cycle without back-pressure, which is the condition of the specification. A
+gap inside a frame adds its length, and a gap between frames or a slow next
+frame adds nothing because the transforms empty themselves. The input stage
+spends one cycle more than its budget, which the premultiplier's and the
+beam output's spare cycles cover. The unit benches' figures add to 1,125,
+one cycle short of the measured total, and that cycle is not assigned to a
+unit; the total is the figure that counts.
 
 Floorplan
 ---------
 
-The sizes below come from the placement run at 32 zones
-(``runs/2026-12-20-placement-zones-32.rst``, commit 21f3e82).
+The statement of work estimates about 30,000 cells for the base revision and
+about 8% more logic for the final. Synthesis at 32 zones measures 44,305
+cells (6,892 registers) for the base and 46,719 cells (7,076 registers) for
+the final, 5.4% more. The transforms hold about half of them, and no accepted
+``ZONES`` brings the base near the estimate without cutting function
+(``runs/2026-12-20-placement-zones-32.rst``).
+
+The outline was sized once, from the base netlist at the RTL freeze, and both
+revisions keep it. The sizes below are those of that netlist and of the
+final's in the same outline, taken by the floorplan stage after the scan
+swap, before any repair buffer.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Size
+     - Base
+     - Final
    * - Standard cells after scan insertion
-     - 810,937 um2
+     - 800,765 um2
+     - 835,116 um2
    * - Twelve SRAMs, 416.64 by 118.78 um each
      - 593,862 um2
+     - the same
    * - Hard keep-outs (20 um halos and corridor edges)
      - 97,450 um2
+     - the same
    * - Placeable area, core less macros and keep-outs
      - 1,628,988 um2
+     - the same
    * - Core at 3:2
      - 1,865.76 by 1,243.62 um
+     - the same
    * - Utilization of the placeable area
-     - 49.8%
+     - 49.2%
+     - 51.3%
 
-The core is sized so that the cells fill half of the placeable area. With the
-macros and keep-outs fixed at 691,312 um2, 50% needs 2.31 mm2 of core, which
-at 3:2 gives 1,863 by 1,242 um, rounded up to whole sites and rows.
+The core was sized so that the cells fill half of the placeable area. With
+the macros and keep-outs at 691,312 um2, 50% needs 2.31 mm2 of core, which at
+3:2 gives 1,863 by 1,242 um, rounded up to whole sites and rows. The flow
+aimed at 49.5% to stay clear of the rounding, from the cell area of the
+placement run at commit 21f3e82 (810,937 um2, 49.8% in this core); the
+frozen netlist of commit 01150ae has 49.2%.
+
+The final adds four 12 by 9 bit multipliers, two 29-bit adders of four terms,
+and about 105 flops net of the delay stage it removes, about 24,000 um2 by
+the reviewers' estimate (design_review.rst, F7) and 34,351 um2 as
+synthesized, which gives 51.3%. The statement of work's "about 54%" follows
+from its 8% estimate. The utilization check reports both revisions' figures
+and holds neither to a limit, because the outline is fixed.
 
 All twelve SRAMs stand in one column just east of the centre. The column is
 853.3 um wide (two macros and a 20 um gap) and starts 691.6 um from the
 core's west edge. That leaves a west band of 671.6 um for the front end and
 the row transform, which hold about half of the cells, and an east band of
-351.6 um for the column transform and the output stage, both outside the
+300.9 um for the column transform and the output stage, both outside the
 20 um side keep-outs.
 
 .. list-table::
@@ -491,15 +526,15 @@ the row transform, which hold about half of the cells, and an east band of
 
 The RTL was frozen at commit 01150ae. The outline above, derived from the base
 netlist at that commit, is the frozen outline: die 1,884.96 by 1,258.74 um,
-core 1,865.76 by 1,243.62 um, a 3:2 rectangle. The flow sizes the core for
-49.5% rather than exactly 50%, so that rounding to whole rows and sites cannot
-take the cells over half of the placeable area; the signed-off layout
-(``runs/2026-12-20-signoff.rst``) has 49.2%. Later RTL changes need a reason
-from a report, a review or a failing test.
+core 1,865.76 by 1,243.62 um, a 3:2 rectangle. It stands in
+``flow/settings.tcl`` as fixed sizes, which the floorplan of either revision
+takes as they are, and the specification's limits hold the die area. Later
+RTL changes need a reason from a report, a review or a failing test.
 
 The floorplan script (``flow/floorplan.tcl``) finds the macros by master name
 and instance path and places them from the die size, so the final revision
-reuses it unchanged.
+reuses it unchanged. ``scripts/check_match.py`` compares the final's routed
+DEF with the base's: die, core, every pin and every SRAM must be equal.
 
 Timing margins
 --------------
@@ -513,7 +548,8 @@ Timing margins
    * - Sample input to its pin flop, ``smp_ready`` from its flop
      - 4.67 ns outside
      - 7.18 - 4.67 - 0.215 = 2.30 ns for the pin buffer, the wire and the
-       flop
+       flop, or about 2.19 ns of underated delay with the 5% derate at the
+       slow corner
    * - Beam output, ``beam_ready`` to the output flops' enables
      - 2.87 ns outside
      - 4.09 ns
@@ -551,3 +587,93 @@ data paths have several nanoseconds to spare. The port registers sit near the
 mean clock arrival, since the port budgets count from it. Insertion delay is
 held to 3.0 ns at the slow corner, because the chip top balances it against
 the front-end.
+
+Final revision
+--------------
+
+The final revision changes only the calibration product. The quadrature
+half of the calibration word (bits 31:16), which the base revision stores and
+returns to the host but does not use, becomes the gain ``g_q``, and the
+calibration input stage forms the complex product given under Calibration.
+Ports, registers, the phase generator, the premultiplier, both transforms,
+the corner turn, flow control, frame period, latency, outline, pins, SRAM
+placement, power grid and clock trees are those of the base.
+
+One source tree builds both revisions. The final's code stands in
+``calibration_input`` behind the macro ``FELDSPAR_FINAL``, which
+``designs/final.json`` and the final's synthesis define. Without it the
+sources are those of the base at its sign-off, so the base netlist keeps
+every cell.
+
+Widths
+~~~~~~
+
+Each gain is split into a low byte taken as unsigned and a signed high byte,
+``g = g[7:0] + 256 g[15:8]``, so every partial product is a 12 by 9 bit
+signed product of 20 bits. The exact sum for ``c_i`` lies within -2^27 +
+2,048 and 2^27 - 2,048, and the one for ``c_q`` within -2^27 + 4,096 and
+2^27. The upper end is reached with ``x_i = x_q = -2048`` and ``g_r = g_q =
+-32768``, so both sums are 29 bits wide. After the shift by 10 they have 19
+bits and are saturated to 16. A result saturates high when its exact sum is
+at least 2^25 - 512 and low when it is below -2^25 - 512, which depends on
+the magnitude of the complex gain and on the signs, not on either half alone
+(``g_r = 20000``, ``g_q = 0`` and ``x_i = 2047`` saturate, as do ``g_r = g_q
+= 16000`` with ``x = (2047, -2048)``).
+
+Pipeline
+~~~~~~~~
+
+The product takes one of the four delay stages that the base spends to meet
+the phase factor, so it leaves ``u_cal`` at the same stage and the phase
+path, the premultiplier and everything after them are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of ``u_cal``
+     - Base revision
+     - Final revision
+   * - 3
+     - Gain taken from the bank's capture register
+     - The same
+   * - 4
+     - Four partial products, ``x_i`` and ``x_q`` by both bytes of ``g_r``
+     - Eight partial products, ``x_i`` and ``x_q`` by both bytes of ``g_r``
+       and of ``g_q``
+   * - 5
+     - Sum, round and saturate
+     - Exact sums for ``c_i`` and ``c_q``, 29 bits each
+   * - 6
+     - Delay
+     - Round and saturate
+   * - 7 to 9
+     - Delay
+     - Delay
+
+The first stage of the product has the same depth as the base's (12 by 9
+bit multipliers from a register to a register), and the second adds four
+terms of 29 bits. Neither reaches the sample port: the port flops, the skid
+buffer and the calibration read are those of the base, so the input budget of
+2.30 ns inside the block is unchanged (see Timing margins).
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first beam leaves 1,126 cycles after the frame's first sample, as in the
+base, and a frame takes 1,024 cycles. The testbench measures both in every
+run of each revision.
+
+Calibration writes
+~~~~~~~~~~~~~~~~~~
+
+A calibration word is written and read whole, so both gains of an element
+always come from the same host write. The rules for a write that meets a
+sample of the same element (interface.rst) are those of the base.
+
+Area
+~~~~
+
+The product adds 2,414 cells (5.4%) and 184 registers to the base netlist,
+and the final fills 51.3% of the frozen core's placeable area against the
+base's 49.2% (see Floorplan, where the statement of work's estimate of about
+54% is compared).

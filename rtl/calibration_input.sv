@@ -33,7 +33,11 @@ module calibration_input (
   output logic        busy
 );
 
+`ifdef FELDSPAR_FINAL
+  localparam int DelayStages = 3;
+`else
   localparam int DelayStages = 4;
+`endif
 
   typedef struct packed {
     logic        first;
@@ -109,6 +113,23 @@ module calibration_input (
   logic [11:0] sample_q_2;
   logic [11:0] sample_i_3;
   logic [11:0] sample_q_3;
+`ifdef FELDSPAR_FINAL
+  logic [31:0] gain_3;
+  logic        valid_6;
+  logic        stage_clk_6;
+  logic signed [19:0] i_low_real_4;
+  logic signed [19:0] i_high_real_4;
+  logic signed [19:0] q_low_real_4;
+  logic signed [19:0] q_high_real_4;
+  logic signed [19:0] i_low_quad_4;
+  logic signed [19:0] i_high_quad_4;
+  logic signed [19:0] q_low_quad_4;
+  logic signed [19:0] q_high_quad_4;
+  logic signed [28:0] sum_i_5;
+  logic signed [28:0] sum_q_5;
+  logic [15:0] product_i_6;
+  logic [15:0] product_q_6;
+`else
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] gain_3;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -118,6 +139,7 @@ module calibration_input (
   logic signed [19:0] q_high_4;
   logic [15:0] product_i_5;
   logic [15:0] product_q_5;
+`endif
 
   logic [DelayStages-1:0] delay_valid;
   logic [31:0]            delay_word [DelayStages];
@@ -140,6 +162,23 @@ module calibration_input (
     return rounded[15:0];
   endfunction
 
+`ifdef FELDSPAR_FINAL
+  // Round and saturate the complex product
+  function automatic logic [15:0] round_sum(input logic signed [28:0] sum);
+    logic signed [28:0] biased;
+    logic signed [18:0] rounded;
+    biased = sum + 29'sd512;
+    rounded = 19'(biased >>> 10);
+    if (rounded > 19'sd32767) begin
+      return 16'h7fff;
+    end
+    if (rounded < -19'sd32768) begin
+      return 16'h8000;
+    end
+    return rounded[15:0];
+  endfunction
+
+`endif
   // Capture the sample pins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -411,6 +450,15 @@ module calibration_input (
     .gated_clk   (stage_clk_5)
   );
 
+`ifdef FELDSPAR_FINAL
+  clock_gate u_stage_gate_6 (
+    .clk         (clk),
+    .enable      (advance & valid_5),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk_6)
+  );
+
+`endif
   // Carry the sample while its gain is read
   always_ff @(posedge stage_clk_1) begin
     bank_1 <= elem_index[1:0];
@@ -432,6 +480,30 @@ module calibration_input (
     sample_q_3 <= sample_q_2;
   end
 
+`ifdef FELDSPAR_FINAL
+  // Multiply by both bytes of both gains
+  always_ff @(posedge stage_clk_4) begin
+    i_low_real_4 <= 20'($signed(sample_i_3)) * 20'($signed({1'b0, gain_3[7:0]}));
+    i_high_real_4 <= 20'($signed(sample_i_3)) * 20'($signed(gain_3[15:8]));
+    q_low_real_4 <= 20'($signed(sample_q_3)) * 20'($signed({1'b0, gain_3[7:0]}));
+    q_high_real_4 <= 20'($signed(sample_q_3)) * 20'($signed(gain_3[15:8]));
+    i_low_quad_4 <= 20'($signed(sample_i_3)) * 20'($signed({1'b0, gain_3[23:16]}));
+    i_high_quad_4 <= 20'($signed(sample_i_3)) * 20'($signed(gain_3[31:24]));
+    q_low_quad_4 <= 20'($signed(sample_q_3)) * 20'($signed({1'b0, gain_3[23:16]}));
+    q_high_quad_4 <= 20'($signed(sample_q_3)) * 20'($signed(gain_3[31:24]));
+  end
+
+  // Add the partial products
+  always_ff @(posedge stage_clk_5) begin
+    sum_i_5 <= 29'(i_low_real_4) + (29'(i_high_real_4) <<< 8) - 29'(q_low_quad_4) - (29'(q_high_quad_4) <<< 8);
+    sum_q_5 <= 29'(i_low_quad_4) + (29'(i_high_quad_4) <<< 8) + 29'(q_low_real_4) + (29'(q_high_real_4) <<< 8);
+  end
+
+  always_ff @(posedge stage_clk_6) begin
+    product_i_6 <= round_sum(sum_i_5);
+    product_q_6 <= round_sum(sum_q_5);
+  end
+`else
   // Multiply by the real gain
   // The quadrature gain in gain_3[31:16] waits here for the complex product of the final revision.
   always_ff @(posedge stage_clk_4) begin
@@ -445,8 +517,20 @@ module calibration_input (
     product_i_5 <= round_product(i_low_4, i_high_4);
     product_q_5 <= round_product(q_low_4, q_high_4);
   end
+`endif
 
   // Delay the product to meet the phase factor
+`ifdef FELDSPAR_FINAL
+  clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (advance & (valid_6 | (delay_valid != '0))),
+    .test_enable (scan_en),
+    .gated_clk   (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
+    delay_word[0] <= {product_q_6, product_i_6};
+`else
   clock_gate u_delay_gate (
     .clk         (clk),
     .enable      (advance & (valid_5 | (delay_valid != '0))),
@@ -456,6 +540,7 @@ module calibration_input (
 
   always_ff @(posedge delay_clk) begin
     delay_word[0] <= {product_q_5, product_i_5};
+`endif
     for (int k = 1; k < DelayStages; k++) begin
       delay_word[k] <= delay_word[k-1];
     end
@@ -473,6 +558,9 @@ module calibration_input (
       valid_3 <= 1'b0;
       valid_4 <= 1'b0;
       valid_5 <= 1'b0;
+`ifdef FELDSPAR_FINAL
+      valid_6 <= 1'b0;
+`endif
       delay_valid <= '0;
     end else if (advance) begin
       valid_1 <= elem_valid;
@@ -480,12 +568,22 @@ module calibration_input (
       valid_3 <= valid_2;
       valid_4 <= valid_3;
       valid_5 <= valid_4;
+`ifdef FELDSPAR_FINAL
+      valid_6 <= valid_5;
+      delay_valid <= {delay_valid[DelayStages-2:0], valid_6};
+`else
       delay_valid <= {delay_valid[DelayStages-2:0], valid_5};
+`endif
     end
   end
 
+`ifdef FELDSPAR_FINAL
+  assign busy = frame_open | (skid_count != 2'd0) | pin_take | elem_valid | valid_1 | valid_2 | valid_3 | valid_4 | valid_5
+              | valid_6 | (delay_valid != '0);
+`else
   assign busy = frame_open | (skid_count != 2'd0) | pin_take | elem_valid | valid_1 | valid_2 | valid_3 | valid_4 | valid_5
               | (delay_valid != '0);
+`endif
 
   // Internal invariants
   // The assertions read rst_n only through disable iff, so the lint waiver on rst_n covers nothing else.

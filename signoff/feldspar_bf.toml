@@ -2,7 +2,7 @@
 
 include = "signoff/feldspar_bf.limits.toml"
 name = "feldspar_bf-$rev"
-design = "design.json"
+design = "designs/$rev.json"
 
 [vars]
 rev = "base"
