@@ -148,7 +148,7 @@ picture-routed: $(BUILD)/final.stamp
 # SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv, which the record check compares with later.
 # The run's verdict decides after the checks have run, so that one failure does not hide the others.
 SIGNOFF_OUT := build/signoff/feldspar_bf-$(REV)
-SIGNOFF_CHECKS := check-scan check-xprop check-clock-latency check-utilization
+SIGNOFF_CHECKS := check-scan check-xprop check-clock-latency check-utilization $(if $(filter final,$(REV)),check-match)
 SIGNOFF_ARGS ?=
 signoff: views
 	@echo "Sign-off run, log in $(BUILD)/signoff.log"

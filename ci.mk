@@ -1,12 +1,18 @@
 # Continuous integration
 
-CI_OUT := build/ci
+CI_OUT := build/ci/$(REV)
 
-.PHONY: ci ci-model ci-units ci-signoff ci-early
+.PHONY: ci ci-revision ci-model ci-units ci-signoff ci-early
 
-# Run every CI step, stopping at the first failure
-ci: ci-model ci-signoff ci-flow check-floorplan check-floorplan-bad equivalence ci-early
-	@echo "CI: all steps passed"
+# Run every CI step for both revisions, stopping at the first failure
+ci: ci-model
+	$(MAKE) --no-print-directory REV=base ci-revision
+	$(MAKE) --no-print-directory REV=final ci-revision
+	@echo "CI: all steps passed for both revisions"
+
+# Steps of one revision
+ci-revision: ci-signoff ci-flow check-floorplan check-floorplan-bad equivalence ci-early
+	@echo "CI: all steps passed for the $(REV) revision"
 
 # Check the reference model
 ci-model:
@@ -23,11 +29,11 @@ ci-units:
 # Lock, design, bench, mutants and coverage in sign-off
 ci-signoff:
 	@mkdir -p $(CI_OUT)
-	@echo "CI: sign-off of the sources"
-	signoff run signoff/feldspar_bf.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/signoff -j $(THREADS)
+	@echo "CI: sign-off of the $(REV) sources"
+	signoff run signoff/feldspar_bf.toml -D rev=$(REV) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/signoff -j $(THREADS)
 
 # Constraints and taps on the placed DEF of the CI flow
 ci-early: $(BUILD)/scan_stitch.stamp
 	@mkdir -p $(CI_OUT)
-	@echo "CI: early sign-off on the stitched placement"
-	signoff run signoff/feldspar_bf.toml --early $(BUILD)/scan_stitch.def --out $(CI_OUT)/early -j $(THREADS)
+	@echo "CI: early sign-off of the $(REV) stitched placement"
+	signoff run signoff/feldspar_bf.toml -D rev=$(REV) --early $(BUILD)/scan_stitch.def --out $(CI_OUT)/early -j $(THREADS)

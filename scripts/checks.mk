@@ -31,7 +31,7 @@ cell_area = $$(UTILIZATION_AREA_ONLY=1 UTILIZATION_DEF=$(1) openroad -no_splash 
   check-utilization check-utilization-bad
 
 checks: check-scan check-scan-bad check-xprop check-xprop-bad check-utilization check-utilization-bad \
-  check-clock-latency check-clock-latency-bad
+  check-clock-latency check-clock-latency-bad $(if $(filter final,$(REV)),check-match check-match-bad)
 
 # Run a bench in the simulator: name, top, files and plusargs, verdict word.
 # It passes only on a zero exit and the bench's own PASS line, so a crash, a time-out or a missing file fails.
@@ -154,3 +154,28 @@ check-utilization-bad:
 	@mkdir -p $(CHECKS)
 	head -c 100000 $(UTILIZATION_SWAP_DEF) > $(CHECKS)/utilization_cut.def
 	$(call expect_layout_failure,utilization_bad,scripts/check_utilization.tcl,UTILIZATION_DEF=$(UTILIZATION_DEF) UTILIZATION_CELL_AREA_UM2=$(call cell_area,$(CHECKS)/utilization_cut.def),FAIL: unreadable cell area)
+
+# Outline, pins and SRAMs of the final revision against the base's routed layout
+MATCH_BASE_DEF := build/base/final/feldspar_bf.def
+MATCH_FINAL_DEF := build/final/final/feldspar_bf.def
+.PHONY: check-match check-match-bad
+check-match:
+	@echo "match: building both routed layouts"
+	$(MAKE) --no-print-directory REV=base final
+	$(MAKE) --no-print-directory REV=final final
+	python3 scripts/check_match.py $(MATCH_BASE_DEF) $(MATCH_FINAL_DEF)
+
+# The same check must refuse a final layout with one pin and one SRAM moved
+check-match-bad:
+	@test -f $(MATCH_BASE_DEF) -a -f $(MATCH_FINAL_DEF) || { echo "match: run check-match first"; exit 1; }
+	@mkdir -p $(CHECKS)
+	sed -E -e '/^    - smp_valid /,/;$$/s/(PLACED|FIXED) \( ([0-9]+) ([0-9]+) \)/\1 ( \2 1000 )/' \
+	  -e 's/^(    - u_cal\.u_bank0\.u_macro RM_IHPSG13_1P_256x32_c2_bm_bist \+ FIXED \( )([0-9]+)/\110000/' \
+	  $(MATCH_FINAL_DEF) > $(CHECKS)/match_moved.def
+	@if python3 scripts/check_match.py $(MATCH_BASE_DEF) $(CHECKS)/match_moved.def > $(CHECKS)/match_bad.log 2>&1; then \
+	  cat $(CHECKS)/match_bad.log; echo "match: the check passed a moved pin and a moved SRAM"; exit 1; \
+	fi
+	@grep "^FAIL" $(CHECKS)/match_bad.log
+	@grep -q "^FAIL: pin smp_valid" $(CHECKS)/match_bad.log && grep -q "^FAIL: SRAM u_cal.u_bank0.u_macro" $(CHECKS)/match_bad.log || \
+	  { echo "match: the check missed the moved pin or the moved SRAM"; exit 1; }
+	@echo "match: the check refused the moved pin and SRAM, as it must"
