@@ -1,6 +1,7 @@
-run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
-2026-12-20-first-placement,a867036,place,0.638,0.000,-0.068,0.0995,not routed,1510727
-2026-12-20-placement-zones-32,21f3e82,place,0.572,0.000,-0.490,0.0998,not routed,1443803
-2026-12-20-clock-trees,66326f1,cts,0.612,0.000,0.100,0.0998,not routed,1463716
-2026-12-20-first-route,b45c1ec,route,0.454,0.000,0.118,0,0 router markers,1476515
-2026-12-20-signoff,9956b7e,final,0.323,0.000,0.071,0,0 drc markers,2320296
+run,revision,commit,stage,wns_ns,tns_ns,hold_ns,placement_overflow,route_overflow_edges,drc,instance_area_um2
+2026-12-20-first-placement,base,a867036,place,0.638,0.000,-0.068,0.0995,not routed,not routed,1510727
+2026-12-20-placement-zones-32,base,21f3e82,place,0.572,0.000,-0.490,0.0998,not routed,not routed,1443803
+2026-12-20-clock-trees,base,66326f1,cts,0.612,0.000,0.100,0.0998,not routed,not routed,1463716
+2026-12-20-first-route,base,b45c1ec,route,0.454,0.000,0.118,not recorded,0,0 router markers,1476515
+2026-12-20-signoff,base,9956b7e,sign-off,0.323,0.000,0.071,not recorded,25,0 drc markers,1477562
+2026-12-20-final-first-route,final,7a78801,final,0.373,0.000,0.109,not recorded,20,0 router markers,1514409
