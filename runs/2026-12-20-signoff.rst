@@ -143,3 +143,51 @@ No endpoint fails, so every TNS is 0.
 
 Not run here: metal density fill and its rules, which the configuration
 does not ask for, and the kit's stricter antenna deck.
+
+Worst paths
+-----------
+
+``python3 scripts/worst_paths.py build/signoff/feldspar_bf-base
+build/base/final/feldspar_bf.def`` reads the worst setup and hold path of
+each mode and corner from the sign-off run's timing reports and places their
+ends in the floorplan. At the worst corner of each mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, check, corner
+     - Slack (ns)
+     - Start
+     - End
+     - Where
+   * - func, setup, slow
+     - +0.323
+     - ``u_corner_turn.read_select_2[0]``
+     - ``u_corner_turn.out_i[6]``
+     - Macro column, from the buffer B corridor (1038, 499) to the column's
+       south-east corner (1455, 163)
+   * - func, hold, fast
+     - +0.119
+     - ``smp_valid`` (port)
+     - ``u_cal.pin_valid``
+     - West band, pin flop at (283, 620)
+   * - shift, setup, slow
+     - +5.886
+     - ``u_ahb.u_bridge.read_data[26]``
+     - ``u_ahb.u_slave.hrdata[26]``
+     - From the calibration corridor (1027, 1115) to the north-west AHB-Lite
+       logic (594, 1187)
+   * - shift, hold, fast
+     - +0.071
+     - ``rst_n`` (port, removal)
+     - ``u_reset_sync.u_sync.stage1``
+     - West band near the south edge (523, 42)
+
+To gain setup margin, the next step would be the corner turn's read select:
+the selected word crosses from the corridor of buffer B to the column
+transform's input in one cycle. Placing ``out_i`` and ``out_q`` in the
+corridor, or registering the bank select one cycle earlier, would shorten
+that wire by about 300 um. To gain hold margin in shift, the ``rst_n`` input
+to the release synchronizer would get a hold buffer or a larger hold margin
+in the repair of that one endpoint, because the port has only the chip's
+input delay in front of it.
