@@ -30,14 +30,15 @@ def reset_records():
     SATURATIONS.clear()
 
 
+def width_limits(bits, signed=True):
+    if signed:
+        return -(1 << (bits - 1)), (1 << (bits - 1)) - 1
+    return 0, (1 << bits) - 1
+
+
 def check_width(name, value, bits, signed=True):
     value = np.asarray(value)
-    if signed:
-        low = -(1 << (bits - 1))
-        high = (1 << (bits - 1)) - 1
-    else:
-        low = 0
-        high = (1 << bits) - 1
+    low, high = width_limits(bits, signed)
     smallest = int(value.min())
     largest = int(value.max())
     seen = PEAKS.get(name, (smallest, largest, bits))
@@ -89,21 +90,64 @@ def gains(words):
     return to_signed(words, 16), to_signed(words >> 16, 16)
 
 
+# Final product widths
+# The c_q sum reaches 2^27 at x_i = x_q = -2048 and g_r = g_q = -32768, so both sums take 29 bits.
+PARTIAL_BITS = 20
+SUM_BITS = 29
+SHIFTED_BITS = 19
+
+
+def partial_products(x, gain):
+    # Split the gain into an unsigned low byte and a signed high byte
+    low = x * (gain & 0xFF)
+    high = x * (gain >> 8)
+    return low, high
+
+
+def final_sums(x_i, x_q, g_r, g_q):
+    terms = {"i real": partial_products(x_i, g_r), "q real": partial_products(x_q, g_r),
+             "i quad": partial_products(x_i, g_q), "q quad": partial_products(x_q, g_q)}
+    joined = {name: low + 256 * high for name, (low, high) in terms.items()}
+    sum_i = joined["i real"] - joined["q quad"]
+    sum_q = joined["i quad"] + joined["q real"]
+    return terms, sum_i, sum_q
+
+
+def fits_final_widths(x_i, x_q, words):
+    g_r, g_q = gains(words)
+    _, sum_i, sum_q = final_sums(np.asarray(x_i, dtype=np.int64), np.asarray(x_q, dtype=np.int64),
+                                 g_r, g_q)
+    low, high = width_limits(SUM_BITS)
+    fits = np.ones(np.broadcast(sum_i, sum_q).shape, dtype=bool)
+    for value in (sum_i, sum_i + 512, sum_q, sum_q + 512):
+        fits &= (value >= low) & (value <= high)
+    return fits
+
+
 def calibrate(x_i, x_q, words, revision):
     check_width("sample", x_i, 12)
     check_width("sample", x_q, 12)
     g_r, g_q = gains(words)
     if revision == "base":
-        sum_i = x_i * g_r
-        sum_q = x_q * g_r
-    elif revision == "final":
-        sum_i = x_i * g_r - x_q * g_q
-        sum_q = x_i * g_q + x_q * g_r
-    else:
+        c_i = sat16(rnd(x_i * g_r, 10), "calibration i")
+        c_q = sat16(rnd(x_q * g_r, 10), "calibration q")
+        return c_i, c_q
+    if revision != "final":
         raise ValueError(f"unknown revision {revision}")
-    c_i = sat16(rnd(sum_i, 10), "calibration")
-    c_q = sat16(rnd(sum_q, 10), "calibration")
-    return c_i, c_q
+
+    # Check the final's partial products, sums and shifted sums
+    terms, sum_i, sum_q = final_sums(x_i, x_q, g_r, g_q)
+    for low, high in terms.values():
+        check_width("calibration partial product", low, PARTIAL_BITS)
+        check_width("calibration partial product", high, PARTIAL_BITS)
+    results = []
+    for name, value in (("calibration i", sum_i), ("calibration q", sum_q)):
+        check_width(f"{name} sum", value, SUM_BITS)
+        check_width(f"{name} sum", value + 512, SUM_BITS)
+        shifted = rnd(value, 10)
+        check_width(f"{name} shifted", shifted, SHIFTED_BITS)
+        results.append(sat16(shifted, name))
+    return tuple(results)
 
 
 # Focusing phase
