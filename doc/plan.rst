@@ -323,15 +323,41 @@ Reference model and error budget
 precision reference, and writes the testbench's vectors into
 ``tests/cases/``. Its error budget is reported in ``model/README.rst``.
 
-For a full-scale focused point target, the 12-bit input's own quantization
-noise is -73.97 dBc. The chain's noise at the column transform's full-precision
-output is -80.02 dBc, 6.05 dB below it, which meets the 6 dB requirement
-with 0.05 dB to spare. The largest part (-82.3 dBc) is the 16-bit word
-between the transforms, which the 32-bit SRAM word fixes. At the 16-bit beam
-output the noise is -73.56 dBc. The 16-bit beam format alone rounds every beam
-to a step of 2^``beam_exp`` and sets a floor of -74.0 dBc for this target,
-above the requirement, so the requirement cannot be met at the beam port
-with the specified output width. The figures come from ``python3
+The chain's quantization noise must stay at least 6 dB below that of the
+12-bit input for a full-scale focused point target. That budget sized the
+phase word and the internal widths, so it applies to the chain ahead of the
+output rounding, at the column transform's full-precision output. The 16-bit
+beam format is fixed by the statement of work. It rounds every beam to a
+step of 2^``beam_exp`` and sets the floor at the beam port, which is a
+property of the format and not a target of the chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (dBc, full-scale focused point target)
+     - Base
+     - Final
+   * - 12-bit input's own noise
+     - -73.97
+     - -73.97
+   * - Chain noise at full precision, ahead of the output rounding
+     - -80.02 (6.05 dB below the input's, meets by 0.05 dB)
+     - -79.91 (5.93 dB below, misses by 0.07 dB)
+   * - Noise at the 16-bit beam port
+     - -73.56
+     - -73.67
+   * - Floor of the 16-bit beam format alone
+     - -74.00
+     - -73.98
+
+The base uses a gain of 1.0 for every element and the final 16384
+exp(0.7 j), a unit gain with a phase. The final's own calibration rounding
+adds -98.0 dBc, and the rest of its difference from the base is the changed
+rounding pattern of the later stages. The largest part of the chain's noise
+(-82.3 dBc) is the 16-bit word between the transforms, which the 32-bit SRAM
+word fixes. Gaining the missing 0.07 dB would mean a wider word in a stage
+that both revisions share, which the signed-off base does not allow, so the
+final's figure stands as an open item. The figures come from ``python3
 model/error_budget.py``.
 
 Corner turn
