@@ -16,6 +16,15 @@ module feldspar_bf_tb;
   localparam int LATENCY_LIMIT       = 1200;
   localparam int ACCESS_LIMIT        = 100;
 
+  // Revision and its vector folder
+`ifdef FELDSPAR_FINAL
+  localparam string REVISION  = "final";
+  localparam string CASE_ROOT = "tests/cases/final/";
+`else
+  localparam string REVISION  = "base";
+  localparam string CASE_ROOT = "tests/cases/";
+`endif
+
   // Drive inputs from sequencing processes this long after the clock edge: one
   // simulator lets their nonblocking updates reach the block on the same edge
   localparam real DRIVE_DELAY = 1.0;
@@ -325,7 +334,7 @@ module feldspar_bf_tb;
     int    frames;
     bit    incomplete;
 
-    path = {"tests/cases/", case_name, "/"};
+    path = {CASE_ROOT, case_name, "/"};
     progress({"loading ", path});
 
     // Read the counts and configuration set 0
@@ -1049,15 +1058,28 @@ module feldspar_bf_tb;
 
   // Configuration set 1 while frames flow
 
-  // Calibrated sample of the base revision, {c_q, c_i}
-  function automatic logic [31:0] calibrate(input logic [23:0] sample, input logic [15:0] gain);
-    longint product [2];
+  // Calibrated sample {c_q, c_i} of the revision
+  function automatic logic [31:0] calibrate(input logic [23:0] sample, input logic [31:0] word);
+    longint x_i;
+    longint x_q;
+    longint g_r;
+    longint g_q;
+    longint sum [2];
     longint rounded;
     logic [15:0] part [2];
-    product[0] = longint'($signed(sample[11:0])) * longint'($signed(gain));
-    product[1] = longint'($signed(sample[23:12])) * longint'($signed(gain));
+    x_i = longint'($signed(sample[11:0]));
+    x_q = longint'($signed(sample[23:12]));
+    g_r = longint'($signed(word[15:0]));
+    g_q = longint'($signed(word[31:16]));
+`ifdef FELDSPAR_FINAL
+    sum[0] = x_i * g_r - x_q * g_q;
+    sum[1] = x_i * g_q + x_q * g_r;
+`else
+    sum[0] = x_i * g_r;
+    sum[1] = x_q * g_r;
+`endif
     for (int k = 0; k < 2; k++) begin
-      rounded = (product[k] + 512) >>> 10;
+      rounded = (sum[k] + 512) >>> 10;
       if (rounded > 32767)
         rounded = 32767;
       if (rounded < -32768)
@@ -1068,18 +1090,42 @@ module feldspar_bf_tb;
   endfunction
 
   // Find another word for an element that gives this sample the same calibrated value
-  function automatic logic [31:0] equal_gain_word(input logic [31:0] word, input logic [23:0] sample);
-    logic [15:0] gain;
+`ifdef FELDSPAR_FINAL
+  // Both gains act, so try gain pairs up to four steps away, nearest first; found is 0 if none fits
+  function automatic logic [31:0] equal_gain_word(input logic [31:0] word, input logic [23:0] sample,
+                                                  output bit found);
+    logic [31:0] candidate;
+    found = 1'b0;
+    for (int radius = 1; radius <= 4; radius++)
+      for (int real_step = -radius; real_step <= radius; real_step++)
+        for (int quadrature_step = -radius; quadrature_step <= radius; quadrature_step++)
+          if (real_step == radius || real_step == -radius || quadrature_step == radius
+              || quadrature_step == -radius) begin
+            candidate = {word[31:16] + 16'(quadrature_step), word[15:0] + 16'(real_step)};
+            if (calibrate(sample, candidate) == calibrate(sample, word)) begin
+              found = 1'b1;
+              return candidate;
+            end
+          end
+    return word;
+  endfunction
+`else
+  // A real gain a few steps away, else a changed quadrature gain, which the base ignores
+  function automatic logic [31:0] equal_gain_word(input logic [31:0] word, input logic [23:0] sample,
+                                                  output bit found);
+    logic [31:0] candidate;
+    found = 1'b1;
     for (int step = 1; step <= 256; step++) begin
       if (step % 2 == 1)
-        gain = word[15:0] - 16'((step + 1) / 2);
+        candidate = {word[31:16], word[15:0] - 16'((step + 1) / 2)};
       else
-        gain = word[15:0] + 16'(step / 2);
-      if (calibrate(sample, gain) == calibrate(sample, word[15:0]))
-        return {word[31:16], gain};
+        candidate = {word[31:16], word[15:0] + 16'(step / 2)};
+      if (calibrate(sample, candidate) == calibrate(sample, word))
+        return candidate;
     end
     return {~word[31:16], word[15:0]};
   endfunction
+`endif
 
   // Write an element while its sample of the running frame is offered, where the order is free
   // Both permitted gains give this sample the same value, so the frame's vector holds either way.
@@ -1089,7 +1135,8 @@ module feldspar_bf_tb;
     int          response;
     int          at_address;
     int          at_okay;
-    word = equal_gain_word(cal_now[element], samples[position][23:0]);
+    bit          found;
+    word = equal_gain_word(cal_now[element], samples[position][23:0], found);
     wait (source_index >= position - 8);
     at_address = -1;
     fork
@@ -1119,6 +1166,9 @@ module feldspar_bf_tb;
     int position;
     bit contiguous;
     int first_race;
+    int element;
+    bit found;
+    logic [31:0] racing_word;
     int between_count;
     bit between;
     bit raced [0:1023];
@@ -1167,12 +1217,24 @@ module feldspar_bf_tb;
       between_count = 0;
       first_race = source_index - frame_start[previous] + 40;
       first_race = first_race - first_race % 4;
-      for (i = 0; i < 4; i++)
-        if (first_race + 64 * i + i < FRAME_SIZE) begin
-          race_calibration_write(first_race + 64 * i + i, frame_start[previous] + first_race + 64 * i + i, between);
-          raced[first_race + 64 * i + i] = 1'b1;
-          between_count += int'(between);
+      for (i = 0; i < 4; i++) begin
+
+        // Move on within the bank to a sample that some other word calibrates alike
+        element = first_race + 64 * i + i;
+        found = 1'b0;
+        for (int tries = 0; tries < 8 && !found && element < FRAME_SIZE; tries++) begin
+          racing_word = equal_gain_word(cal_now[element], samples[frame_start[previous] + element][23:0], found);
+          if (!found)
+            element += 4;
         end
+        if (found) begin
+          race_calibration_write(element, frame_start[previous] + element, between);
+          raced[element] = 1'b1;
+          between_count += int'(between);
+        end else if (element < FRAME_SIZE) begin
+          fail($sformatf("no word near the old one gives the same value to any element of bank %0d tried", i));
+        end
+      end
       if (between_count == 0)
         fail("no racing calibration write fell between the bounds");
     end
@@ -2068,8 +2130,8 @@ module feldspar_bf_tb;
       default:    case_name = "workload";
     endcase
     void'($value$plusargs("case=%s", case_name));
-    $display("[%t] %s: seed %0d, case %s, clk period %0.4f ns", $realtime, test_name, seed, case_name,
-             clk_period_ns);
+    $display("[%t] %s: %s revision, seed %0d, case %s, clk period %0.4f ns", $realtime, test_name, REVISION, seed,
+             case_name, clk_period_ns);
 
     // Watchdog
     limit_us = 3000.0;
