@@ -19,6 +19,7 @@ include tools/tools.mk
 include tb/sim.mk
 include ci.mk
 -include scripts/checks.mk
+include scripts/views.mk
 
 export FLOW_BUILD := $(BUILD)
 export SYNTH_NETLIST := $(BUILD)/synth/synth.v
@@ -94,28 +95,6 @@ export FINISH_ALLOW_EMPTY := ^RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_c
 $(BUILD)/gds.stamp: $(BUILD)/final.stamp flow/finish.py FORCE
 	$(call stage,$(BUILD)/final.stamp flow/finish.py,$(FINISH_GDS),klayout -zz -r flow/finish.py)
 
-# Hand-off views, each corner's timing model from a session of its own
-VIEWS := $(BUILD)/views
-$(VIEWS)/feldspar_bf_%.lib: $(BUILD)/final.stamp flow/views.tcl flow/settings.tcl
-	@mkdir -p $(VIEWS)
-	@echo "Writing the $* timing model"
-	VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || { tail -20 $(VIEWS)/views_$*.log; exit 1; }
-$(VIEWS)/feldspar_bf.lef $(VIEWS)/feldspar_bf.sdc: $(VIEWS)/feldspar_bf_typ.lib
-$(VIEWS)/feldspar_bf.v: $(BUILD)/final.stamp
-	cp $(BUILD)/final/feldspar_bf.v $@
-$(VIEWS)/feldspar_bf_%.spef: $(BUILD)/final.stamp
-	cp $(BUILD)/final/feldspar_bf_$*.spef $@
-$(VIEWS)/feldspar_bf.gds: $(BUILD)/gds.stamp
-	cp $(FINISH_GDS) $@
-
-lib: $(foreach corner,slow typ fast,$(VIEWS)/feldspar_bf_$(corner).lib)
-lef: $(VIEWS)/feldspar_bf.lef
-sdc: $(VIEWS)/feldspar_bf.sdc
-netlist: $(VIEWS)/feldspar_bf.v
-spef: $(VIEWS)/feldspar_bf_slow.spef $(VIEWS)/feldspar_bf_fast.spef
-views: lib lef sdc netlist spef $(VIEWS)/feldspar_bf.gds
-	@ls -l $(VIEWS)
-
 synth: $(BUILD)/synth.stamp
 floorplan: $(BUILD)/floorplan.stamp
 scan_swap: $(BUILD)/scan_swap.stamp
@@ -141,8 +120,8 @@ picture: $(BUILD)/place.stamp
 # Layout picture of the routed design
 picture-routed: $(BUILD)/final.stamp
 	mkdir -p runs
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/feldspar_bf.def PICTURE_FILE=runs/feldspar_bf_routed.png openroad -no_splash -exit flow/picture.tcl
-	@echo "Picture in runs/feldspar_bf_routed.png"
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/feldspar_bf.def PICTURE_FILE=runs/feldspar_bf_$(REV)_routed.png openroad -no_splash -exit flow/picture.tcl
+	@echo "Picture in runs/feldspar_bf_$(REV)_routed.png"
 
 # Whole sign-off: the flow to GDS and the views, one sign-off run, then the project's own checks
 # SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv, which the record check compares with later.
