@@ -14,3 +14,18 @@ feldspar_bf-base,setup_slack_ns,0.322517
 feldspar_bf-base,synth_cells,44293
 feldspar_bf-base,timed_endpoints,30063
 feldspar_bf-base,wire_length_um,2.478e+06
+feldspar_bf-final,bench_cycles_per_frame,1024
+feldspar_bf-final,bench_first_beam_latency,1126
+feldspar_bf-final,cell_area_um2,920547
+feldspar_bf-final,core_area_um2,2.3203e+06
+feldspar_bf-final,die_area_um2,2.37267e+06
+feldspar_bf-final,excepted_endpoints,326
+feldspar_bf-final,exceptions,14
+feldspar_bf-final,hold_slack_ns,0.096993
+feldspar_bf-final,max_delays_ns,7.18
+feldspar_bf-final,period_ns,7.1806
+feldspar_bf-final,power_mw,34.1174
+feldspar_bf-final,setup_slack_ns,0.440783
+feldspar_bf-final,synth_cells,46707
+feldspar_bf-final,timed_endpoints,30801
+feldspar_bf-final,wire_length_um,2.57423e+06
