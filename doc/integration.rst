@@ -3,16 +3,44 @@ Feldspar-BF integration notes
 
 These notes tell you how to place ``feldspar_bf`` in the chip: its outline,
 pins, clocks, resets, supplies, views and test access. The behaviour at the
-ports is in interface.rst. Every figure names the run that made it. A figure
-that no run has measured yet is marked as open rather than estimated.
+ports is in interface.rst. Every figure names the run that made it.
+
+Revisions
+---------
+
+The block comes in two revisions with the same outline, pins, SRAM
+placement, power grid, clocks, port budgets and registers. The base revision
+multiplies each sample by a real element gain. The final revision multiplies
+it by a complex gain, using the quadrature half of the calibration word, and
+has about 2,400 more cells. You can put either into the chip without
+changing anything around it, because ``make check-match`` compares the
+final's routed DEF with the base's and requires the die, the core, every pin
+and every SRAM to be equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Built by
+     - Sign-off configuration
+   * - Base
+     - ``make views`` (``REV=base`` is the default)
+     - ``signoff run signoff/feldspar_bf.toml``
+   * - Final
+     - ``make views REV=final``
+     - ``signoff run signoff/feldspar_bf.toml -D rev=final``
+
+One source tree builds both. ``designs/final.json`` defines the macro
+``FELDSPAR_FINAL`` for the RTL and the testbench, and the flow passes it to
+synthesis. Each revision builds into ``build/base`` or ``build/final``.
 
 Outline
 -------
 
-The outline was fixed at RTL freeze (commit 01150ae) from the base netlist.
-The figures come from the signed-off layout (``runs/2026-12-20-signoff.rst``,
-commit 9956b7e), whose outline equals that of the placement run at 32 zones
-(``runs/2026-12-20-placement-zones-32.rst``). The final revision keeps it.
+The outline was fixed at RTL freeze (commit 01150ae) from the base netlist
+and stands in ``flow/settings.tcl`` as fixed sizes for both revisions. The
+figures come from the signed-off base layout (``runs/2026-12-20-signoff.rst``,
+commit 9956b7e) and hold for the final (``runs/2026-12-20-final-first-route.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +58,15 @@ commit 9956b7e), whose outline equals that of the placement run at 32 zones
        20 um keep-outs on its sides; the corner-turn eight
        against the south edge of the core, the calibration four against the
        north edge
+   * - SRAM keep-outs
+     - 20 um on the macros' sides without pins, and the 20 um back gap
+       inside the corner-turn block; the macros block Metal1 to Metal4 over
+       their own area
    * - Routing layers
      - Metal2 to Metal5 for signals, TopMetal1 for the supply straps
+   * - Layers that the block blocks
+     - Metal1 to Metal5 and TopMetal1 over the whole outline; the abstract
+       LEF obstructs them all, with a cut-out around each pin
    * - Layers left to you
      - TopMetal2, over the whole outline
 
@@ -84,17 +119,20 @@ Clocks
    * - ``clk``
      - 7.1806 ns (139.264 MHz); 40 ns in scan shift
      - Datapath, all SRAMs, register file, zone table
-     - 1.761 ns worst, 1.597 ns mean
+     - Base 1.761 ns worst, 1.597 ns mean; final 1.812 ns worst, 1.597 ns
+       mean
    * - ``hclk``
      - 20 ns (50 MHz), asynchronous to ``clk``; 40 ns in scan shift
      - AHB-Lite slave and its half of the bridge
-     - 0.731 ns worst
+     - Base 0.731 ns worst; final 0.751 ns worst
 
 The insertion delay is the worst rising arrival at a register or SRAM clock
 pin, after the port, at the slow corner with the routed parasitics. Its limit
 is 3.0 ns for each clock. ``make check-clock-latency`` measures it once
-``make final`` has written the routed layout. The figures above come from
-the signed-off layout (``runs/2026-12-20-signoff.rst``, commit 9956b7e).
+``make final`` has written the routed layout. The base figures come from the
+signed-off layout (``runs/2026-12-20-signoff.rst``, commit 9956b7e) and the
+final's from its routed layout of commit 7a78801
+(``runs/2026-12-20-final-first-route.rst``).
 
 Port budgets
 ------------
@@ -107,7 +145,9 @@ An input budget is the time from the clock edge to the pin; an output budget
 is the time that you have from the pin to your register. Every minimum is 0,
 so the block checks hold against a path with no delay outside. The
 constraints assume a ``sg13g2_buf_4`` driving each input and 20 fF on each
-output.
+output. The sign-off of each revision times every port against these
+budgets, from the clock at the port registers, at the slow and fast corners
+with 5% OCV, and both revisions meet them (``runs/``, sign-off records).
 
 .. list-table::
    :header-rows: 1
@@ -199,49 +239,71 @@ yours; the block puts nothing on it.
      - Limit
      - Measured
    * - Block's own static drop on each rail, from the feed points above
-     - 3% of the supply (36 mV)
-     - ``VDD`` 0.11% (1.33 mV), ``VSS`` 0.09% (1.05 mV) at 33.07 mW of
-       workload power (``runs/2026-12-20-signoff.rst``)
+     - 3% of the supply (36 mV), shared with your grid
+     - Base ``VDD`` 0.11% (1.33 mV), ``VSS`` 0.09% (1.05 mV) at 33.07 mW
+       of workload power (``runs/2026-12-20-signoff.rst``); final ``VDD``
+       0.07% (0.87 mV), ``VSS`` 0.09% (1.07 mV) at 34.12 mW (sign-off
+       of the final, ``runs/``)
 
-In a hierarchy the drops of the levels add: the 3% covers the block from
-its TopMetal1 straps down to the cells, and the drop of your grid down to
-the feed points comes on top of it.
+The specification allows 3% of static drop per rail for the chip as a whole,
+and in a hierarchy the drops of the levels add. The block's own share is its
+drop from the TopMetal1 feed points down to the cells: about 0.1% in either
+revision. Your grid, from the supply pads down to those feed points, can
+therefore take up to about 2.9% per rail. Size your TopMetal2 straps for the
+block's 34 mW.
+
+The block has no metal fill, and the kit's density rules were not run on
+it. Insert metal and active fill over the whole chip, the block's outline
+included, and run the density rules at the top. The block's sign-off ran the
+kit's DRC deck with its extra rules but without the density checks.
 
 Views
 -----
 
-The flow writes each view into ``build/base/views`` (``make views``); the
-constraints are committed. Each corner's Liberty view is written in an
-OpenROAD session of its own, so that the fast view carries the fast
-clock-to-output delays.
+``make views REV=base`` and ``make views REV=final`` write each revision's
+views into ``build/base/views`` or ``build/final/views`` from committed files.
+Each corner's timing model and each mode's constraints come from a session of
+their own, so that no corner lends its delays to another.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
-     - Built by
-   * - GDS
-     - ``build/base/views/feldspar_bf.gds``
-     - ``make views``
-   * - DEF
-     - ``build/base/final/feldspar_bf.def``
-     - ``make final``
-   * - Netlist
-     - ``build/base/views/feldspar_bf.v``
-     - ``make netlist``
-   * - SPEF, slow and fast
-     - ``build/base/views/feldspar_bf_slow.spef``, ``feldspar_bf_fast.spef``
-     - ``make spef``
-   * - SDC, functional and scan shift
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - committed
-   * - LEF abstract
-     - ``build/base/views/feldspar_bf.lef``
-     - ``make lef``
-   * - Liberty, one per corner
-     - ``build/base/views/feldspar_bf_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - ``make lib``
+     - File in ``build/REV/views``
+     - Made at
+   * - GDS, with the SRAM layouts merged
+     - ``feldspar_bf.gds``
+     - The routed layout
+   * - Abstract LEF: signal pins, the ``VDD`` and ``VSS`` straps as pins on
+       TopMetal1, obstructions on Metal1 to Metal5 and TopMetal1
+     - ``feldspar_bf.lef``
+     - The routed layout
+   * - Liberty timing models, ports against the clock at the registers
+     - ``feldspar_bf_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - slow 1.08 V 125 C, typical 1.2 V 25 C, fast 1.32 V -40 C, each with
+       its own parasitics, functional mode
+   * - Routed netlist, without and with supply connections
+     - ``feldspar_bf.v``, ``feldspar_bf_pg.v``
+     - The routed layout
+   * - SPEF
+     - ``feldspar_bf_typ.spef``, ``_slow.spef``, ``_fast.spef``
+     - The kit's nominal extraction rules; the slow and fast files scale
+       its capacitance by 1.12 and 0.88 and keep its resistance
+   * - SDC, resolved on the routed netlist
+     - ``feldspar_bf_func.sdc``, ``feldspar_bf_shift.sdc``
+     - Functional and scan shift modes
+
+``make check-views`` reads the views as a chip top would, at each corner: it
+links a small top netlist against the block's LEF and Liberty, reads each
+mode's SDC on the routed netlist with no unmatched object, compares every LEF
+pin with the routed DEF, and compares the models' setup, hold and
+clock-to-output figures of 25 ports with the block's own timing
+(``runs/2026-12-20-views.rst``). The models carry no OCV derate in their
+delay arcs, so derate the block instance by 0.95 and 1.05 as the block's
+sign-off does. The final revision's models are pessimistic in hold at
+``beam_ready`` (falling input) by up to 40 ps at the slow corner against the
+block's timing, so the check reports that figure as a miss; the base's agree
+within 4 ps.
 
 Test
 ----
@@ -263,22 +325,31 @@ Test
 Shift at 25 MHz (40 ns) on both clocks, with ``rst_n`` and ``hresetn`` held
 high. Each chain stays inside one clock domain, and each synchronizer's two
 flops follow each other in their chain. The chain lengths come from the
-flow's stitching report (``build/base/scan_chains.tsv``) of the same run.
+flow's stitching report (``build/REV/scan_chains.tsv``) of each revision's
+layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Flops
-   * - 0 to 5
+     - Flops, base
+     - Flops, final
+   * - 0
+     - ``clk``
+     - 970
+     - 997
+   * - 1 to 5
      - ``clk``
      - 970 each
+     - 996 each
    * - 6
      - ``clk``
      - 969
+     - 996
    * - 7
      - ``hclk``
+     - 103
      - 103
 
 ``make check-scan`` flushes a pattern through every chain of the netlist in
