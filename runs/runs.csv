@@ -5,3 +5,5 @@ run,revision,commit,stage,wns_ns,tns_ns,hold_ns,placement_overflow,route_overflo
 2026-12-20-first-route,base,b45c1ec,route,0.454,0.000,0.118,not recorded,0,0 router markers,1476515
 2026-12-20-signoff,base,9956b7e,sign-off,0.323,0.000,0.071,not recorded,25,0 drc markers,1477562
 2026-12-20-final-first-route,final,7a78801,final,0.373,0.000,0.109,not recorded,20,0 router markers,1514409
+2026-12-20-signoff-final,final,48f8454,sign-off,0.441,0.000,0.097,not recorded,20,0 drc markers,1514409
+2026-12-20-release,base,48f8454,sign-off,0.323,0.000,0.071,not recorded,25,0 drc markers,1477562
