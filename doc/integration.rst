@@ -355,3 +355,19 @@ layout.
 ``make check-scan`` flushes a pattern through every chain of the netlist in
 simulation and checks each ``scan_out[k]`` after exactly its chain's length
 (tests/README.rst).
+
+Open items
+----------
+
+Both revisions are signed off (doc/release.rst). These items remain open:
+
+* The final's Liberty models ask for up to 40 ps more hold at ``beam_ready``
+  (falling input, slow corner; 25 ps typical, 13 ps fast) than the block's
+  own timing. Your hold repair at that pin will be slightly pessimistic.
+* The final's chain noise at full precision misses the plan's 6 dB budget
+  by 0.07 dB (doc/plan.rst). It changes nothing at the ports.
+* The block has no metal fill, and neither the density rules nor the kit's
+  stricter antenna deck were run on it.
+* The SPEF views come from the kit's nominal extraction rules, with the
+  capacitance scaled for the slow and fast corners and the resistance left
+  as it is.
