@@ -99,7 +99,7 @@ Open items
   ``rst_n`` release synchronizer), which no port shows; the bench's other
   known misses are in ``tb/README.rst``.
 * The sign-off's RTL check rests 867 (base) and 971 (final) compare points on
-  random simulation rather than a proof; eqcheck proves the stitched
-  netlists equal to the RTL.
+  random simulation rather than a proof; the equivalence checker proves
+  the stitched netlists equal to the RTL.
 * Not run: metal fill and the density rules, which are left to the chip, and
   the kit's stricter antenna deck.
