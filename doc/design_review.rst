@@ -213,7 +213,10 @@ Final revision
      - interface.rst gives the bound (three ``clk`` and three ``hclk``
        cycles with no access in progress) and states that an ERROR access
        has no effect.
-     - ``rst`` run, with an access in the first cycle after the reset.
+     - ``rst`` run, with an access in the first cycle after the reset. The
+       bound itself follows from the depths of ``reset_sync``, the bridge's
+       ready flop and the slave's synchronizer; no run probes the cycle at
+       which ERROR ends.
    * - F7
      - The plan's list of added logic (four multipliers, two adders, about
        110 flops) gives about 51.3% utilization, not the 54% it quoted from
