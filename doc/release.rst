@@ -101,5 +101,6 @@ Open items
 * The sign-off's RTL check rests 867 (base) and 971 (final) compare points on
   random simulation rather than a proof; the equivalence checker proves
   the stitched netlists equal to the RTL.
-* Not run: metal fill and the density rules, which are left to the chip, and
-  the kit's stricter antenna deck.
+* Not run: metal fill and the density rules, which are left to the chip.
+  The kit's antenna deck in its stricter form ran once on both revisions'
+  GDS and found nothing (``runs/2026-12-20-strict-antenna.rst``).

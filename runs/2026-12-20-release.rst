@@ -68,5 +68,6 @@ tolerance, as in ``runs/2026-12-20-views.rst``:
 Not run
 -------
 
-Metal fill and the density rules, and the kit's stricter antenna deck, were
-not run on either revision.
+Metal fill and the density rules were not run on either revision. The
+stricter antenna deck ran afterwards on the GDS of these runs
+(``runs/2026-12-20-strict-antenna.rst``).
