@@ -367,8 +367,9 @@ Both revisions are signed off (doc/release.rst). These items remain open:
 * The final's chain noise at full precision misses the plan's 6 dB budget
   by 0.07 dB (doc/plan.rst). It changes nothing at the ports.
 * The block has no metal fill, and the density rules were not run on it.
-  The kit's antenna deck in its stricter form, which counts no diode as
-  protection, found nothing on either revision
+  The kit's antenna deck in its stricter form, which counts a diode only
+  on the layers through which it already reaches the gate, found nothing on
+  either revision
   (``runs/2026-12-20-strict-antenna.rst``).
 * The SPEF views come from the kit's nominal extraction rules, with the
   capacitance scaled for the slow and fast corners and the resistance left

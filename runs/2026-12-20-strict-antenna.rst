@@ -4,8 +4,9 @@ Stricter antenna deck on both revisions
 The sign-off's antenna check and the kit's ``antenna.drc`` count a gate as
 protected when any diode shares its net, even one that only a higher metal
 joins. A stricter copy of the kit's deck, made at run time by the edit
-below, counts no diode as protection, so every gate's ratio is judged
-against the limit without one:
+below, counts a diode only on the layers through which it already reaches
+the gate, so a gate whose diode joins it above a layer is judged on that
+layer without it:
 
 .. code-block:: shell
 
