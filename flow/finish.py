@@ -58,5 +58,8 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
+# Write without time stamps, so that a rebuild gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
 print(f"Writing {output_gds}: {len(lef_cells)} cell kinds in {top_name}")
-layout.write(output_gds)
+layout.write(output_gds, save_options)
