@@ -32,3 +32,8 @@ proc repair_routed {setup_margin hold_margin slew_margin rules} {
     -design_args [list -slew_margin $slew_margin -cap_margin $slew_margin] \
     -route_args [route_options]
 }
+
+# Time the inputs of a gate one at a time in a timing model, as the sign-off timer and the cells' tables do
+proc before_timing_model {} {
+  set_joint_inputs 0
+}
