@@ -1,6 +1,7 @@
 # Timing model of one corner
 
 source flow/settings.tcl
+source tools/layout_hooks.tcl
 set views_dir $build_dir/views
 set final_dir $build_dir/final
 set work_dir $build_dir/views_work
@@ -46,6 +47,7 @@ close $sink
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
+before_timing_model
 
 puts "Writing $views_dir/${top}_$corner.lib"
 write_timing_model -library_name ${top}_$corner $views_dir/${top}_$corner.lib

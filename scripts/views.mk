@@ -6,7 +6,7 @@ VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 
 # The router's own models are kept: OpenROAD's, tried in their place, missed the block's timing by up to 0.36 ns (runs/2026-12-20-views.rst)
-$(VIEWS)/feldspar_bf_%.lib: $(BUILD)/final.stamp flow/views_timing.tcl flow/settings.tcl constraints/func.sdc
+$(VIEWS)/feldspar_bf_%.lib: $(BUILD)/final.stamp flow/views_timing.tcl flow/settings.tcl tools/layout_hooks.tcl constraints/func.sdc
 	@mkdir -p $(VIEWS)
 	@echo "Writing the $* timing model"
 	VIEW_CORNER=$* $(PNR_RUN) flow/views_timing.tcl > $(VIEWS)/views_$*.log 2>&1 || { tail -20 $(VIEWS)/views_$*.log; exit 1; }
