@@ -20,6 +20,7 @@ include tb/sim.mk
 include ci.mk
 -include scripts/checks.mk
 include scripts/views.mk
+include eco/eco1.mk
 
 export FLOW_BUILD := $(BUILD)
 export SYNTH_NETLIST := $(BUILD)/synth/synth.v
