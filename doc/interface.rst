@@ -12,6 +12,35 @@ They differ only in the calibration product: the base revision multiplies
 each sample by the real gain of its element, and the final revision by the
 complex gain, whose quadrature half the base ignores.
 
+Each revision also exists as ECO 1, a change made on its released layout
+that adds one status bit, ``STATUS.calibration_saturation`` (see ECO 1
+below). Everything else that this document gives holds for the ECO 1
+builds unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Calibration product
+     - ``STATUS`` bit 2
+     - Sign-off name
+   * - base 1.0
+     - real
+     - reads 0
+     - ``feldspar_bf-base``
+   * - final 1.0
+     - complex
+     - reads 0
+     - ``feldspar_bf-final``
+   * - base ECO 1
+     - real
+     - ``calibration_saturation``
+     - ``feldspar_bf_eco1-base``
+   * - final ECO 1
+     - complex
+     - ``calibration_saturation``
+     - ``feldspar_bf_eco1-final``
+
 Clocks and resets
 -----------------
 
@@ -198,6 +227,9 @@ ignored. A write to a read-only register is ignored and answered OKAY.
      - Bit 0 ``busy`` (read only): a frame is open or still in the block.
        Bit 1 ``frame_error``: sticky, set by a dropped sample or an early
        ``smp_first``, cleared by writing 1.
+       Bit 2 ``calibration_saturation`` (ECO 1 only, 0 in 1.0): sticky, set
+       when the calibration product of a transferred sample saturates,
+       cleared by writing 1.
    * - 0x008
      - ``FRAME_COUNT``
      - RO
@@ -304,6 +336,9 @@ Where requests meet
      - Takes effect at the next frame boundary.
    * - ``STATUS.frame_error`` clear and a new frame error in the same cycle
      - The bit stays set.
+   * - ``STATUS.calibration_saturation`` clear and a saturating product in
+       the same cycle (ECO 1)
+     - The bit stays set.
    * - ``FRAME_COUNT`` or ``LAST_EXP`` read and the end of a frame
      - The read returns the value before or after the frame. Both registers
        change on the same ``clk`` edge.
@@ -311,3 +346,37 @@ Where requests meet
      - See Resets.
    * - AHB-Lite access and ``hresetn``
      - See Resets.
+
+ECO 1: calibration saturation
+-----------------------------
+
+The calibration product is rounded to 16 bits and saturates at 32767 and
+-32768 (plan.rst, Calibration). A gain word that is too large for the
+samples therefore clips them without any other sign, so ECO 1 adds a sticky
+flag for it, ``STATUS`` bit 2 ``calibration_saturation``.
+
+* It is set when the calibration product of a transferred sample saturates
+  in ``c_i`` or in ``c_q``: the real product of the base, the complex
+  product of the final. A saturation means that the rounded value lies
+  above 32767 or below -32768 and was replaced by the bound, so a product
+  that rounds to exactly 32767 or -32768 does not set it.
+* Only samples of accepted frames count. A sample that is dropped never
+  reaches the product, and the zero samples that fill a short frame never
+  saturate.
+* It is cleared by a write of 1 to bit 2. A write of 0 leaves it. A clear
+  and a saturating product in the same ``clk`` cycle leave it set.
+* ``rst_n`` clears it. ``hresetn`` leaves it unchanged.
+
+The bit changes on the ``clk`` edge that loads the sample's rounded
+product. Counted from the edge that transfers the sample, that is the sixth
+rising edge in the base and the seventh in the final, if the block did not
+stall in between. Every cycle in which back-pressure holds the calibration
+stage (``beam_ready`` low with the block's buffers full) or the sample waits
+in the input buffer adds one edge. A ``STATUS`` read whose address phase
+starts after that edge returns 1, unless a clear has taken effect since. A
+read whose OKAY response ends before the sample's transfer returns the
+value from before it. In all other cases the read may return either.
+
+The bit costs no cycle and no sample: frames, beams, latency and
+throughput are the same as in the 1.0 builds. You can build and sign off
+an ECO 1 build with ``make signoff-eco1 REV=base`` or ``REV=final``.

@@ -1,0 +1,102 @@
+{
+  "top": "feldspar_bf",
+  "files": [
+    "build/eco1/src/rtl/sync_2ff.sv",
+    "build/eco1/src/rtl/reset_sync.sv",
+    "build/eco1/src/rtl/clock_gate.sv",
+    "build/eco1/src/rtl/sram_256x32.sv",
+    "build/eco1/src/rtl/ahb_registers.sv",
+    "build/eco1/src/rtl/ahb_slave.sv",
+    "build/eco1/src/rtl/beam_output.sv",
+    "build/eco1/src/rtl/calibration_input.sv",
+    "build/eco1/src/rtl/corner_turn.sv",
+    "build/eco1/src/rtl/fft32_dif.sv",
+    "build/eco1/src/rtl/fft32_dit.sv",
+    "build/eco1/src/rtl/fft_output.sv",
+    "build/eco1/src/rtl/fft_stage.sv",
+    "build/eco1/src/rtl/fft_twiddle.sv",
+    "build/eco1/src/rtl/fft_twiddle_eighth.sv",
+    "build/eco1/src/rtl/fft_twiddle_table.sv",
+    "build/eco1/src/rtl/phase_factor.sv",
+    "build/eco1/src/rtl/phase_generator.sv",
+    "build/eco1/src/rtl/phase_table.sv",
+    "build/eco1/src/rtl/premultiplier.sv",
+    "build/eco1/src/rtl/register_bridge.sv",
+    "build/eco1/src/rtl/register_file.sv",
+    "build/eco1/src/rtl/zone_table.sv",
+    "build/eco1/src/rtl/feldspar_bf.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.1806,
+      "target_ns": 7.1806
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "feldspar_bf_tb",
+    "files": [
+      "build/eco1/src/tb/feldspar_bf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco1/src/tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=bubbles +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2 +case=extreme",
+      "+test=gaps",
+      "+test=malformed",
+      "+test=calzone",
+      "+test=levels",
+      "+test=rst",
+      "+test=hrst",
+      "+test=enable",
+      "+test=registers"
+    ],
+    "defines": []
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/eco1/src/model/feldspar_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_frame",
+    "claimed": 1024
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "defines": []
+}

@@ -1,0 +1,19 @@
+# Feldspar-BF ECO 1 sign-off configuration
+
+include = "signoff/feldspar_bf.common.toml"
+name = "feldspar_bf_eco1-$rev"
+design = "designs/eco1-$rev.json"
+
+[vars]
+rev = "base"
+
+[files]
+synth = "build/$rev-eco1/synth/synth.v"
+def = "build/$rev-eco1/final/feldspar_bf.def"
+gds = "build/$rev-eco1/final/feldspar_bf.gds"
+
+# The change against the released layout
+[frozen]
+start = "build/$rev/final/feldspar_bf.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "ECO 1 adds the flag's cells in free sites of the released layout and reroutes only the nets whose pins changed"
