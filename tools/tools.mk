@@ -31,15 +31,17 @@ EQUIV_LIBS := $(PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder with inputs one below.
 EQUIV_NETLIST ?= $(BUILD)/scan_stitch.v
 EQUIV_STAMP ?= $(BUILD)/scan_stitch.stamp
-EQUIV_DIR = $(realpath $(BUILD))/eqcheck
+EQUIV_DIR ?= $(realpath $(BUILD))/eqcheck
+EQUIV_RTL ?= $(RTL)
+EQUIV_STAGES ?= $(BUILD)/synth/stages
 equivalence: $(EQUIV_STAMP)
 	@echo "Equivalence: writing the reference and $(EQUIV_NETLIST) without scan outputs"
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH) ref --top feldspar_bf $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(if $(filter-out rtl,$(ZONES)),-G ZONES=$(ZONES)) $(foreach name,$(REV_DEFINES),-D $(name)=1) \
-	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL)
+	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL)
 	tclsh tools/remove_scan_out.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
-	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
 	sed -e 's/@THREADS@/$(THREADS)/' -e 's#@KIT@#$(KIT_LIBS)#g' -e 's#@PLATFORM@#$(PLATFORM_LIBS)#g' tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
 	@echo "Equivalence: proving in $(EQUIV_DIR)"
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
