@@ -703,3 +703,224 @@ The product adds 2,414 cells (5.4%) and 184 registers to the base netlist,
 and the final fills 51.3% of the frozen core's placeable area against the
 base's 49.2% (see Floorplan, where the statement of work's estimate of about
 54% is compared).
+
+ECO 1: calibration saturation flag
+----------------------------------
+
+ECO 1 adds ``STATUS`` bit 2 ``calibration_saturation`` (interface.rst, ECO
+1) to each revision as a change on its released layout. The released RTL,
+scripts and settings are left as they are, so ``make`` still rebuilds both
+1.0 databases exactly. The change is built as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+   * - RTL change
+     - ``eco/eco1/rtl.patch``, applied by ``make eco1-src`` to a copy of
+       ``rtl/`` in ``build/eco1/src``
+   * - Model, vectors and testbench change
+     - ``eco/eco1/bench.patch``, applied after it to the same copy
+   * - Connection plan
+     - ``flow/eco1_plan.py``, on the released netlist and placement
+   * - Layout change
+     - ``flow/eco1.tcl``, one stage on the released routed database
+       ``build/REV/final``, into ``build/REV-eco1``
+   * - Sign-off
+     - ``signoff/feldspar_bf_eco1.toml``, names ``feldspar_bf_eco1-base``
+       and ``feldspar_bf_eco1-final``, run by ``make signoff-eco1 REV=...``
+
+Logic
+~~~~~
+
+The rounding stage of ``u_cal`` (stage 5 in the base, stage 6 in the final)
+already decides, for each of ``c_i`` and ``c_q``, whether the rounded
+value lies above 32767 or below -32768, since it needs those decisions to
+select the bounds. The patched RTL states the flag as
+
+* ``saturation = advance & valid & (saturates(c_i) | saturates(c_q))``, with
+  the rounding stage's own valid bit (``valid_4`` in the base, ``valid_5`` in
+  the final), so that the flag changes on the edge that loads the rounded
+  product, and
+* a sticky register ``status_calibration_saturation`` in the register file,
+  set by ``saturation``, cleared by a ``STATUS`` write with data bit 2, with
+  the set winning, and reset by the synchronized ``rst_n``.
+
+``advance & valid`` is the enable of the rounding stage's clock gate, so the
+flag counts exactly the products that the stage loads. Zero samples that
+fill a short frame pass the same stage with ``x = 0`` and cannot saturate.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+No synthesis runs on the block. ``flow/eco1_plan.py`` simulates the released
+netlist's cells bit-parallel and finds the nets that carry the functions the
+change needs: the four bound decisions of the rounding stage (4,096 operand
+patterns, half of them within 3,000 of the bound), the decode of the
+register file's index 1 (all 2,048 access addresses) and copies of
+registers. The frame_error bit of ``STATUS`` has the same structure as the
+new bit, so its clear gate gives the write strobe. Among equal nets it takes
+the one nearest to the new cell that still has a free load under the
+library's fanout limit of 8. The equivalence checks then prove the result
+(see Verification).
+
+.. list-table::
+   :header-rows: 1
+
+   * - New cell
+     - Function
+     - Base
+     - Final
+   * - ``eco1_saturation_i``, ``eco1_saturation_q``
+     - Saturation of ``c_i`` and of ``c_q`` from the stage's high and low
+       decisions
+     - ``nand2`` of two inverted decisions, each
+     - ``nand2b`` of an inverted high and a true low decision, each
+   * - ``eco1_set``
+     - ``set_n = !((sat_i | sat_q) & enable)``
+     - ``o21ai``
+     - ``o21ai``
+   * - ``eco1_hold``, ``eco1_next``
+     - ``next = !set_n | (flag & clear_n)``
+     - two ``nand2``
+     - two ``nand2``
+   * - ``u_ahb.u_registers.status_calibration_saturation$_DFFE_PP0P_``
+     - The flag, a scan flop with reset
+     - ``sdfrbpq_1``
+     - ``sdfrbpq_1``
+   * - ``eco1_clear``
+     - ``clear_n``: the frame_error clear's three strobe inputs with write
+       data bit 2 in place of bit 1
+     - ``nand4``
+     - ``nand4``
+   * - ``eco1_read``, ``eco1_read_merge``
+     - ``read_data[2] = old | (flag & index 1 & register space)`` into the
+       bridge's read data register
+     - ``nand4``, ``nand2b``
+     - ``nand4``, ``nand2b``
+   * - ``eco1_scan_enable_buffer``
+     - Scan enable for the new flop
+     - none
+     - ``buf_1`` beside the ``scan_en`` input buffer, because every net of
+       the final's scan enable tree has 8 loads
+   * - Total
+     -
+     - 9 cells
+     - 10 cells
+
+The read data register of the bridge (``u_ahb.u_bridge.read_data[2]``) gets
+its D input from ``eco1_read_merge``. No other existing pin changes its net,
+except for scan (below). The new cells add 20 (base) and 17 (final) loads to
+existing nets, none of which goes above 8 loads.
+
+Placement
+~~~~~~~~~
+
+The cells go into fill: each takes the nearest run of fill cells in one row
+that is wide enough, the fill cells there are removed, and the rest of the
+freed sites is filled again after routing. No other cell moves. The set
+logic, the next-state gates and the flop stand at the rounding stage, so the
+late decisions of that stage reach the flop over a few micrometres, the
+clear gate stands at the ``STATUS`` write strobe, and the read gates at the
+bridge's read data register. Only ``clear_n``, the flop's output and the
+scan links then cross the block, and all three are timed from registers at
+the start of a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final
+   * - Flop and set logic, um
+     - (371, 635), by the rounding stage's flops of ``u_cal``
+     - (648, 722)
+   * - Clear gate, um
+     - (676, 1100)
+     - (459, 1074)
+   * - Read gates, um
+     - (425, 1221)
+     - (540, 1206)
+   * - Clock leaf of the flop
+     - ``clknet_leaf_60_clk``, 7 sinks before, 283 um away
+     - ``clknet_leaf_108_clk``, 7 sinks before, 103 um away
+   * - Reset net
+     - ``net5762`` of the synchronized ``rst_n``, 6 loads before
+     - ``net6035``, 6 loads before
+
+Every leaf of ``clk`` by the rounding stage already drives 8 sinks, so the
+flop takes the nearest ungated leaf of ``clk`` with a free load. A leaf of a
+stage clock gate would stop the flag while the stage is idle.
+
+Scan
+~~~~
+
+The flop joins the ``clk`` chain that passes nearest to it, directly after
+a flop of the rounding stage. The chains must stay within one flop of each
+other.
+
+* Base: chain 1 takes it between ``u_cal.product_i_5[15]`` and
+  ``u_cal.input_remaining[0]``. Chain 1 would then hold 971 flops against the
+  969 of chain 6, so chain 1 hands its last flop
+  (``u_row_fft.u_stage_a.g_slot[6].word_i[5]``, at the south edge by the
+  scan ports) to the head of chain 6. All seven ``clk`` chains then hold 970
+  flops.
+* Final: chain 2 takes it between ``u_cal.product_i_6[15]`` and
+  ``u_cal.product_i_6[12]`` and grows from 996 to 997 flops, as long as
+  chain 0. The other five ``clk`` chains keep 996.
+
+``flow/eco1_plan.py`` writes the new order to ``build/REV-eco1/scan_chains.tsv``,
+from which the scan flush takes the lengths.
+
+Routing
+~~~~~~~
+
+Only the nets whose pins changed lose their wires and are routed again:
+29 in the base and 27 in the final, the new nets among them. The router
+keeps the rest of the released wiring and may move a few neighbouring wires
+to clear its own shorts.
+
+Targets
+~~~~~~~
+
+The ECO keeps every limit of the release (the sign-off configuration
+includes the same limits file), and adds bounds on the change itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - From
+   * - ``cells_moved``
+     - 0
+     - No existing cell moves
+   * - ``cells_added``
+     - 10 at most
+     - 9 (base) and 10 (final) planned cells
+   * - ``nets_rerouted``
+     - 40 at most
+     - 29 (base) and 27 (final) nets with changed pins, and a few that the
+       router moves aside
+   * - Frozen aspects
+     - ports, pins, pin order, outline and placement unchanged
+     - The change needs no new port or pin and moves no cell
+
+The netlist, the logic and the clock tree are not held frozen: the netlist
+and the logic change by design, and the clock tree gains one sink. The base
+layers are not held either, since the new cells stand where fill stood.
+
+The flag costs no cycle: the frame period stays 1,024 cycles and the first
+beam 1,126 cycles after the first sample.
+
+Verification
+~~~~~~~~~~~~
+
+The sign-off command's equiv check compares the ECO's routed netlist with
+the patched RTL's synthesis (``build/REV-eco1/synth``, built only as the
+reference) and its rtl check with the patched RTL. ``make equivalence-eco1``
+proves the same netlist against the patched RTL with the equivalence
+checker. The patched testbench checks the bit against the model in every
+run. The scan flush runs through every chain with its new length, and the
+four-state check runs on the patched RTL and the ECO netlist.

@@ -46,9 +46,45 @@ $(ECO1_BUILD)/final.stamp: $(ECO1_BUILD)/eco.stamp flow/finish.tcl $(FLOW_COMMON
 $(ECO1_BUILD)/gds.stamp: $(ECO1_BUILD)/final.stamp flow/finish.py FORCE
 	$(call stage,$(ECO1_BUILD)/final.stamp flow/finish.py,$(ECO1_BUILD)/final/feldspar_bf.gds,FINISH_DEF=$(ECO1_BUILD)/final/feldspar_bf.def FINISH_GDS=$(ECO1_BUILD)/final/feldspar_bf.gds klayout -zz -r flow/finish.py)
 
-.PHONY: eco1-synth eco1-plan eco1 eco1-final eco1-gds
+.PHONY: eco1-synth eco1-plan eco1 eco1-final eco1-gds equivalence-eco1
 eco1-synth: $(ECO1_BUILD)/synth.stamp
 eco1-plan: $(ECO1_BUILD)/plan.stamp
 eco1: $(ECO1_BUILD)/eco.stamp
 eco1-final: $(ECO1_BUILD)/final.stamp
 eco1-gds: $(ECO1_BUILD)/gds.stamp
+
+# The ECO's routed netlist against the patched RTL, with the released synthesis's hints
+equivalence-eco1: $(ECO1_BUILD)/final.stamp $(ECO1_SRC)/patched.stamp
+	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(ECO1_BUILD)/final/feldspar_bf.v EQUIV_STAMP=$(ECO1_BUILD)/final.stamp \
+	  EQUIV_RTL="$(ECO1_RTL)" EQUIV_DIR=$(realpath $(dir $(ECO1_BUILD)))/$(notdir $(ECO1_BUILD))/eqcheck
+
+# Views of the ECO layout, by the release's rules in the ECO's build folder
+ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1_BUILD) -o $(ECO1_BUILD)/final.stamp -o $(ECO1_BUILD)/gds.stamp
+.PHONY: views-eco1 check-views-eco1 checks-eco1 signoff-eco1
+views-eco1: $(ECO1_BUILD)/gds.stamp
+	$(ECO1_MAKE) views
+
+check-views-eco1: views-eco1
+	$(ECO1_MAKE) check-views
+
+# The project's own checks on the ECO layout: scan flush with the new chain lengths, four-state reset of the
+# patched RTL and the ECO netlist, clock insertion, utilization of the routed layout, and for the final the
+# match with the base's ECO
+ECO1_CHECKS := check-scan check-xprop check-clock-latency check-utilization $(if $(filter final,$(REV)),check-match)
+ECO1_CHECK_ARGS = CHECK_RTL="$(ECO1_RTL)" UTILIZATION_DEF=$(ECO1_BUILD)/final/feldspar_bf.def \
+  UTILIZATION_SWAP_DEF=$(BUILD)/scan_swap.def MATCH_LAYOUT=eco1-final \
+  MATCH_BASE_DEF=build/base-eco1/final/feldspar_bf.def MATCH_FINAL_DEF=build/final-eco1/final/feldspar_bf.def
+checks-eco1: $(ECO1_BUILD)/final.stamp $(ECO1_SRC)/patched.stamp
+	@failed=0; for check in $(ECO1_CHECKS); do $(ECO1_MAKE) $(ECO1_CHECK_ARGS) $$check || failed=$$((failed + 1)); done; \
+	  echo "Own checks of the ECO: $$failed of $(words $(ECO1_CHECKS)) failed"; test $$failed -eq 0
+
+# Whole sign-off of the ECO: its layout, views, one sign-off run and the own checks
+ECO1_SIGNOFF_OUT := build/signoff/feldspar_bf_eco1-$(REV)
+signoff-eco1: views-eco1 $(ECO1_BUILD)/synth.stamp
+	@echo "ECO 1 sign-off run, log in $(ECO1_BUILD)/signoff.log"
+	signoff run signoff/feldspar_bf_eco1.toml -D rev=$(REV) $(SIGNOFF_ARGS) > $(ECO1_BUILD)/signoff.log 2>&1; echo $$? > $(ECO1_BUILD)/signoff.status
+	@grep -E "^(PASS|FAIL|OPEN|N/A|ERROR|SIGNOFF)" $(ECO1_BUILD)/signoff.log || tail -20 $(ECO1_BUILD)/signoff.log
+	@$(MAKE) --no-print-directory checks-eco1; checks=$$?; \
+	  status=$$(cat $(ECO1_BUILD)/signoff.status); \
+	  echo "ECO 1 sign-off run exit status $$status"; \
+	  test $$status -eq 0 -a $$checks -eq 0

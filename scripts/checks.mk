@@ -156,13 +156,14 @@ check-utilization-bad:
 	$(call expect_layout_failure,utilization_bad,scripts/check_utilization.tcl,UTILIZATION_DEF=$(UTILIZATION_DEF) UTILIZATION_CELL_AREA_UM2=$(call cell_area,$(CHECKS)/utilization_cut.def),FAIL: unreadable cell area)
 
 # Outline, pins and SRAMs of the final revision against the base's routed layout
-MATCH_BASE_DEF := build/base/final/feldspar_bf.def
-MATCH_FINAL_DEF := build/final/final/feldspar_bf.def
+MATCH_BASE_DEF ?= build/base/final/feldspar_bf.def
+MATCH_FINAL_DEF ?= build/final/final/feldspar_bf.def
+MATCH_LAYOUT ?= final
 .PHONY: check-match check-match-bad
 check-match:
 	@echo "match: building both routed layouts"
-	$(MAKE) --no-print-directory REV=base final
-	$(MAKE) --no-print-directory REV=final final
+	$(MAKE) --no-print-directory REV=base $(MATCH_LAYOUT)
+	$(MAKE) --no-print-directory REV=final $(MATCH_LAYOUT)
 	python3 scripts/check_match.py $(MATCH_BASE_DEF) $(MATCH_FINAL_DEF)
 
 # The same check must refuse a final layout with one pin and one SRAM moved
