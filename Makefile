@@ -27,7 +27,7 @@ export SYNTH_NETLIST := $(BUILD)/synth/synth.v
 export SYNTH_DEFINES := $(REV_DEFINES)
 export FLOW_THREADS := $(THREADS)
 
-.PHONY: synth synth-units floorplan scan_swap pdn global_place scan_stitch place cts global_route route eco final gds lib lef sdc netlist spef views picture picture-routed signoff ci-flow check-floorplan check-floorplan-bad equivalence clean-flow FORCE
+.PHONY: synth synth-units floorplan scan_swap pdn global_place scan_stitch place cts global_route route eco final gds lib lef sdc netlist spef views picture picture-routed signoff signoff-revision ci-flow check-floorplan check-floorplan-bad equivalence clean-flow FORCE
 
 # Stages are redone when the content of their inputs changes, not their dates.
 # Each stamp holds the hash of its inputs, the previous stage's stamp among them.
@@ -130,7 +130,15 @@ picture-routed: $(BUILD)/final.stamp
 SIGNOFF_OUT := build/signoff/feldspar_bf-$(REV)
 SIGNOFF_CHECKS := check-scan check-xprop check-clock-latency check-utilization $(if $(filter final,$(REV)),check-match)
 SIGNOFF_ARGS ?=
-signoff: views
+
+# Every layout: both revisions as released, then both ECOs, one sign-off run at a time
+signoff:
+	@failed=0; \
+	for rev in base final; do $(MAKE) --no-print-directory REV=$$rev signoff-revision || failed=$$((failed + 1)); done; \
+	for rev in base final; do $(MAKE) --no-print-directory REV=$$rev signoff-eco1 || failed=$$((failed + 1)); done; \
+	echo "Sign-off: $$failed of 4 layouts failed"; test $$failed -eq 0
+
+signoff-revision: views
 	@echo "Sign-off run, log in $(BUILD)/signoff.log"
 	signoff run signoff/feldspar_bf.toml -D rev=$(REV) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status
 	@grep -E "^(PASS|FAIL|OPEN|N/A|ERROR|SIGNOFF)" $(BUILD)/signoff.log || tail -20 $(BUILD)/signoff.log

@@ -336,9 +336,12 @@ Where requests meet
      - Takes effect at the next frame boundary.
    * - ``STATUS.frame_error`` clear and a new frame error in the same cycle
      - The bit stays set.
-   * - ``STATUS.calibration_saturation`` clear and a saturating product in
-       the same cycle (ECO 1)
-     - The bit stays set.
+   * - ``STATUS.calibration_saturation`` clear and a saturating sample
+       (ECO 1)
+     - A clear whose OKAY response ends before the sample's transfer leaves
+       the bit set. A clear whose address phase starts after the edge that
+       sets the bit (ECO 1 section) clears it. In the same ``clk`` cycle the
+       bit stays set. In all other cases the order is free.
    * - ``FRAME_COUNT`` or ``LAST_EXP`` read and the end of a frame
      - The read returns the value before or after the frame. Both registers
        change on the same ``clk`` edge.
@@ -368,14 +371,21 @@ flag for it, ``STATUS`` bit 2 ``calibration_saturation``.
 * ``rst_n`` clears it. ``hresetn`` leaves it unchanged.
 
 The bit changes on the ``clk`` edge that loads the sample's rounded
-product. Counted from the edge that transfers the sample, that is the sixth
-rising edge in the base and the seventh in the final, if the block did not
-stall in between. Every cycle in which back-pressure holds the calibration
-stage (``beam_ready`` low with the block's buffers full) or the sample waits
-in the input buffer adds one edge. A ``STATUS`` read whose address phase
-starts after that edge returns 1, unless a clear has taken effect since. A
-read whose OKAY response ends before the sample's transfer returns the
-value from before it. In all other cases the read may return either.
+product. That is the sixth rising edge after the edge that transfers the
+sample in the base, and the seventh in the final, if the block did not
+stall in between (the transfer edge itself is not counted). Every cycle in
+which back-pressure holds the calibration stage (``beam_ready`` low with the
+block's buffers full) or the sample waits in the input buffer adds one edge.
+A ``STATUS`` read whose address phase starts after that edge returns 1,
+unless a clear or ``rst_n`` has taken effect since. A read whose OKAY
+response ends before the sample's transfer returns the value from before
+it. In all other cases the read may return either.
+
+A clear meets a saturating sample in the same way. A clear whose OKAY
+response ends before the sample's transfer leaves the bit set by that
+sample. A clear whose address phase starts after the edge that sets the bit
+clears it. In all other cases the order is free, and a clear that takes
+effect in the same ``clk`` cycle as the set leaves the bit set.
 
 The bit costs no cycle and no sample: frames, beams, latency and
 throughput are the same as in the 1.0 builds. You can build and sign off

@@ -795,8 +795,9 @@ library's fanout limit of 8. The equivalence checks then prove the result
      - ``nand4``
      - ``nand4``
    * - ``eco1_read``, ``eco1_read_merge``
-     - ``read_data[2] = old | (flag & index 1 & register space)`` into the
-       bridge's read data register
+     - ``read_data[2] = old | (flag & decode)``, where ``eco1_read`` takes the
+       flag and three existing decode nets whose AND is index 1 in the
+       register space, into the bridge's read data register
      - ``nand4``, ``nand2b``
      - ``nand4``, ``nand2b``
    * - ``eco1_scan_enable_buffer``
@@ -810,7 +811,9 @@ library's fanout limit of 8. The equivalence checks then prove the result
      - 10 cells
 
 The read data register of the bridge (``u_ahb.u_bridge.read_data[2]``) gets
-its D input from ``eco1_read_merge``. No other existing pin changes its net,
+its D input from ``eco1_read_merge``. It is clocked by the bridge's read
+clock gate only at the end of a read, as in 1.0, so the new term cannot
+change a word that the ``hclk`` side is taking. No other existing pin changes its net,
 except for scan (below). The new cells add 20 (base) and 17 (final) loads to
 existing nets, none of which goes above 8 loads.
 
@@ -897,8 +900,9 @@ includes the same limits file), and adds bounds on the change itself.
      - 0
      - No existing cell moves
    * - ``cells_added``
-     - 10 at most
-     - 9 (base) and 10 (final) planned cells
+     - 12 at most
+     - 9 (base) and 10 (final) planned cells, and room for two repeaters or
+       antenna diodes on the new long nets. Fill cells are not counted.
    * - ``nets_rerouted``
      - 40 at most
      - 29 (base) and 27 (final) nets with changed pins, and a few that the
@@ -914,8 +918,29 @@ layers are not held either, since the new cells stand where fill stood.
 The flag costs no cycle: the frame period stays 1,024 cycles and the first
 beam 1,126 cycles after the first sample.
 
+The set path ends in the rounding stage's late logic, so its cells stand by
+that stage and tap the decisions directly. In the base ECO its slack at the
+slow corner is 0.79 ns (from ``u_cal.q_low_4[10]`` through
+``eco1_saturation_q``, ``eco1_set`` and ``eco1_next``, 7.31 ns arrival), and
+the rounding stage's own endpoints keep the slack they had. The new long nets
+are ``clear_n`` (0.09 pF in the base) and the flag's output (0.11 pF), both
+far under the library's limit of 0.3 pF, and the final's scan enable copy.
+Figures are from the base ECO's routed layout, run
+``runs/2026-12-21-eco1.rst``.
+
+``flow/eco1_plan.py`` ranks candidate nets by its own bit-parallel
+evaluation of the library's cell functions, because it needs the value of
+every net in a cone for 4,096 patterns. That evaluation only chooses nets.
+The equivalence checker and the sign-off command's equiv and rtl checks
+prove the result.
+
 Verification
 ~~~~~~~~~~~~
+
+``make signoff`` builds and signs off all four layouts: both 1.0 revisions
+and both ECOs, each with its views. CI runs the ECO configuration's lock,
+design and bench checks for both revisions. Each ECO run has a record in
+``runs/``.
 
 The sign-off command's equiv check compares the ECO's routed netlist with
 the patched RTL's synthesis (``build/REV-eco1/synth``, built only as the

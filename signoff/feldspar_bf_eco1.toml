@@ -17,3 +17,16 @@ gds = "build/$rev-eco1/final/feldspar_bf.gds"
 start = "build/$rev/final/feldspar_bf.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "ECO 1 adds the flag's cells in free sites of the released layout and reroutes only the nets whose pins changed"
+
+# Bounds on the change, from the plan's cell and net counts
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 12
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40
