@@ -20,7 +20,6 @@ include tb/sim.mk
 include ci.mk
 -include scripts/checks.mk
 include scripts/views.mk
-include eco/eco1.mk
 
 export FLOW_BUILD := $(BUILD)
 export SYNTH_NETLIST := $(BUILD)/synth/synth.v
@@ -176,3 +175,6 @@ check-floorplan-bad: $(BUILD)/scan_stitch.stamp
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# ECO 1 on the released layouts
+include eco/eco1.mk

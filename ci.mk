@@ -2,13 +2,17 @@
 
 CI_OUT := build/ci/$(REV)
 
-.PHONY: ci ci-revision ci-model ci-units ci-signoff ci-early
+.PHONY: ci ci-revision ci-model ci-units ci-signoff ci-early ci-eco1
 
-# Run every CI step for both revisions, stopping at the first failure
-ci: ci-model
-	$(MAKE) --no-print-directory REV=base ci-revision
-	$(MAKE) --no-print-directory REV=final ci-revision
-	@echo "CI: all steps passed for both revisions"
+# Run every CI step: the model once, then both revisions side by side, each with half of the threads
+# and with its ECO 1 configuration; a branch stops at its first failure
+CI_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+ci: ci-model eco1-src
+	$(MAKE) --no-print-directory --output-sync=recurse -j 2 ci-branch-base ci-branch-final
+	@echo "CI: all steps passed for both revisions and their ECOs"
+
+ci-branch-%:
+	$(MAKE) --no-print-directory REV=$* THREADS=$(CI_THREADS) ci-revision ci-eco1
 
 # Steps of one revision
 ci-revision: ci-signoff ci-flow check-floorplan check-floorplan-bad equivalence ci-early
@@ -37,3 +41,9 @@ ci-early: $(BUILD)/scan_stitch.stamp
 	@mkdir -p $(CI_OUT)
 	@echo "CI: early sign-off of the $(REV) stitched placement"
 	signoff run signoff/feldspar_bf.toml -D rev=$(REV) --early $(BUILD)/scan_stitch.def --out $(CI_OUT)/early -j $(THREADS)
+
+# Lock, design and bench of the ECO 1 configuration, on the patched copy of the sources
+ci-eco1: eco1-src
+	@mkdir -p $(CI_OUT)
+	@echo "CI: sign-off of the $(REV) ECO 1 sources"
+	signoff run signoff/feldspar_bf_eco1.toml -D rev=$(REV) --only lock,design,bench --out $(CI_OUT)/eco1 -j $(THREADS)
