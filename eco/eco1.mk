@@ -88,3 +88,12 @@ signoff-eco1: views-eco1 $(ECO1_BUILD)/synth.stamp
 	  status=$$(cat $(ECO1_BUILD)/signoff.status); \
 	  echo "ECO 1 sign-off run exit status $$status"; \
 	  test $$status -eq 0 -a $$checks -eq 0
+
+# Routed picture of the ECO layout with the new cells ringed
+.PHONY: picture-eco1
+picture-eco1: $(ECO1_BUILD)/final.stamp
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO1_BUILD)/final/feldspar_bf.def PICTURE_FILE=runs/feldspar_bf_eco1_$(REV)_routed.png \
+	  PICTURE_MARK="eco1_* u_ahb.u_registers.status_calibration_saturation*" openroad -no_splash -exit flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_FILE=runs/feldspar_bf_eco1_$(REV)_routed.png klayout -zz -r flow/picture_marks.py
+	rm runs/feldspar_bf_eco1_$(REV)_routed.png.marks
