@@ -8,6 +8,7 @@ module xprop_tb;
   localparam real HCLK_PERIOD = 20.0;
   localparam int RESET_HCLK_CYCLES = 6;
   localparam int RUN_HCLK_CYCLES = 40;
+  localparam int STATUS_READ_HCLK_CYCLES = 10;
 
   logic        clk;
   logic        hclk;
@@ -25,6 +26,11 @@ module xprop_tb;
   logic        hreadyout;
   logic        hresp;
   logic [31:0] hrdata;
+  logic        hsel;
+  logic [12:0] haddr;
+  logic [1:0]  htrans;
+  logic [31:0] status;
+  logic        waited;
 
   logic        checking;
   int          clk_checks;
@@ -55,9 +61,9 @@ module xprop_tb;
     .beam_last  (beam_last),
     .hclk       (hclk),
     .hresetn    (hresetn),
-    .hsel       (1'b0),
-    .haddr      (13'd0),
-    .htrans     (2'd0),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
     .hwrite     (1'b0),
     .hsize      (3'd2),
     .hburst     (3'd0),
@@ -113,6 +119,9 @@ module xprop_tb;
 
   initial begin
     checking = 1'b0;
+    hsel = 1'b0;
+    haddr = 13'd0;
+    htrans = 2'd0;
     clk_checks = 0;
     hclk_checks = 0;
     errors = 0;
@@ -131,6 +140,40 @@ module xprop_tb;
     #2.7;
     rst_n = 1'b1;
     $display("xprop: resets released at %0t ps", $time);
+
+    // Read STATUS once the clk domain is out of reset: every bit must be known and at its reset value
+    repeat (STATUS_READ_HCLK_CYCLES) @(posedge hclk);
+    #1.0;
+    hsel = 1'b1;
+    haddr = 13'h004;
+    htrans = 2'd2;
+    @(posedge hclk);
+    #1.0;
+    hsel = 1'b0;
+    htrans = 2'd0;
+    status = 'x;
+    waited = 1'b0;
+    for (int cycle = 0; cycle < 100 && $isunknown(status); cycle++) begin
+      @(negedge hclk);
+      if (hreadyout === 1'b0) begin
+        waited = 1'b1;
+      end else if (waited && hreadyout === 1'b1) begin
+        status = hrdata;
+        if (hresp !== 1'b0) begin
+          errors++;
+          $display("xprop: the STATUS read got ERROR");
+        end
+      end
+    end
+    if (!waited) begin
+      errors++;
+      $display("xprop: the STATUS read never waited for the clk domain");
+    end
+    $display("xprop: STATUS read %h", status);
+    if ($isunknown(status) || status !== 32'd0) begin
+      errors++;
+      $display("xprop: STATUS is %b after reset, not 0", status);
+    end
 
     repeat (RUN_HCLK_CYCLES) @(posedge hclk);
     #1.0;
