@@ -191,7 +191,11 @@ The slave follows AHB-Lite. It takes single 32-bit transfers (``hsize`` = 2,
 ``hburst``, ``hprot`` and ``hmastlock`` are ignored. An IDLE or BUSY
 transfer gets a zero-wait OKAY response. Every mapped access crosses into
 the ``clk`` domain, so the slave holds ``hreadyout`` low for several
-``hclk`` cycles (typically 6 to 8) before its OKAY response.
+``hclk`` cycles (typically 6 to 8) before its OKAY response. Every mapped
+access acts in one ``clk`` cycle, which is fixed by where the ``hclk`` edge
+that samples its address phase, and the ``hclk`` edges after it, fall among
+the ``clk`` edges. A read returns the register's value from before that
+cycle's closing edge, and a write takes effect on that edge.
 
 The slave answers with the two-cycle ERROR response, without any effect,
 when:
@@ -289,9 +293,12 @@ Resets
    the reset the block drops samples until one carries ``smp_first``. The
    AHB-Lite slave keeps working: while the ``clk`` domain is in reset and for
    a few cycles after it, every access gets the ERROR response and has no
-   effect. With no access in progress at the reset, an access whose address
-   phase starts three ``clk`` cycles and three ``hclk`` cycles after ``rst_n``
-   is released is carried out. Software that must know can repeat an access
+   effect. The ``clk`` domain leaves reset on the second rising ``clk`` edge
+   after ``rst_n`` rises. With no access in progress at the release, an
+   access whose address phase is sampled on the second rising ``hclk`` edge
+   after the fifth rising ``clk`` edge that follows the rise, or earlier,
+   gets ERROR and has no effect. One sampled on the third such ``hclk`` edge
+   or later is carried out. Software that must know can repeat an access
    until it gets OKAY. An access
    that is in progress when ``rst_n`` is asserted ends with OKAY or ERROR.
    Whether a write in progress then takes effect is not defined.

@@ -15,14 +15,19 @@ module feldspar_bf_tb;
   localparam int MAX_ERRORS          = 20;
   localparam int LATENCY_LIMIT       = 1200;
   localparam int ACCESS_LIMIT        = 100;
+  localparam real HCLK_PERIOD        = 20.0;
+  localparam int  PATTERN_EDGES      = 8;
+  localparam real PLACED_CLEARANCE   = 0.1;
 
   // Revision and its vector folder
 `ifdef FELDSPAR_FINAL
   localparam string REVISION  = "final";
   localparam string CASE_ROOT = "tests/cases/final/";
+  localparam bit    TORN_RULE = 1'b1;
 `else
   localparam string REVISION  = "base";
   localparam string CASE_ROOT = "tests/cases/";
+  localparam bit    TORN_RULE = 1'b0;
 `endif
 
   // Drive inputs from sequencing processes this long after the clock edge: one
@@ -32,6 +37,9 @@ module feldspar_bf_tb;
   // Register map
   localparam logic [12:0] ADDR_CTRL        = 13'h000;
   localparam logic [12:0] ADDR_STATUS      = 13'h004;
+
+  // STATUS reads around streams judge busy and frame_error; the registers run checks that the other bits read 0
+  localparam logic [31:0] STATUS_EVENTS    = 32'h0000_0003;
   localparam logic [12:0] ADDR_FRAME_COUNT = 13'h008;
   localparam logic [12:0] ADDR_LAST_EXP    = 13'h00C;
   localparam logic [12:0] ADDR_BIN_BASE    = 13'h010;
@@ -150,6 +158,11 @@ module feldspar_bf_tb;
   real    clk_period_ns;
   longint cycle;
 
+  // Last rising edge of each clock, for accesses placed against both
+  realtime clk_edge_time;
+  realtime clk_edge_period;
+  longint  clk_edge_number;
+
   // Case vectors
   logic [35:0] info    [0:4];
   logic [35:0] setup0  [0:1];
@@ -197,6 +210,9 @@ module feldspar_bf_tb;
   bit stray_on;
   int stray_taken;
   int stray_refused;
+  longint stray_edge;
+  longint stray_taken_edge;
+  longint placed_pattern;
   int zone_flip;
 
   // Source state
@@ -301,11 +317,26 @@ module feldspar_bf_tb;
   initial begin
     hclk = 1'b0;
     #3.3;
-    forever #10.0 hclk = ~hclk;
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
   end
 
   always @(posedge clk)
     cycle <= cycle + 1;
+
+  // Number each rising clk edge by the cycle count that the processes on it see
+  always @(posedge clk) begin
+    clk_edge_period = $realtime - clk_edge_time;
+    clk_edge_time = $realtime;
+    clk_edge_number = cycle;
+  end
+
+  // Number and time of the last rising clk edge before time t
+  function automatic longint clk_edge_before(input realtime t, output realtime edge_time);
+    longint steps;
+    steps = longint'($floor((t - clk_edge_time) / clk_edge_period));
+    edge_time = clk_edge_time + real'(steps) * clk_edge_period;
+    return clk_edge_number + steps;
+  endfunction
 
   // Bus HREADY of a one-slave system
   always @(posedge hclk or negedge hresetn)
@@ -556,10 +587,12 @@ module feldspar_bf_tb;
       idle = idle - 1;
     end
     if (smp_valid && !source_offered) begin
-      if (smp_ready === 1'b1)
+      if (smp_ready === 1'b1) begin
         stray_taken++;
-      else
+        stray_taken_edge = cycle;
+      end else begin
         stray_refused++;
+      end
     end
     if (source_on && index < source_limit && index < stream_length && idle == 0) begin
       word = samples[index % case_samples];
@@ -573,12 +606,12 @@ module feldspar_bf_tb;
     end else begin
       source_random = xorshift(source_random);
       source_offered <= 1'b0;
-      smp_valid <= stray_on;
+      smp_valid <= stray_on || (cycle + 1 == stray_edge);
       smp_i     <= source_random[11:0];
       smp_q     <= source_random[23:12];
       smp_zone  <= source_random[30:24];
       smp_bin   <= source_random[31:24];
-      smp_first <= source_random[3] & !stray_on;
+      smp_first <= source_random[3] & !stray_on & (cycle + 1 != stray_edge);
       if (source_on && index < stream_length) begin
         frame = frame_of_sample(index);
         if (frame >= 0 && frame < MAX_STREAMED_FRAMES && !sample_opens[index % case_samples])
@@ -894,6 +927,18 @@ module feldspar_bf_tb;
       fail($sformatf("read of %s (0x%03h): 0x%08h, expected 0x%08h", name, address, data, expected));
   endtask
 
+  // Check only the bits under the mask
+  task automatic expect_read_bits(input logic [12:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                                  input string name);
+    logic [31:0] data;
+    int          response;
+    host_read(address, data, response);
+    if (response != OKAY)
+      fail($sformatf("read of %s (0x%03h): response %0d, expected OKAY", name, address, response));
+    else if ((data & mask) !== (expected & mask))
+      fail($sformatf("read of %s (0x%03h): 0x%08h, expected 0x%08h in bits 0x%08h", name, address, data, expected, mask));
+  endtask
+
   task automatic expect_error(input logic write, input logic [12:0] address, input logic [2:0] size,
                               input string why);
     batch_clear();
@@ -926,6 +971,68 @@ module feldspar_bf_tb;
     source_on <= 1'b0;
   endtask
 
+  // Release rst_n in the middle of a clk cycle and read CTRL on the second (ERROR) or, with late set, the third
+  // (OKAY) hclk edge after clk edge 5 from the rise. A block that leaves reset one clk edge early answers the
+  // second OKAY.
+  task automatic release_rst_n_placed(input bit late);
+    realtime start;
+    realtime candidate;
+    realtime edge_before;
+    realtime margin;
+    realtime best_margin;
+    realtime best_edge;
+    realtime best_clk;
+    realtime rise;
+    realtime sample_edge;
+    int      expected;
+    int      found;
+    string   which;
+
+    // Choose the first hclk edge after clk edge 5 (late) or 4, farthest from clk edges of six
+    @(posedge hclk);
+    start = $realtime;
+    best_margin = -1.0;
+    found = 0;
+    for (int k = 1; k <= 40 && found < 6; k++) begin
+      candidate = start + HCLK_PERIOD * k;
+      void'(clk_edge_before(candidate, edge_before));
+      if (edge_before - (late ? 4.5 : 3.5) * clk_edge_period < $realtime + 1.0)
+        continue;
+      found++;
+      margin = candidate - edge_before;
+      if (clk_edge_period - margin < margin)
+        margin = clk_edge_period - margin;
+      if (margin > best_margin) begin
+        best_margin = margin;
+        best_edge = candidate;
+        best_clk = edge_before;
+      end
+    end
+    rise = best_clk - (late ? 4.5 : 3.5) * clk_edge_period;
+    sample_edge = best_edge + 2.0 * HCLK_PERIOD;
+    expected = late ? OKAY : ERROR;
+    which = late ? "third" : "second";
+
+    // Release, then read
+    #(rise - $realtime);
+    rst_n = 1'b1;
+    do
+      @(posedge hclk);
+    while ($realtime < sample_edge - 1.5 * HCLK_PERIOD);
+    if ($realtime > sample_edge - 0.5 * HCLK_PERIOD)
+      fail("missed the hclk edge before the placed access");
+    batch_clear();
+    batch_add(1'b0, ADDR_CTRL, 32'd0);
+    batch_run(1'b1);
+    progress($sformatf("rst_n released %0.3f ns after a clk edge; CTRL read sampled on the %s hclk edge after clk edge 5 (%0.3f ns from the nearest clk edge): response %0d",
+                       clk_edge_period / 2.0, which, best_margin, batch_response[0]));
+    if (batch_response[0] != expected)
+      fail($sformatf("read sampled on the %s hclk edge after clk edge 5 from the rise of rst_n: response %0d, expected %0d",
+                     which, batch_response[0], expected));
+    else if (late && batch_read[0] !== 32'd0)
+      fail($sformatf("CTRL reads 0x%08h in the first access after rst_n, expected 0", batch_read[0]));
+  endtask
+
   task automatic reset_both();
     rst_n = 1'b1;
     hresetn = 1'b1;
@@ -944,9 +1051,14 @@ module feldspar_bf_tb;
     if (batch_response[0] != ERROR)
       fail($sformatf("read in the first cycle after hresetn, with rst_n low: response %0d, expected ERROR",
                      batch_response[0]));
-    @(posedge hclk);
-    #7.3;
-    rst_n = 1'b1;
+
+    // Release rst_n twice, with a placed read each
+    release_rst_n_placed(1'b0);
+    repeat (3) @(posedge clk);
+    #1.1;
+    assert_rst_n();
+    repeat (3) @(posedge clk);
+    release_rst_n_placed(1'b1);
     repeat (8) @(posedge clk);
   endtask
 
@@ -1127,17 +1239,47 @@ module feldspar_bf_tb;
   endfunction
 `endif
 
-  // Write an element while its sample of the running frame is offered, where the order is free
+`ifdef FELDSPAR_FINAL
+  // A word that gives this sample the same value while each of its gains alone, with the other from the old word,
+  // changes it; found is 0 if no pair of gains up to four steps away does
+  function automatic logic [31:0] torn_gain_word(input logic [31:0] word, input logic [23:0] sample,
+                                                 output bit found);
+    logic [31:0] candidate;
+    logic [31:0] value;
+    found = 1'b0;
+    value = calibrate(sample, word);
+    for (int radius = 1; radius <= 4; radius++)
+      for (int real_step = -radius; real_step <= radius; real_step++)
+        for (int quadrature_step = -radius; quadrature_step <= radius; quadrature_step++)
+          if (real_step == radius || real_step == -radius || quadrature_step == radius
+              || quadrature_step == -radius) begin
+            candidate = {word[31:16] + 16'(quadrature_step), word[15:0] + 16'(real_step)};
+            if (calibrate(sample, candidate) == value && calibrate(sample, {word[31:16], candidate[15:0]}) != value
+                && calibrate(sample, {candidate[31:16], word[15:0]}) != value) begin
+              found = 1'b1;
+              return candidate;
+            end
+          end
+    return word;
+  endfunction
+`else
+  // The base ignores the quadrature gain, so no word can tear; take any word that gives the same value
+  function automatic logic [31:0] torn_gain_word(input logic [31:0] word, input logic [23:0] sample,
+                                                 output bit found);
+    return equal_gain_word(word, sample, found);
+  endfunction
+`endif
+
+  // Write an element while its sample of the running frame is offered, where the order is free, from lead samples
+  // before it
   // Both permitted gains give this sample the same value, so the frame's vector holds either way.
-  task automatic race_calibration_write(input int element, input int position, output bit between);
-    logic [31:0] word;
+  task automatic race_calibration_write(input int element, input int position, input logic [31:0] word,
+                                        input int lead, output bit between);
     logic [31:0] data;
     int          response;
     int          at_address;
     int          at_okay;
-    bit          found;
-    word = equal_gain_word(cal_now[element], samples[position][23:0], found);
-    wait (source_index >= position - 8);
+    wait (source_index >= position - lead);
     at_address = -1;
     fork
       host_write(ADDR_CAL + 13'(4 * element), word, response);
@@ -1170,6 +1312,7 @@ module feldspar_bf_tb;
     bit found;
     logic [31:0] racing_word;
     int between_count;
+    int torn_races;
     bit between;
     bit raced [0:1023];
     foreach (raced[element])
@@ -1228,7 +1371,7 @@ module feldspar_bf_tb;
             element += 4;
         end
         if (found) begin
-          race_calibration_write(element, frame_start[previous] + element, between);
+          race_calibration_write(element, frame_start[previous] + element, racing_word, 8, between);
           raced[element] = 1'b1;
           between_count += int'(between);
         end else if (element < FRAME_SIZE) begin
@@ -1237,6 +1380,32 @@ module feldspar_bf_tb;
       end
       if (between_count == 0)
         fail("no racing calibration write fell between the bounds");
+
+      // Race torn-word elements, starting earlier so that the block may take the new word
+      // A torn word changes its sample's value but reaches a beam only where the block exponent lets it through, so
+      // the final races every such element left in the frame.
+      torn_races = 0;
+      element = source_index - frame_start[previous] + 16;
+      while (element < FRAME_SIZE && (TORN_RULE || torn_races == 0)) begin
+        racing_word = torn_gain_word(cal_now[element], samples[frame_start[previous] + element][23:0], found);
+        if (!found) begin
+          element++;
+          continue;
+        end
+`ifdef FELDSPAR_FINAL
+        progress($sformatf("racing CAL[%0d] with a word whose gains alone would each change its sample", element));
+`else
+        progress($sformatf("racing CAL[%0d] early; the base ignores the quadrature gain, so no word can tear", element));
+`endif
+        race_calibration_write(element, frame_start[previous] + element, racing_word, 12, between);
+        raced[element] = 1'b1;
+        torn_races++;
+        if (!between)
+          fail($sformatf("the early race of CAL[%0d] did not fall between the bounds", element));
+        element = source_index - frame_start[previous] + 16;
+      end
+      if (torn_races == 0)
+        fail("no element left in the frame has a word that only a torn write would show");
     end
 
     // Write the high elements while the input pauses before the new frame
@@ -1310,7 +1479,7 @@ module feldspar_bf_tb;
     progress("all beams delivered");
     repeat (300) @(posedge clk);
     last_exp = beams[(stream_beams - 1) % case_beams][36:32];
-    expect_read(ADDR_STATUS, {30'd0, case_frame_error, 1'b0}, "STATUS");
+    expect_read_bits(ADDR_STATUS, {30'd0, case_frame_error, 1'b0}, STATUS_EVENTS, "STATUS");
     expect_read(ADDR_FRAME_COUNT, 32'(frames_counted), "FRAME_COUNT");
     expect_read(ADDR_LAST_EXP, {27'd0, last_exp}, "LAST_EXP");
   endtask
@@ -1413,10 +1582,163 @@ module feldspar_bf_tb;
     wait (sink_index >= FRAME_SIZE);
     progress("isolated frame delivered");
     repeat (20) @(posedge clk);
-    expect_read(ADDR_STATUS, 32'd0, "STATUS after the isolated frame");
+    expect_read_bits(ADDR_STATUS, 32'd0, STATUS_EVENTS, "STATUS after the isolated frame");
     expect_read(ADDR_FRAME_COUNT, 32'd1, "FRAME_COUNT after the isolated frame");
     finish_stream(stream_frames);
     report_latency();
+  endtask
+
+  // Order of an hclk edge and the ones after it against clk, and their least distance from a clk edge
+  function automatic longint hclk_pattern(input realtime first, output realtime clearance);
+    realtime edge_before;
+    realtime distance;
+    longint  previous;
+    longint  number;
+    longint  pattern;
+    pattern = 0;
+    clearance = clk_edge_period;
+    previous = clk_edge_before(first, edge_before);
+    for (int m = 0; m <= PATTERN_EDGES; m++) begin
+      number = clk_edge_before(first + HCLK_PERIOD * m, edge_before);
+      distance = first + HCLK_PERIOD * m - edge_before;
+      if (clk_edge_period - distance < distance)
+        distance = clk_edge_period - distance;
+      if (distance < clearance)
+        clearance = distance;
+      if (m > 0)
+        pattern = pattern * 8 + (number - previous);
+      previous = number;
+    end
+    return pattern;
+  endfunction
+
+  // Clear STATUS.frame_error with no sample near and check that it reads 0
+  task automatic clear_frame_error_quietly();
+    expect_write(ADDR_STATUS, 32'h0000_0002);
+    expect_read_bits(ADDR_STATUS, 32'd0, STATUS_EVENTS, "STATUS after a clear with no frame error near");
+  endtask
+
+  // Read STATUS or clear frame_error on an hclk edge of the reference order against clk, with one stray sample
+  // taken offset clk edges after the last clk edge before the address phase
+  task automatic placed_status_access(input logic write, input int offset, output logic [31:0] data);
+    realtime sample_edge;
+    realtime edge_before;
+    realtime clearance;
+    longint  base;
+    int      tries;
+    int      response;
+    @(posedge hclk);
+    sample_edge = $realtime + HCLK_PERIOD;
+    for (tries = 0; tries < 2000; tries++) begin
+      sample_edge = sample_edge + HCLK_PERIOD;
+      base = clk_edge_before(sample_edge, edge_before);
+      if (base + offset > clk_edge_number + 2 && hclk_pattern(sample_edge, clearance) == placed_pattern
+          && clearance >= PLACED_CLEARANCE)
+        break;
+    end
+    if (tries == 2000) begin
+      fail("no hclk edge in the next 2,000 has the reference order against clk");
+      data = 32'd0;
+      return;
+    end
+    stray_taken_edge = -1;
+    stray_edge = base + offset;
+    do
+      @(posedge hclk);
+    while ($realtime < sample_edge - 1.5 * HCLK_PERIOD);
+    batch_clear();
+    batch_add(write, ADDR_STATUS, 32'h0000_0002);
+    batch_run(1'b1);
+    data = batch_read[0];
+    if (batch_response[0] != OKAY)
+      fail($sformatf("placed %s STATUS: response %0d, expected OKAY", write ? "write to" : "read of",
+                     batch_response[0]));
+
+    // Check the stray's edge
+    wait (clk_edge_number >= stray_edge + 16);
+    if (stray_taken_edge != stray_edge)
+      fail($sformatf("the stray sample for clk edge %0d was taken on edge %0d", stray_edge, stray_taken_edge));
+    stray_edge = -1;
+    if (write) begin
+      host_read(ADDR_STATUS, data, response);
+      if (response != OKAY)
+        fail($sformatf("read of STATUS after a placed clear: response %0d, expected OKAY", response));
+    end
+  endtask
+
+  // Race one frame error against a clear in the cycle before the clear's, in it and after it
+  // No port shows the clear's cycle. A read placed alike acts in the same cycle, so the last stray that such a read
+  // still sees lands in the cycle before.
+  task automatic race_clear_exactly();
+    int          seen;
+    int          unseen;
+    int          middle;
+    int          offset;
+    string       which;
+    logic [31:0] data;
+    realtime     edge_before;
+    realtime     clearance;
+    realtime     best_clearance;
+    realtime     candidate;
+    realtime     best_edge;
+
+    // Choose the reference order
+    @(posedge hclk);
+    best_clearance = -1.0;
+    for (int k = 2; k < 16; k++) begin
+      candidate = $realtime + HCLK_PERIOD * k;
+      void'(hclk_pattern(candidate, clearance));
+      if (clearance > best_clearance) begin
+        best_clearance = clearance;
+        best_edge = candidate;
+      end
+    end
+    placed_pattern = hclk_pattern(best_edge, clearance);
+    void'(clk_edge_before(best_edge, edge_before));
+    progress($sformatf("placing STATUS accesses on hclk edges %0.3f ns after a clk edge, at least %0.3f ns from clk edges for %0d hclk cycles",
+                       best_edge - edge_before, best_clearance, PATTERN_EDGES));
+
+    // Bound the offsets
+    seen = 0;
+    unseen = 64;
+    clear_frame_error_quietly();
+    placed_status_access(1'b0, seen, data);
+    if (data[1] !== 1'b1)
+      fail($sformatf("a placed read misses a stray sample on the clk edge before its address phase: STATUS 0x%08h", data));
+    clear_frame_error_quietly();
+    placed_status_access(1'b0, unseen, data);
+    if (data[1] !== 1'b0)
+      fail($sformatf("a placed read sees a stray sample 64 clk edges after its address phase: STATUS 0x%08h", data));
+
+    // Bisect for the last seen offset
+    while (unseen - seen > 1) begin
+      middle = (seen + unseen) / 2;
+      clear_frame_error_quietly();
+      placed_status_access(1'b0, middle, data);
+      if (data[1] === 1'b1)
+        seen = middle;
+      else
+        unseen = middle;
+    end
+    progress($sformatf("a placed read sees a stray sample up to %0d clk edges after its hclk edge", seen));
+
+    // Race the clears
+    for (offset = seen; offset <= seen + 2; offset++) begin
+      if (offset == seen)
+        which = "one cycle before";
+      else if (offset == seen + 1)
+        which = "in";
+      else
+        which = "one cycle after";
+      clear_frame_error_quietly();
+      placed_status_access(1'b1, offset, data);
+      progress($sformatf("clear with a stray sample %0d clk edges after its hclk edge, %s the clear's cycle: STATUS 0x%08h",
+                         offset, which, data));
+      if ((data & STATUS_EVENTS) !== {30'd0, offset != seen, 1'b0})
+        fail($sformatf("clear with its error %s the clear's cycle: STATUS reads 0x%08h, expected 0x%08h", which, data,
+                       {30'd0, offset != seen, 1'b0}));
+    end
+    clear_frame_error_quietly();
   endtask
 
   task automatic run_malformed();
@@ -1429,9 +1751,9 @@ module feldspar_bf_tb;
 
     // Clear frame_error by writing 1 to it
     expect_write(ADDR_STATUS, 32'h0000_0001);
-    expect_read(ADDR_STATUS, {30'd0, case_frame_error, 1'b0}, "STATUS after writing 0 to frame_error");
+    expect_read_bits(ADDR_STATUS, {30'd0, case_frame_error, 1'b0}, STATUS_EVENTS, "STATUS after writing 0 to frame_error");
     expect_write(ADDR_STATUS, 32'h0000_0002);
-    expect_read(ADDR_STATUS, 32'd0, "STATUS after writing 1 to frame_error");
+    expect_read_bits(ADDR_STATUS, 32'd0, STATUS_EVENTS, "STATUS after writing 1 to frame_error");
 
     // Clear frame_error while a stray sample is dropped in every cycle
     // The clear lands in the clk domain at a cycle no port shows, so the strays cover the whole write, and an
@@ -1448,9 +1770,10 @@ module feldspar_bf_tb;
     progress($sformatf("%0d stray samples dropped, %0d refused", stray_taken, stray_refused));
     if (stray_taken < 48 || stray_refused != 0)
       fail("smp_ready did not take a stray sample in every cycle of the clear");
-    expect_read(ADDR_STATUS, 32'h0000_0002, "STATUS after a clear among new frame errors");
+    expect_read_bits(ADDR_STATUS, 32'h0000_0002, STATUS_EVENTS, "STATUS after a clear among new frame errors");
     expect_write(ADDR_STATUS, 32'h0000_0002);
-    expect_read(ADDR_STATUS, 32'd0, "STATUS after a clear with no new frame error");
+    expect_read_bits(ADDR_STATUS, 32'd0, STATUS_EVENTS, "STATUS after a clear with no new frame error");
+    race_clear_exactly();
     report_latency();
   endtask
 
@@ -1544,7 +1867,7 @@ module feldspar_bf_tb;
       fail($sformatf("write sampled on hclk edge %0d after rst_n fell: response %0d, expected ERROR", edges,
                      batch_response[0]));
     repeat (3) @(posedge clk);
-    rst_n = 1'b1;
+    release_rst_n_placed(edges == 2);
     wait_for_okay();
     expect_read(address, {8'd0, zones_now[spare_zone]}, "spare ZONE after a write refused in rst_n");
   endtask
@@ -1552,7 +1875,6 @@ module feldspar_bf_tb;
   task automatic run_rst();
     int          round;
     int          response;
-    logic [15:0] bin_step_expected;
     plan_stream(case_frames);
     initialize_block(1'b1);
     for (round = 0; round < 2; round++) begin
@@ -1566,7 +1888,8 @@ module feldspar_bf_tb;
       repeat (3) @(posedge clk);
       expect_errors_in_reset();
 
-      // Release rst_n between the address phase of a write and the edge that samples it
+      // Release rst_n between the address phase of a write and the edge that samples it, long before the slave
+      // answers OKAY again
       @(posedge hclk);
       batch_clear();
       batch_add(1'b1, ADDR_BIN_STEP, 32'h0000_5A5A);
@@ -1579,14 +1902,10 @@ module feldspar_bf_tb;
       join
       response = batch_response[0];
       progress($sformatf("write in the first cycle after rst_n: response %0d", response));
-      if (response == OKAY)
-        bin_step_expected = 16'h5A5A;
-      else if (response == ERROR)
-        bin_step_expected = 16'h0000;
-      else
-        fail("the write in the first cycle after rst_n did not end with OKAY or ERROR");
+      if (response != ERROR)
+        fail($sformatf("write sampled 8.7 ns after rst_n rose: response %0d, expected ERROR", response));
       wait_for_okay();
-      expect_reset_values(bin_step_expected);
+      expect_reset_values(16'h0000);
       progress("reading the zone table after rst_n");
       expect_zones_kept();
       plan_stream(case_frames);
@@ -2061,6 +2380,11 @@ module feldspar_bf_tb;
     stray_on = 1'b0;
     stray_taken = 0;
     stray_refused = 0;
+    stray_edge = -1;
+    stray_taken_edge = -1;
+    clk_edge_time = 0.0;
+    clk_edge_period = 0.0;
+    clk_edge_number = 0;
     zone_flip = 0;
     source_index = 0;
     source_idle = 0;
