@@ -56,25 +56,27 @@
     "files": [
       "build/eco1/src/tb/feldspar_bf_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/eco1/src/tb"
+    ],
     "data": [
       "build/eco1/src/tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=bubbles +seed=1",
-      "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2 +case=extreme",
-      "+test=gaps",
-      "+test=malformed",
-      "+test=calzone",
-      "+test=levels",
-      "+test=rst",
-      "+test=hrst",
-      "+test=enable",
-      "+test=registers"
+      "+test=workload +cases=build/eco1/src/tests/cases",
+      "+test=bubbles +seed=1 +cases=build/eco1/src/tests/cases",
+      "+test=backpressure +seed=1 +cases=build/eco1/src/tests/cases",
+      "+test=backpressure +seed=2 +case=extreme +cases=build/eco1/src/tests/cases",
+      "+test=gaps +cases=build/eco1/src/tests/cases",
+      "+test=malformed +cases=build/eco1/src/tests/cases",
+      "+test=calzone +cases=build/eco1/src/tests/cases",
+      "+test=levels +cases=build/eco1/src/tests/cases",
+      "+test=rst +cases=build/eco1/src/tests/cases",
+      "+test=hrst +cases=build/eco1/src/tests/cases",
+      "+test=enable +cases=build/eco1/src/tests/cases",
+      "+test=registers +cases=build/eco1/src/tests/cases"
     ],
     "defines": [
       "FELDSPAR_FINAL"

@@ -6,7 +6,10 @@ and who worked concrete cases through it. The first review gave DR1 to DR10,
 which were fixed in the plan before design work began. The second review gave
 R1 to R6. The third took the final revision's complex product, given only the
 statement of work and the plan's sections on that revision, and gave F1 to
-F14 before the final's RTL was laid out. Each row names the failing case, its severity, the fix, and the
+F14 before the final's RTL was laid out. A fourth took ECO 1 (the
+calibration saturation flag), given only the statement of work and the
+plan's and interface's sections on the change, and gave E1 to E9 before the
+ECO was signed off. Each row names the failing case, its severity, the fix, and the
 testbench run (``tb/README.rst``) or flow run (``runs/``) that covers it.
 
 First review
@@ -271,4 +274,90 @@ Final revision
        target, 49.8% the placement run at 21f3e82, and 49.2% the frozen
        netlist in the frozen outline.
      - Utilization check of both revisions.
+
+ECO 1 review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The set path ends in the base's rounding stage, whose bound decisions
+       come late in the cycle, and adds three gates and a scan flop's setup.
+       The plan gave no slack for it, and a buffered copy of a decision
+       could add a stage.
+     - medium
+     - The set cells stand by the rounding stage and tap the decisions
+       directly. The plan gives the measured slack: 0.79 ns at the slow
+       corner in the base ECO, and the stage's own endpoints keep theirs.
+     - Sign-off slack of both ECOs (``runs/2026-12-21-eco1.rst``).
+   * - E2
+     - A bound of 10 added cells leaves no room for a repeater or a diode on
+       the new long nets (``clear_n`` 770 um, the flag's output 640 um, the
+       final's scan enable copy), and the plan did not say whether fill
+       counts.
+     - medium
+     - The bound is 12 (9 or 10 planned cells and two for repair), fill is
+       not counted, and the plan gives the long nets' loads (0.09 and
+       0.11 pF in the base, against 0.3 pF).
+     - Sign-off frozen, goals, electrical and antenna checks of both ECOs.
+   * - E3
+     - The clear racing a set was given only in ``clk`` cycles, which no
+       port shows, so neither the bench nor a mutant could place it.
+     - medium
+     - interface.rst gives port-level bounds: a clear whose OKAY ends before
+       the sample's transfer leaves the bit set, one whose address phase
+       starts after the setting edge clears it, and the order is free in
+       between.
+     - ECO bench (``eco/eco1/bench.patch``), clear racing a saturation.
+   * - E4
+     - The read rule said a read after the setting edge returns 1 unless a
+       clear took effect, which ``rst_n`` contradicts.
+     - low
+     - The rule names ``rst_n`` as well.
+     - ECO bench, ``rst`` run.
+   * - E5
+     - "Counted from the edge that transfers the sample, the sixth edge" can
+       be read with the transfer edge as the first.
+     - low
+     - interface.rst says the sixth (base) or seventh (final) rising edge
+       after the transfer edge, which is not counted.
+     - ECO bench, clear racing a saturation.
+   * - E6
+     - The read gate is a ``nand4`` but only three terms were named, and a
+       read data register held by a feedback mux could take the new term
+       after its capture.
+     - low
+     - The plan names the flag and the three decode nets, and states that
+       the read data register is clocked by the bridge's read clock gate
+       only at the end of a read.
+     - Equivalence of both ECO netlists (sign-off equiv and rtl, ``make
+       equivalence-eco1``).
+   * - E7
+     - The plan did not say that ``make signoff`` covers the ECOs, that CI
+       runs the ECO configuration, or that the ECOs get views and records.
+     - low
+     - ``make signoff`` signs off all four layouts, CI runs the ECO
+       configuration's lock, design and bench, and the plan says so.
+     - ``make signoff``, ``make ci``.
+   * - E8
+     - No case was named that sets the bit, or that sits exactly at the
+       bound without setting it.
+     - low
+     - The ECO bench and model add such cases (see ``eco/eco1/bench.patch``).
+     - ECO bench.
+   * - E9
+     - The connection plan evaluates the cells' functions itself rather than
+       running the simulator.
+     - low
+     - None. The evaluation only ranks candidate nets, and needs every net's
+       value in a cone for 4,096 patterns; the equivalence checker and the
+       sign-off command's equiv and rtl checks prove the result.
+     - Equivalence of both ECO netlists.
 
