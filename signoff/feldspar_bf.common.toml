@@ -4,7 +4,6 @@ include = "signoff/feldspar_bf.limits.toml"
 
 # Feed points where the top's TopMetal2 straps cross the block's TopMetal1 straps (flow/power_sources.py)
 [power]
-workload = "test=workload"
 # 168 crossings of 24 straps
 sources.VDD = [
   ["TopMetal1", 90.640, 50.0],

@@ -7,6 +7,10 @@ design = "designs/$rev.json"
 [vars]
 rev = "base"
 
+# Activity for power from the sustained workload run
+[power]
+workload = "test=workload"
+
 [files]
 synth = "build/$rev/synth/synth.v"
 def = "build/$rev/final/feldspar_bf.def"

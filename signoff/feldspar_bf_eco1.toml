@@ -7,6 +7,10 @@ design = "designs/eco1-$rev.json"
 [vars]
 rev = "base"
 
+# Activity for power from the sustained workload run
+[power]
+workload = "+test=workload +cases=build/eco1/src/tests/cases"
+
 [files]
 synth = "build/$rev-eco1/synth/synth.v"
 def = "build/$rev-eco1/final/feldspar_bf.def"
