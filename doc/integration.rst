@@ -34,6 +34,31 @@ One source tree builds both. ``designs/final.json`` defines the macro
 ``FELDSPAR_FINAL`` for the RTL and the testbench, and the flow passes it to
 synthesis. Each revision builds into ``build/base`` or ``build/final``.
 
+Each revision also comes as ECO 1, which adds ``STATUS`` bit 2
+``calibration_saturation`` (interface.rst) by a change on the released
+layout: 9 cells in the base and 10 in the final, placed in free fill sites,
+with no other cell moved and only the changed nets routed again. Outline,
+pins, pin order and placement are those of the release, which the ECO's
+sign-off holds with its frozen check. An ECO build differs from its release
+only inside the block, so you can swap it in without touching anything
+around it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Built by
+     - Build folder
+     - Sign-off configuration
+   * - Base ECO 1
+     - ``make views-eco1`` (``REV=base``)
+     - ``build/base-eco1``
+     - ``signoff run signoff/feldspar_bf_eco1.toml``
+   * - Final ECO 1
+     - ``make views-eco1 REV=final``
+     - ``build/final-eco1``
+     - ``signoff run signoff/feldspar_bf_eco1.toml -D rev=final``
+
 Outline
 -------
 
@@ -261,7 +286,9 @@ Views
 -----
 
 ``make views REV=base`` and ``make views REV=final`` write each revision's
-views into ``build/base/views`` or ``build/final/views`` from committed files.
+views into ``build/base/views`` or ``build/final/views`` from committed files,
+and ``make views-eco1 REV=...`` writes an ECO build's into
+``build/REV-eco1/views``, with the same names.
 Each corner's timing model and each mode's constraints come from a session of
 their own, so that no corner lends its delays to another.
 
@@ -300,10 +327,10 @@ pin with the routed DEF, and compares the models' setup, hold and
 clock-to-output figures of 25 ports with the block's own timing
 (``runs/2026-12-20-views.rst``). The models carry no OCV derate in their
 delay arcs, so derate the block instance by 0.95 and 1.05 as the block's
-sign-off does. The final revision's models are pessimistic in hold at
-``beam_ready`` (falling input) by up to 40 ps at the slow corner against the
-block's timing, so the check reports that figure as a miss; the base's agree
-within 4 ps.
+sign-off does. The models time each input of a gate alone, as the sign-off
+timer does, and agree with the block's timing within 4.7 ps at every corner
+in both revisions (``runs/2026-12-21-liberty-joint-inputs.rst``). ``make
+check-views-eco1`` runs the same check on an ECO build.
 
 Test
 ----
@@ -326,7 +353,11 @@ Shift at 25 MHz (40 ns) on both clocks, with ``rst_n`` and ``hresetn`` held
 high. Each chain stays inside one clock domain, and each synchronizer's two
 flops follow each other in their chain. The chain lengths come from the
 flow's stitching report (``build/REV/scan_chains.tsv``) of each revision's
-layout.
+layout, and for an ECO build from the ECO's own report
+(``build/REV-eco1/scan_chains.tsv``). ECO 1's flag flop joins a ``clk``
+chain: in the base, chain 1 takes it and hands its last flop to the head of
+chain 6, so every ``clk`` chain then holds 970 flops; in the final, chain 2
+takes it and grows to 997.
 
 .. list-table::
    :header-rows: 1
@@ -335,20 +366,42 @@ layout.
      - Clock
      - Flops, base
      - Flops, final
+     - Flops, base ECO 1
+     - Flops, final ECO 1
    * - 0
      - ``clk``
      - 970
      - 997
-   * - 1 to 5
+     - 970
+     - 997
+   * - 1
      - ``clk``
+     - 970
+     - 996
+     - 970
+     - 996
+   * - 2
+     - ``clk``
+     - 970
+     - 996
+     - 970
+     - 997
+   * - 3 to 5
+     - ``clk``
+     - 970 each
+     - 996 each
      - 970 each
      - 996 each
    * - 6
      - ``clk``
      - 969
      - 996
+     - 970
+     - 996
    * - 7
      - ``hclk``
+     - 103
+     - 103
      - 103
      - 103
 
@@ -361,9 +414,6 @@ Open items
 
 Both revisions are signed off (doc/release.rst). These items remain open:
 
-* The final's Liberty models ask for up to 40 ps more hold at ``beam_ready``
-  (falling input, slow corner; 25 ps typical, 13 ps fast) than the block's
-  own timing. Your hold repair at that pin will be slightly pessimistic.
 * The final's chain noise at full precision misses the plan's 6 dB budget
   by 0.07 dB (doc/plan.rst). It changes nothing at the ports.
 * The block has no metal fill, and the density rules were not run on it.

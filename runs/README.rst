@@ -14,7 +14,8 @@ each revision, which the sign-off command compares later runs with.
    * - ``run``
      - Name of the run's record.
    * - ``revision``
-     - ``base`` or ``final``.
+     - ``base`` or ``final``, or ``base-eco1`` and ``final-eco1`` for the
+       ECO 1 layouts, which have no placement or global route of their own.
    * - ``commit``
      - Commit whose files built the layout.
    * - ``stage``
