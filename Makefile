@@ -130,11 +130,11 @@ SIGNOFF_OUT := build/signoff/feldspar_bf-$(REV)
 SIGNOFF_CHECKS := check-scan check-xprop check-clock-latency check-utilization $(if $(filter final,$(REV)),check-match)
 SIGNOFF_ARGS ?=
 
-# Every layout: both revisions as released, then both ECOs, one sign-off run at a time
+# Every layout, one sign-off run at a time: both ECOs, which build their released layouts first, then both revisions
 signoff:
 	@failed=0; \
-	for rev in base final; do $(MAKE) --no-print-directory REV=$$rev signoff-revision || failed=$$((failed + 1)); done; \
 	for rev in base final; do $(MAKE) --no-print-directory REV=$$rev signoff-eco1 || failed=$$((failed + 1)); done; \
+	for rev in base final; do $(MAKE) --no-print-directory REV=$$rev signoff-revision || failed=$$((failed + 1)); done; \
 	echo "Sign-off: $$failed of 4 layouts failed"; test $$failed -eq 0
 
 signoff-revision: views

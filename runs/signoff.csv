@@ -29,3 +29,33 @@ feldspar_bf-final,setup_slack_ns,0.440783
 feldspar_bf-final,synth_cells,46707
 feldspar_bf-final,timed_endpoints,30801
 feldspar_bf-final,wire_length_um,2.57423e+06
+feldspar_bf_eco1-base,bench_cycles_per_frame,1024
+feldspar_bf_eco1-base,bench_first_beam_latency,1126
+feldspar_bf_eco1-base,cell_area_um2,883832
+feldspar_bf_eco1-base,core_area_um2,2.3203e+06
+feldspar_bf_eco1-base,die_area_um2,2.37267e+06
+feldspar_bf_eco1-base,excepted_endpoints,326
+feldspar_bf_eco1-base,exceptions,14
+feldspar_bf_eco1-base,hold_slack_ns,0.063096
+feldspar_bf_eco1-base,max_delays_ns,7.18
+feldspar_bf_eco1-base,period_ns,7.1806
+feldspar_bf_eco1-base,power_mw,33.0433
+feldspar_bf_eco1-base,setup_slack_ns,0.322472
+feldspar_bf_eco1-base,synth_cells,44308
+feldspar_bf_eco1-base,timed_endpoints,30069
+feldspar_bf_eco1-base,wire_length_um,2.48201e+06
+feldspar_bf_eco1-final,bench_cycles_per_frame,1024
+feldspar_bf_eco1-final,bench_first_beam_latency,1126
+feldspar_bf_eco1-final,cell_area_um2,920690
+feldspar_bf_eco1-final,core_area_um2,2.3203e+06
+feldspar_bf_eco1-final,die_area_um2,2.37267e+06
+feldspar_bf_eco1-final,excepted_endpoints,326
+feldspar_bf_eco1-final,exceptions,14
+feldspar_bf_eco1-final,hold_slack_ns,0.097088
+feldspar_bf_eco1-final,max_delays_ns,7.18
+feldspar_bf_eco1-final,period_ns,7.1806
+feldspar_bf_eco1-final,power_mw,34.0875
+feldspar_bf_eco1-final,setup_slack_ns,0.440593
+feldspar_bf_eco1-final,synth_cells,46729
+feldspar_bf_eco1-final,timed_endpoints,30807
+feldspar_bf_eco1-final,wire_length_um,2.57791e+06
