@@ -315,20 +315,24 @@ ECO 1 review
        the sample's transfer leaves the bit set, one whose address phase
        starts after the setting edge clears it, and the order is free in
        between.
-     - ECO bench (``eco/eco1/bench.patch``), clear racing a saturation.
+     - ECO bench (``eco/eco1/bench.patch``), ``malformed`` run: three
+       clears meet a saturation one cycle before, in and after the clear's
+       cycle, for ``c_i`` and for ``c_q``, each also held to these bounds.
    * - E4
      - The read rule said a read after the setting edge returns 1 unless a
        clear took effect, which ``rst_n`` contradicts.
      - low
      - The rule names ``rst_n`` as well.
-     - ECO bench, ``rst`` run.
+     - ECO bench, ``malformed`` run: ``rst_n`` alone in traffic with the
+       bit set, then the first OKAY read must return 0.
    * - E5
      - "Counted from the edge that transfers the sample, the sixth edge" can
        be read with the transfer edge as the first.
      - low
      - interface.rst says the sixth (base) or seventh (final) rising edge
        after the transfer edge, which is not counted.
-     - ECO bench, clear racing a saturation.
+     - ECO bench, ``malformed`` run: the last transfer that a placed read
+       still sees is measured (offset 0 in the base, -1 in the final).
    * - E6
      - The read gate is a ``nand4`` but only three terms were named, and a
        read data register held by a feedback mux could take the new term
@@ -350,8 +354,11 @@ ECO 1 review
      - No case was named that sets the bit, or that sits exactly at the
        bound without setting it.
      - low
-     - The ECO bench and model add such cases (see ``eco/eco1/bench.patch``).
-     - ECO bench.
+     - The ECO's vectors add a case ``saturation`` of each revision: a frame
+       that reaches both bounds in both parts without saturating, a short
+       frame whose zero fill meets large gains, a frame that saturates only
+       ``c_i`` and one that saturates only ``c_q``.
+     - ECO bench, ``malformed`` run, and the model's tests of the flags.
    * - E9
      - The connection plan evaluates the cells' functions itself rather than
        running the simulator.
