@@ -157,7 +157,9 @@ is 3.0 ns for each clock. ``make check-clock-latency`` measures it once
 ``make final`` has written the routed layout. The base figures come from the
 signed-off layout (``runs/2026-12-20-signoff.rst``, commit 9956b7e) and the
 final's from its routed layout of commit 7a78801
-(``runs/2026-12-20-final-first-route.rst``).
+(``runs/2026-12-20-final-first-route.rst``). ECO 1 hangs its one new flop on
+an existing leaf of ``clk`` and changes no tree: the base ECO measures the
+same 1.761 ns worst and 1.597 ns mean (``make checks-eco1``, commit 4a7c8a9).
 
 Port budgets
 ------------
@@ -412,7 +414,8 @@ simulation and checks each ``scan_out[k]`` after exactly its chain's length
 Open items
 ----------
 
-Both revisions are signed off (doc/release.rst). These items remain open:
+Both revisions are signed off in release 1.0, and release 1.1 adds both
+ECO 1 builds (doc/release.rst). These items remain open:
 
 * The final's chain noise at full precision misses the plan's 6 dB budget
   by 0.07 dB (doc/plan.rst). It changes nothing at the ports.
