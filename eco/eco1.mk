@@ -27,23 +27,28 @@ sim-eco1: $(ECO1_SRC)/patched.stamp
 # Synthesis of the patched RTL: the reference of the equivalence checks, never placed
 ECO1_RTL = $(sort $(wildcard $(ECO1_SRC)/rtl/*.sv))
 $(ECO1_BUILD)/synth.stamp: $(ECO1_SRC)/patched.stamp tools/synth.tcl constraints/func.sdc FORCE
+	@mkdir -p $(ECO1_BUILD)
 	$(call stage,$(ECO1_PATCHES) $(RTL) tools/synth.tcl constraints/func.sdc tools/tools.mk <(echo $(ZONES) $(REV_DEFINES)),$(ECO1_BUILD)/synth/synth.v,mkdir -p $(ECO1_BUILD)/synth && $(SYNTH_RUN) $(ECO1_BUILD)/synth $(THREADS) $(ZONES) flat $(ECO1_RTL))
 
 # Connections and scan order, from the released netlist and placement
 ECO1_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 $(ECO1_BUILD)/plan.stamp: $(BUILD)/final.stamp flow/eco1_plan.py FORCE
+	@mkdir -p $(ECO1_BUILD)
 	$(call stage,$(BUILD)/final.stamp flow/eco1_plan.py,$(ECO1_BUILD)/plan.tcl,python3 flow/eco1_plan.py --liberty $(ECO1_LIBERTY) \
 	  --netlist $(BUILD)/final/feldspar_bf.v --def $(BUILD)/final/feldspar_bf.def --chains $(BUILD)/scan_chains.tsv \
 	  --out $(ECO1_BUILD)/plan.tcl --chains-out $(ECO1_BUILD)/scan_chains.tsv)
 
 # The change on the released routed database, then its final files and GDS as for the release
 $(ECO1_BUILD)/eco.stamp: $(ECO1_BUILD)/plan.stamp flow/eco1.tcl $(FLOW_COMMON) FORCE
+	@mkdir -p $(ECO1_BUILD)
 	$(call stage,$(ECO1_BUILD)/plan.stamp flow/eco1.tcl $(FLOW_COMMON),$(ECO1_BUILD)/eco.odb,ECO1_START=$(BUILD)/final FLOW_BUILD=$(ECO1_BUILD) $(PNR_RUN) flow/eco1.tcl)
 
 $(ECO1_BUILD)/final.stamp: $(ECO1_BUILD)/eco.stamp flow/finish.tcl $(FLOW_COMMON) FORCE
+	@mkdir -p $(ECO1_BUILD)
 	$(call stage,$(ECO1_BUILD)/eco.stamp flow/finish.tcl $(FLOW_COMMON),$(ECO1_BUILD)/final/feldspar_bf.def,FLOW_BUILD=$(ECO1_BUILD) $(PNR_RUN) flow/finish.tcl)
 
 $(ECO1_BUILD)/gds.stamp: $(ECO1_BUILD)/final.stamp flow/finish.py FORCE
+	@mkdir -p $(ECO1_BUILD)
 	$(call stage,$(ECO1_BUILD)/final.stamp flow/finish.py,$(ECO1_BUILD)/final/feldspar_bf.gds,FINISH_DEF=$(ECO1_BUILD)/final/feldspar_bf.def FINISH_GDS=$(ECO1_BUILD)/final/feldspar_bf.gds klayout -zz -r flow/finish.py)
 
 .PHONY: eco1-synth eco1-plan eco1 eco1-final eco1-gds equivalence-eco1
