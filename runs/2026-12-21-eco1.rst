@@ -140,3 +140,37 @@ patched RTL in 5 min 8 s (``Equivalence: passed``). The sign-off command's
 equiv and rtl checks passed on both ECOs; its rtl check rests 864 of 22,602
 compare points of the base on 20,000 random cycles (the multipliers of the
 calibration stage), as for the release.
+
+The final ECO's routed netlist was proved equal to the patched RTL in the
+same way (``make equivalence-eco1 REV=final``: ``Equivalence: passed``).
+
+Views
+-----
+
+``make check-views-eco1`` read each ECO's views back as a top would, at
+commit 4a7c8a9:
+
+.. code-block:: text
+
+   base ECO:  pins: 202 in the LEF, 202 in the DEF, size 1884.96 by 1258.74, 0 differences
+              liberty slow: 100 figures, 0 beyond 10 ps or 2%, largest difference +4.0 ps (haddr[2] setup fall)
+              check-views: PASS (slow, typ, fast)
+   final ECO: liberty slow: 100 figures, 0 beyond 10 ps or 2%, largest difference +4.7 ps (haddr[2] setup fall)
+              check-views: PASS (slow, typ, fast)
+
+Own checks
+----------
+
+``make checks-eco1`` on the base ECO (commit 4a7c8a9): 0 of 4 failed.
+
+.. code-block:: text
+
+   scan: chain 0 expects 970 flops ... chain 6 expects 970 flops, chain 7 expects 103 flops
+   scan: both clocks: 1950 shift cycles, chains 11111111, 0 mismatches
+   xprop: STATUS read 00000000   (RTL and netlist)
+   clk    6802 pins: worst 1.761 ns, mean 1.597 ns
+   hclk    103 pins: worst 0.731 ns
+
+The scan flush passes through the new flop, since chain 1 now holds it, and
+the four-state check reads ``STATUS`` after the resets and finds every bit,
+the new one among them, known and 0.

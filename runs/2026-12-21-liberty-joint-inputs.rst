@@ -51,7 +51,12 @@ ran again on both released layouts (their routed DEFs unchanged):
      - PASS
 
 ``make check-views-bad`` still refused the moved pin and the 0.1 ns arc on
-both revisions (run beside the fix in a scratch folder).
+both revisions with the new models:
+
+.. code-block:: text
+
+   check-views: FAIL (pins, liberty typ)
+   check-views-bad: the check refused the moved pin and the changed arc, as it must
 
 Side effects that the check does not compare
 --------------------------------------------
