@@ -174,3 +174,38 @@ Own checks
 The scan flush passes through the new flop, since chain 1 now holds it, and
 the four-state check reads ``STATUS`` after the resets and finds every bit,
 the new one among them, known and 0.
+
+Release runs
+------------
+
+``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of commit
+3382a7f, with the build folder empty, built both released layouts, both
+ECOs and their views from committed files and signed off the ECOs first:
+
+.. code-block:: text
+
+   SIGNOFF PASS feldspar_bf_eco1-base: 31 passed; not applicable: rebuilt, levels, faults
+   Own checks of the ECO: 0 of 4 failed
+   SIGNOFF PASS feldspar_bf_eco1-final: 31 passed; not applicable: rebuilt, levels, faults
+   Own checks of the ECO: 0 of 5 failed
+
+Both draws of mutants were caught in full on the base ECO (30 of 30, and 20
+of 20 in control logic, 4 of them by a hang), and coverage passed with the
+release's exclusions. The final ECO's own checks:
+
+.. code-block:: text
+
+   scan: chain 0 expects 997 flops, chain 1 996, chain 2 997, chains 3 to 6 996, chain 7 103
+   scan: both clocks: 0 mismatches; clk alone: 0 mismatches; hclk alone: 0 mismatches
+   xprop: STATUS read 00000000   (RTL and netlist)
+   clk    6986 pins: worst 1.813 ns, mean 1.598 ns
+   hclk    103 pins: worst 0.751 ns
+   match: die, core, 202 pins and 12 SRAMs are equal   (base ECO against final ECO)
+
+The utilization check reads the cell area before repair from the released
+scan stitching, which the ECO does not redo, so it gives the release's
+figures (49.2% and 51.3%); the ECO's 9 and 10 cells add 0.01%.
+
+An earlier attempt at the same command, at commit a9a83d5, stopped at the
+connection plan of each ECO: its log went into ``build/REV-eco1``, which a
+clean checkout lacks. The ECO stages now create that folder (3382a7f).
