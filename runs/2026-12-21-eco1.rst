@@ -54,6 +54,18 @@ in its next pass; the final routed clean at once. No antenna violation, no
 wiring fault, and the rows were filled again with 15 (base) and 23 (final)
 fill cells. A second run of the stage gave the same DEF byte for byte.
 
+``make picture-eco1`` rings the new cells in the routed pictures
+``runs/feldspar_bf_eco1_base_routed.png`` and
+``runs/feldspar_bf_eco1_final_routed.png``: the set logic and the flop by
+the calibration stage's rounding flops in the west band, the clear gate by
+the register file and the read gates by the bridge's read data register
+near the north edge, and in the final the scan enable buffer at the south
+edge.
+
+.. image:: feldspar_bf_eco1_base_routed.png
+   :width: 500px
+   :alt: Routed base ECO 1 with the new cells ringed
+
 The frozen check of the sign-off command against the released DEF:
 
 .. code-block:: text
