@@ -1,8 +1,169 @@
+Release 1.1
+===========
+
+Release 1.1 adds ECO 1, the calibration saturation flag
+(``STATUS.calibration_saturation``, doc/interface.rst), to both revisions as
+a change on each released layout, and hands the four builds to chip
+integration. The release commit is 3382a7f. The 1.0 layouts are unchanged:
+the release run rebuilt both routed DEFs byte for byte (base ``4b336d36...``,
+final ``78980322...``), and the GDS files it merged equal the time-stamp-free
+ones of ``runs/2026-12-21-gds-timestamps.rst``. The base ECO's routed DEF
+equals the one of the sign-off runs at commit 4a7c8a9.
+
+Sign-off runs
+-------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran once in a clean checkout of the
+release commit, with the build folder empty. It builds and signs off each
+ECO (the released layout, the ECO stage, the views, one whole sign-off run of
+``signoff/feldspar_bf_eco1.toml`` under the release bars and the project's own
+checks on the ECO layout) and then each revision as in 1.0. It ended with
+``Sign-off: 0 of 4 layouts failed`` after 95 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Sign-off verdict
+     - Own checks
+     - Record
+   * - Base ECO 1
+     - SIGNOFF PASS, 31 passed, not applicable: rebuilt, levels, faults
+     - scan flush, four-state reset, clock insertion, utilization: 0 of 4 failed
+     - ``runs/2026-12-21-eco1.rst``
+   * - Final ECO 1
+     - SIGNOFF PASS, 31 passed, not applicable: rebuilt, levels, faults
+     - scan flush, four-state reset, clock insertion, utilization, match with the base ECO: 0 of 5 failed
+     - ``runs/2026-12-21-eco1.rst``
+   * - Base
+     - SIGNOFF PASS, 30 passed, not applicable: frozen, rebuilt, levels, faults
+     - scan flush, four-state reset, clock insertion, utilization: 0 of 4 failed
+     - ``runs/2026-12-20-release.rst`` (layout)
+   * - Final
+     - SIGNOFF PASS, 30 passed, not applicable: frozen, rebuilt, levels, faults
+     - scan flush, four-state reset, clock insertion, utilization, match with the base: 0 of 5 failed
+     - ``runs/2026-12-20-signoff-final.rst`` (layout)
+
+Changes since 1.0
+-----------------
+
+* ECO 1 on both layouts (``runs/2026-12-21-eco1.rst``, doc/plan.rst): 9 cells
+  in the base and 10 in the final, in free fill sites, no cell moved, 33 and
+  27 nets routed again, outline, pins, pin order and placement frozen.
+* The testbench makes three tests exact (the two-flop release of ``rst_n``,
+  a ``frame_error`` clear racing an error, and the final's torn word), and the
+  mutant that 1.0 left is caught in both revisions (tb/README.rst).
+* The timing models time a gate's inputs one at a time, as the sign-off
+  timer does, so the final's models now agree with the block's timing
+  (``runs/2026-12-21-liberty-joint-inputs.rst``).
+* The GDS is written without time stamps, so a rebuild reproduces its
+  checksum (``runs/2026-12-21-gds-timestamps.rst``).
+* The four-state check reads ``STATUS`` after the resets.
+
+Views
+-----
+
+The views stand in ``build/<build>/views`` after ``make views REV=<revision>``
+or ``make views-eco1 REV=<revision>``; doc/integration.rst describes them.
+The checksums below are ``sha256sum`` of the files that the release run
+wrote. Each covers the file as written. The GDS now holds no date, so a
+rebuild gives the same checksum. The LEF of an ECO build equals its
+release's, except the final ECO's ``scan_en`` pin, whose antenna figures
+count the ECO's new buffer on that port.
+
+Base ECO 1:
+
+.. code-block:: text
+
+   8cc4ed4abeb0bb97717b0d95c59889c593b609fa5b24d5855afca43844000ba3  feldspar_bf.gds
+   5ab2ff4b04b5364eb37ec258e971cda97161a313abd73b8c6fa1539763b05788  feldspar_bf.lef
+   bc985942805dd63561652936e82e52de8dd611900d498a8d92d178a29511aa56  feldspar_bf_slow.lib
+   29380b003c49cd634104c1981919f6eb02d796b2bbfb38b5481ab851fd8eec4b  feldspar_bf_typ.lib
+   276a2b245c785e7277a3dc71d6eaa56e79254970f7d9298a418b68fe3d4a3622  feldspar_bf_fast.lib
+   dee6e7f4dfd4b36f13de02c78d6e1648b7759d1ecad018963f40a01de94d0ce6  feldspar_bf.v
+   edd003e9e9921228cde9fcb216bb128b76ede9c00997a9b6ef68eed6d440264e  feldspar_bf_pg.v
+   8426a48877fa85113465c8485e54272350f83ffbe599416d8f7c48967f16db61  feldspar_bf_typ.spef
+   849228e94e10e63d61c43132c2362f6aaa48fa67c96b16e33429e05c9c7f51b3  feldspar_bf_slow.spef
+   81d9d51ce97563dbb1a14b4f934cd9a49fea62dd8ae169f90b2b113835b845bc  feldspar_bf_fast.spef
+   16dd5630cd5e5ee438ac7cdc062da6eec655d7e1f8d7b6fc8406f28862e9d80b  feldspar_bf_func.sdc
+   880a402cb0544ece5702163726aee6757db88b954699176eec967776046f120d  feldspar_bf_shift.sdc
+
+Final ECO 1:
+
+.. code-block:: text
+
+   9f0d86693e3a97d9c1acf58584c924127c1c490cb3145199ada72126d7383adb  feldspar_bf.gds
+   d67d36977d0a83f275e5bde52cb23f7cbed01b63fbfa67af169be286d42a4c93  feldspar_bf.lef
+   b02e741812335583f90363e18a1a1dc70669eff9fd512a5327e02b87f674f7ab  feldspar_bf_slow.lib
+   0111659bad304174730d4eeeadbacc1655b898071b44787f73f8ffc1b523cdca  feldspar_bf_typ.lib
+   4f4cd40b5802a5504e43603ab7c8c18396de777c1fe7890751d8443eaf3d7667  feldspar_bf_fast.lib
+   a108890594989822e6fe833cd6a9f12dd90362200aa71e6c43bebbea9e75b2c6  feldspar_bf.v
+   89dd673381a14be0c70dfc12f7cce0db8559a697cb20c74237b88f866d1eba4d  feldspar_bf_pg.v
+   323425b7dbd0c4acbb114558ea69f25974e537803a65e4ddd8f18b79b306f1af  feldspar_bf_typ.spef
+   3e675a80f6d0c3c0c51f26063c3ed2a478f825fbfabea9d041f36708b63a14db  feldspar_bf_slow.spef
+   c99505afcf3fa3ffea78a97019a7b10db81bae003b41873148007da267067790  feldspar_bf_fast.spef
+   6816bca133a6f8014f640d4a1d021f9eacde866e1e897329b14624a2f038ddb6  feldspar_bf_func.sdc
+   9d5e9e0fb2c9fa8e9c2c68543e416e7593a8ffbdee0e735925de25c9b7e110d5  feldspar_bf_shift.sdc
+
+Base:
+
+.. code-block:: text
+
+   59996a431cf9f5a176437c4e4502bbff5ff3dca97e9197aa5b161cffcea99d2f  feldspar_bf.gds
+   5ab2ff4b04b5364eb37ec258e971cda97161a313abd73b8c6fa1539763b05788  feldspar_bf.lef
+   2e59252461b21344c4cdf61502649d274a2587cab453cfb7209e468237bdaec4  feldspar_bf_slow.lib
+   7d204b54529ea43938f8d3bcb6bfc74c2328192db11a83100eea42b754608cec  feldspar_bf_typ.lib
+   25c1de1886e3bc151c85da6ad12ac5359b10a88e471ec106e6e1c878db5b3de3  feldspar_bf_fast.lib
+   65837980307f224f9b43e9eab493a5ca5e00e5fca4c094b67f42f4ca7307e387  feldspar_bf.v
+   51d65bcc281ab20077f4e0c0d6b675c3206ee8d9a34796e28c27838bd48c96e5  feldspar_bf_pg.v
+   0902d007d1c0820a7af1281eb04878c89d9b67ead8d3bf7a70a1d7a4cff2c7a8  feldspar_bf_typ.spef
+   de26783141d3f9cef704efdd6d162ed105fa935d5236c0dcf467ececc516a986  feldspar_bf_slow.spef
+   9a69e244c52cb867d3ee37d89e9bd29ada8e3e1ad8a335e9f04cfd8862edad44  feldspar_bf_fast.spef
+   16dd5630cd5e5ee438ac7cdc062da6eec655d7e1f8d7b6fc8406f28862e9d80b  feldspar_bf_func.sdc
+   880a402cb0544ece5702163726aee6757db88b954699176eec967776046f120d  feldspar_bf_shift.sdc
+
+Final:
+
+.. code-block:: text
+
+   976e6a128719e9ed3a15fa05321beb96133df716cc27b5b56dd99ff2083315b8  feldspar_bf.gds
+   21556a00f4f3004d995b7010b596f95850c8c94af929ebf3d629f387f0fc352d  feldspar_bf.lef
+   6f23c8324f3ebdfcb506b855b55b25a5e901ec7a5c1e5aeac483cf1d1b77b380  feldspar_bf_slow.lib
+   8718312465ded7283457124a1eb2897a53d06aa515e0ae15b087b81e4ec589f3  feldspar_bf_typ.lib
+   02a337ecc2fbbbfe0bbec5dcc834631dd84a6ec62c557644695de191746f9424  feldspar_bf_fast.lib
+   7bb88429de72d17dad181096a90c83727c0e560875603de48b33226da9fa62f7  feldspar_bf.v
+   889974e680a56a3c3b19ba35cd0ab65f0eaf55f35fbbfe319f339bc445ff3315  feldspar_bf_pg.v
+   2163fafb71f8896ed923bbcf8fcb7973c84d74735154abb00962ea7addefd0f4  feldspar_bf_typ.spef
+   3a8ecc6039ed3ca9ce008e3705634e4d21d0a74b754484a10a50fb8889285bfe  feldspar_bf_slow.spef
+   2027600df9ceebba031dd177660fb887d0db06115f9772d003bfe1b3377ca6b3  feldspar_bf_fast.spef
+   353b9a1173998beb4644ef1b181661fbc43baaac143716876dec0d57db7064af  feldspar_bf_func.sdc
+   0123769d1fec55009e4c011ce3bbdaf45edad8509ec3eaa745e180a85de18310  feldspar_bf_shift.sdc
+
+
+Open items
+----------
+
+* The final revision's chain noise at full precision is 5.93 dB below the
+  12-bit input's at a gain phase of 0.7 rad, 0.07 dB short of the plan's 6 dB
+  budget (doc/plan.rst). ECO 1 changes nothing in the arithmetic.
+* The sign-off's RTL check rests 864 and 867 (base ECO and base) and 971
+  (final and final ECO) compare points on random simulation rather than a
+  proof; the equivalence checker proves the stitched netlists and both ECO
+  netlists equal to their RTL.
+* The bench's known misses are in ``tb/README.rst``: the exact tests rest on
+  the access timing that interface.rst states, a torn word can vanish in the
+  block exponent, zone and bin writes are not raced, and the ECO bench holds
+  the flag's setting edge only to the interface's bounds.
+* The read-back check of the views compares neither the minimum period nor
+  slew limits.
+* Not run: metal fill and the density rules, which are left to the chip.
+  The kit's stricter antenna deck ran on the 1.0 GDS only.
+
 Release 1.0
 ===========
 
 Release 1.0 hands both revisions of ``feldspar_bf`` to chip integration. The
-release commit is 48f8454, tagged ``v1.0``. The base revision ships if the
+release commit is 48f8454. The base revision ships if the
 approval of the final's phase-calibration procedure slips; otherwise the
 final does. Both are signed off.
 
@@ -44,7 +205,9 @@ Views
 
 The views stand in ``build/<revision>/views`` after ``make views
 REV=<revision>``; doc/integration.rst describes them. The checksums below are
-``sha256sum`` of the files that the release runs wrote.
+``sha256sum`` of the files that the release runs wrote. The 1.0 GDS held the
+time of its merge, so no rebuild gives its checksum again; the shapes are
+those of the 1.1 GDS (``runs/2026-12-21-gds-timestamps.rst``).
 
 Base:
 

@@ -9,3 +9,7 @@ run,revision,commit,stage,wns_ns,tns_ns,hold_ns,placement_overflow,route_overflo
 2026-12-20-release,base,48f8454,sign-off,0.323,0.000,0.071,not recorded,25,0 drc markers,1477562
 2026-12-21-eco1,base-eco1,4a7c8a9,sign-off,0.322,0.000,0.063,not run,not run,0 drc markers,1477694
 2026-12-21-eco1,final-eco1,3382a7f,sign-off,0.441,0.000,0.097,not run,not run,0 drc markers,1514552
+2026-12-21-release-1.1,base-eco1,3382a7f,sign-off,0.322,0.000,0.063,not run,not run,0 drc markers,1477694
+2026-12-21-release-1.1,final-eco1,3382a7f,sign-off,0.441,0.000,0.097,not run,not run,0 drc markers,1514552
+2026-12-21-release-1.1,base,3382a7f,sign-off,0.323,0.000,0.071,not recorded,25,0 drc markers,1477562
+2026-12-21-release-1.1,final,3382a7f,sign-off,0.441,0.000,0.097,not recorded,20,0 drc markers,1514409
