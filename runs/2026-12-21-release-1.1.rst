@@ -45,9 +45,10 @@ own checks. It took 95 minutes 40 seconds.
 
 The revisions' routed DEFs equal those of 1.0 byte for byte, and their GDS
 files those of ``runs/2026-12-21-gds-timestamps.rst``. The power of the
-revisions differs from 1.0's 33.07 and 34.12 mW because the workload run of
-the testbench now begins with the placed reset-release reads, which changes
-its activity; the layouts are the same. The first attempt, at commit
+revisions lies 0.1% under 1.0's 33.07 and 34.12 mW. The layouts are the
+same, and the only input of that figure that changed since 1.0 is the
+testbench's workload run, which now begins with the placed reset-release
+reads (tb/README.rst). The first attempt, at commit
 a9a83d5, stopped at the ECOs' connection plan in the empty build folder
 (``runs/2026-12-21-eco1.rst``) and was stopped by hand before its revisions'
 runs ended.
