@@ -35,7 +35,7 @@ foreach name [split [string trim $::env(SYNTH_DEFINES)]] {
   lappend parameters -define $name=1
 }
 read_rtl -top feldspar_bf {*}$parameters {*}$rtl_files
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Build
 synthesize -stages $out_dir/stages
