@@ -15,6 +15,12 @@ ifeq ($(wildcard $(REV_DESIGN)),)
 $(error no design description $(REV_DESIGN) for revision $(REV))
 endif
 
+# A speed grade, named by its revision (164-base, 164-final), brings its own constraints and flow settings
+GRADE := $(if $(filter 164-%,$(REV)),164)
+FUNC_SDC := constraints/func$(if $(GRADE),_$(GRADE)).sdc
+SHIFT_SDC := constraints/shift$(if $(GRADE),_$(GRADE)).sdc
+GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)
+
 include tools/tools.mk
 include tb/sim.mk
 include ci.mk
@@ -25,6 +31,8 @@ export FLOW_BUILD := $(BUILD)
 export SYNTH_NETLIST := $(BUILD)/synth/synth.v
 export SYNTH_DEFINES := $(REV_DEFINES)
 export FLOW_THREADS := $(THREADS)
+export FLOW_GRADE := $(GRADE)
+export SYNTH_SDC := $(FUNC_SDC)
 
 .PHONY: synth synth-units floorplan scan_swap pdn global_place scan_stitch place cts global_route route eco final gds lib lef sdc netlist spef views picture picture-routed signoff signoff-revision ci-flow check-floorplan check-floorplan-bad equivalence clean-flow FORCE
 
@@ -43,10 +51,10 @@ define stage
 	fi
 endef
 
-FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc tools/tools.mk tools/layout_hooks.tcl
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FUNC_SDC) $(GRADE_SETTINGS) tools/tools.mk tools/layout_hooks.tcl
 
-$(BUILD)/synth.stamp: $(RTL) tools/synth.tcl constraints/func.sdc FORCE
-	$(call stage,$(RTL) tools/synth.tcl constraints/func.sdc tools/tools.mk <(echo $(ZONES) $(REV_DEFINES)),$(SYNTH_NETLIST),mkdir -p $(BUILD)/synth && $(SYNTH_RUN) $(BUILD)/synth $(THREADS) $(ZONES) flat $(RTL))
+$(BUILD)/synth.stamp: $(RTL) tools/synth.tcl $(FUNC_SDC) FORCE
+	$(call stage,$(RTL) tools/synth.tcl $(FUNC_SDC) tools/tools.mk <(echo $(ZONES) $(REV_DEFINES)),$(SYNTH_NETLIST),mkdir -p $(BUILD)/synth && $(SYNTH_RUN) $(BUILD)/synth $(THREADS) $(ZONES) flat $(RTL))
 	@$(SYNTH_SUMMARY) $(BUILD)/synth.log || true
 
 $(BUILD)/floorplan.stamp: $(BUILD)/synth.stamp flow/floorplan.tcl flow/regions.tcl $(FLOW_COMMON) FORCE

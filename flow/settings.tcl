@@ -147,3 +147,8 @@ set eco_setup_margin 0.15
 
 # Keep slew and load under their limits by 15%: a net that runs round the SRAM column gains 12% at the slow corner's capacitance
 set slew_margin 15
+
+# A speed grade's own settings, where its period or pipeline needs them, replace some of the above
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source flow/grade_$::env(FLOW_GRADE).tcl
+}
