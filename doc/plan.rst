@@ -949,3 +949,282 @@ proves the same netlist against the patched RTL with the equivalence
 checker. The patched testbench checks the bit against the model in every
 run. The scan flush runs through every chain with its new length, and the
 four-state check runs on the patched RTL and the ECO netlist.
+
+163.84 MHz grade
+----------------
+
+The 164 MHz grade runs both revisions with ``clk`` at 163.84 MHz (6.1035 ns,
+160 kS/s per element). It is a new full layout of each revision that drops
+into the released slot: the die outline, pins, pin order, SRAM slots and
+orientations, power grid and clock ports are those of release 1.1. Its
+function is release 1.1's, with ``STATUS.calibration_saturation`` in the
+RTL. Only the pipeline inside the units changes. The grade's limits stand in
+``signoff/feldspar_bf_164.limits.toml``. The builds are ``REV=164-base`` and
+``REV=164-final``, and their sign-off names ``feldspar_bf_164-base`` and
+``feldspar_bf_164-final``.
+
+The grade's code stands behind the macro ``FELDSPAR_164``, which
+``designs/164-base.json`` and ``designs/164-final.json`` define, as
+``FELDSPAR_FINAL`` selects the final's product. Without it the sources give
+the 1.x netlists unchanged.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 139.264 MHz
+     - 163.84 MHz
+   * - Register to register, after 3% setup uncertainty
+     - 6.966 ns
+     - 5.920 ns
+   * - Sample input to its pin flop, 65% of the period outside
+     - 2.30 ns
+     - 1.95 ns
+   * - Beam output and ``beam_ready``, 40% outside
+     - 4.09 ns
+     - 3.48 ns
+   * - Crossings and ``rst_n``, bound of one sample period
+     - 7.18 ns
+     - 6.10 ns
+
+A register path that had slack ``s`` at 7.1806 ns has ``s - 1.045`` ns at
+6.1035 ns with the same delays (1.077 ns less period, 0.032 ns less
+uncertainty). A sample-port path loses 0.342 ns and a beam-port path
+0.616 ns.
+
+Paths of the released layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/grade_rescale.py`` reads the slow-corner endpoint table of a
+sign-off run and rescales each path's slack to the grade. The table gives
+the worst path of each unit in the release 1.1 runs of both revisions (clean
+checkout of 3382a7f).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, paths
+     - Base, rescaled (ns)
+     - Final, rescaled (ns)
+     - Worst path
+   * - Corner turn, bank select to read mux
+     - -0.723
+     - -0.604
+     - ``read_select_2`` through the eight-way word select and the
+       normalising shift to ``out_i``
+   * - Corner turn, SRAM read
+     - -0.313
+     - -0.424
+     - ``u_bank_b1.u_macro/A_DOUT`` to its capture register
+   * - Calibration, SRAM read
+     - -0.229
+     - -0.468
+     - ``u_bankN.u_macro/A_DOUT`` to its capture register
+   * - Row transform, twiddle step T1
+     - -0.321
+     - -0.391
+     - coefficient or ``u_stage_b.out_i`` to the partial products
+   * - Premultiplier
+     - -0.298
+     - -0.429
+     - the calibrated sample or the phase factor to the partial products
+   * - Column transform, butterfly read
+     - -0.280
+     - -0.364
+     - a stage's read index to its output word
+   * - Phase generator
+     - -0.270
+     - -0.451
+     - frame coefficient and phase products
+   * - Calibration product
+     - -0.260
+     - -0.387
+     - ``gain_3`` to the partial products
+   * - Corner turn, SRAM enable
+     - -0.249
+     - 0.210
+     - ``buffer_full`` to ``A_MEN`` of one bank
+   * - Register file
+     - -0.141
+     - -0.148
+     - frame counter and the read mux of the bridge
+   * - ``rst_n`` release (recovery)
+     - -0.109
+     - 0.627
+     - the synchronized reset's buffer tree to the frame counter
+   * - Sample port, beam port
+     - 0.774, 0.834
+     - 0.737, 0.828
+     - ``smp_i`` to its pin flop, ``beam_ready`` to the output flops
+
+The released layouts were repaired only to their own period, so these
+figures show where the logic is deep, not what a layout for the grade
+reaches. A first layout of the grade's constraints with the 1.1 RTL
+(commit 719467c) reached +0.177 ns (base) and +0.176 ns (final) at
+placement, -0.014 and +0.114 ns after the clock tree and +0.147 and
++0.221 ns at global routing. There its 30 worst paths were the SRAM reads
+of both tables (+0.114 ns in the base) and, in the final, the row
+transform's twiddle T1 (+0.221 ns). The release lost 0.13 ns from global
+routing to sign-off, so the 1.1 RTL would end within about 0.1 ns of the
+period, and the grade adds the stages below to get margin where the data
+shows the logic is deep.
+
+SRAM read
+~~~~~~~~~
+
+The kit's slow view gives 5.1 to 5.3 ns from ``A_CLK`` to ``A_DOUT``, or up
+to 5.57 ns with the 5% derate. With a balanced clock, 183 ps of uncertainty
+and the capture flop's setup (about 0.1 ns) this leaves about 0.15 ns for
+the wire at the worst pin. Every read bus is already captured by a register
+in ``sram_256x32`` at the macro's pins, with no logic between, so the grade
+meets the read by scheduling the SRAM clock pins early. The 1.x layouts hang
+each SRAM clock pin on a tree net that leads the registers' mean arrival by
+0 to 0.4 ns (0.03 to 0.28 ns in the grade's first layout). The grade asks
+for a lead of 0.35 to 0.65 ns, which moves 0.3 ns from the SRAM inputs to
+the read. The inputs had 3.6 ns or more of slack at the grade's first
+placement (address, data and enables), and hold into the SRAM improves with
+an earlier edge. The insertion delay at the SRAM pins drops by the lead, and
+the registers' (about 1.7 ns) is unchanged, so the 3.0 ns limit holds. The
+cts stage reports the leads it reached at both corners.
+
+Pipeline changes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Added cycles
+   * - Corner turn
+     - The bank select is decoded a cycle ahead into one register bit for
+       each bank (from ``read_select_1`` as the read is captured), so the
+       read mux is an AND-OR of captured words with local selects, and the
+       normalising shift follows it
+     - 0
+   * - Calibration product
+     - The product takes three register stages in place of two, using one
+       of the delay stages that wait for the phase, so the calibrated sample
+       leaves ``u_cal`` at the same stage
+     - 0 (the flag is set one edge later, see below)
+   * - Phase factor
+     - A register stage between the table read and the correction
+       products; ``u_cal`` delays its sample one stage more to stay aligned
+     - 1
+   * - Premultiplier
+     - An input register for the calibrated sample and the phase factor
+       ahead of the partial products
+     - 1
+   * - Twiddle steps T1 and T2 of both transforms
+     - An input register for the word and its position ahead of the partial
+       products
+     - 1 each, 2 in each transform
+   * - Sample and beam ports
+     - None: the pin flops and the output flops stay at the ports, and their
+       paths had 0.74 ns or more at the new budgets
+     - 0
+
+The phase generator's frame coefficient and phase products are already
+split over two stages each. At the grade's first placement and global
+routing they were not among the worst paths, so they are left as they are
+and judged again at the grade's own placement. The column transform's
+butterfly read, the register file and the reset tree are left to placement
+and repair for the same reason.
+
+Each added stage belongs to its unit's freeze domain: it holds while its
+unit is frozen and carries the valid bit and the position or element tag
+with the word, so back-pressure, frame boundaries and self-emptying stages
+work as described under Flow control.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - 1.x (measured)
+     - 164 MHz grade
+   * - Input to the calibration product and the phase factor
+     - 10
+     - 11
+   * - Premultiplier
+     - 3
+     - 4
+   * - Row transform
+     - 42
+     - 44
+   * - Frame
+     - 1,023
+     - 1,023
+   * - Corner turn
+     - 4
+     - 4
+   * - Column transform
+     - 42
+     - 44
+   * - Beam output
+     - 1
+     - 1
+   * - Total, first sample to first beam (1,200 allowed)
+     - 1,126
+     - 1,132
+
+The testbench measures the total in every run. Throughput stays one frame
+per 1,024 cycles, because every added stage passes one word per cycle.
+
+Calibration saturation flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flag is the logic of ECO 1 written into ``calibration_input`` and the
+register file: a saturation strobe from the stage that rounds the product,
+and a sticky ``STATUS`` bit 2 with the set winning over a clear in the same
+cycle. Because the product takes one more stage, the bit is set on the
+seventh ``clk`` edge after the transfer edge in the base and on the eighth
+in the final (sixth and seventh in ECO 1). doc/interface.rst gives the
+grade's edge beside ECO 1's.
+
+Size and power
+~~~~~~~~~~~~~~
+
+The grade's first layout with the 1.1 RTL synthesized to 45,434 cells in the
+base (6,892 registers) and 47,506 in the final (7,076), against 44,305 for
+the base at 7.18 ns. The stages above add about 490 registers: 8 for the
+bank select, 40 (base) or 56 (final) in the calibration product, about 60
+in the phase factor and 36 more in the calibration delay, 65 in the
+premultiplier and about 66 in each of the four twiddle steps. That is about
+46,000 and 48,000 cells. The first layout placed at 62% (base) and 63%
+(final) of the core with the SRAMs, and the added scan flops (about
+31,000 um2) take that to about 64%, in the released outline.
+
+The released builds drew 33.03 mW (base) and 34.07 mW (final) on the
+workload at 139.264 MHz, nearly all of it switching. At 163.84 MHz that
+scales to 38.9 and 40.1 mW, and the added registers and clock load bring it
+to about 40 and 41 mW. The static drop scales with it, from 0.11% to about
+0.14%, against 3%.
+
+Flow
+~~~~
+
+The grade uses the 1.x flow with ``flow/grade_164.tcl``, read after
+``flow/settings.tcl``, for what its period needs: its constraints
+(``constraints/func_164.sdc`` and ``shift_164.sdc``) and the SRAM clock
+lead. Floorplan, pins, SRAM slots, grid, scan and clock tree settings are
+the released ones. The drop-in is checked against the released layout of
+the same revision by ``scripts/check_match.py`` (outline, pins, SRAM places
+and orientations) and by the sign-off configuration's ``[frozen]`` table
+(ports, pins, pin order and outline against the released DEF).
+
+Verification
+~~~~~~~~~~~~
+
+The locked 1.1 testbench (``tb/feldspar_bf_tb.sv`` patched by
+``eco/eco1/bench.patch``, with its vectors) runs all twelve runs at
+``+period_ns=6.1035`` on the grade's RTL in both revisions. An extra bench of
+the grade's configuration adds tests for what the deeper pipeline changes:
+the flag's exact set edge, a clear placed on each side of it, and frame
+boundaries and back-pressure across the added stages. It counts for mutants
+and coverage, but not under ``--release``.
