@@ -186,3 +186,6 @@ clean-flow:
 
 # ECO 1 on the released layouts
 include eco/eco1.mk
+
+# The 163.84 MHz grade
+include scripts/grade164.mk
