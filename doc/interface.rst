@@ -15,7 +15,9 @@ complex gain, whose quadrature half the base ignores.
 Each revision also exists as ECO 1, a change made on its released layout
 that adds one status bit, ``STATUS.calibration_saturation`` (see ECO 1
 below). Everything else that this document gives holds for the ECO 1
-builds unchanged.
+builds unchanged. The 163.84 MHz grade of each revision has the same
+ports and registers, with the bit in its RTL, a faster ``clk`` and a few
+cycles more latency (see 163.84 MHz grade at the end).
 
 .. list-table::
    :header-rows: 1
@@ -40,6 +42,14 @@ builds unchanged.
      - complex
      - ``calibration_saturation``
      - ``feldspar_bf_eco1-final``
+   * - base, 163.84 MHz grade
+     - real
+     - ``calibration_saturation``
+     - ``feldspar_bf_164-base``
+   * - final, 163.84 MHz grade
+     - complex
+     - ``calibration_saturation``
+     - ``feldspar_bf_164-final``
 
 Clocks and resets
 -----------------
@@ -397,3 +407,40 @@ effect in the same ``clk`` cycle as the set leaves the bit set.
 The bit costs no cycle and no sample: frames, beams, latency and
 throughput are the same as in the 1.0 builds. You can build and sign off
 an ECO 1 build with ``make signoff-eco1 REV=base`` or ``REV=final``.
+
+163.84 MHz grade
+----------------
+
+The grade runs ``clk`` at 163.84 MHz (6.1035 ns, 160 kS/s for each
+element). Ports, pins, registers, framing, arithmetic, reset behaviour and
+the rules of Where requests meet are those of ECO 1 above, and
+``STATUS.calibration_saturation`` behaves as ECO 1 gives it, except for the
+edge that sets it. Only the figures below differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.x builds
+     - 163.84 MHz grade
+   * - ``clk``
+     - 139.264 MHz (7.1806 ns)
+     - 163.84 MHz (6.1035 ns)
+   * - Sample port, delay outside the block each way
+     - 4.67 ns (65%)
+     - 3.967 ns (65%)
+   * - Beam port, delay outside the block each way
+     - 2.87 ns (40%)
+     - 2.441 ns (40%)
+   * - First beam after the frame's first sample, without back-pressure
+     - 1,126 cycles
+     - 1,132 cycles
+   * - ``calibration_saturation`` set edge after the transfer edge,
+       without stalls (base, final)
+     - sixth, seventh (ECO 1)
+     - seventh, eighth
+
+The limit on the first beam stays 1,200 cycles, and throughput stays one
+frame per 1,024 cycles. A gap inside a frame adds its length to the
+first-beam figure as before. You can build and sign off the grade with
+``make signoff-164 REV=164-base`` or ``REV=164-final``.
