@@ -134,8 +134,11 @@ picture-routed: $(BUILD)/final.stamp
 # Whole sign-off: the flow to GDS and the views, one sign-off run, then the project's own checks
 # SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv, which the record check compares with later.
 # The run's verdict decides after the checks have run, so that one failure does not hide the others.
-SIGNOFF_OUT := build/signoff/feldspar_bf-$(REV)
-SIGNOFF_CHECKS := check-scan check-xprop check-clock-latency check-utilization $(if $(filter final,$(REV)),check-match)
+SIGNOFF_CONFIG := signoff/feldspar_bf$(if $(GRADE),_$(GRADE)).toml
+SIGNOFF_REV := $(if $(GRADE),$(patsubst $(GRADE)-%,%,$(REV)),$(REV))
+SIGNOFF_OUT := build/signoff/feldspar_bf$(if $(GRADE),_$(GRADE))-$(SIGNOFF_REV)
+SIGNOFF_CHECKS := check-scan check-xprop check-clock-latency check-utilization $(if $(GRADE),check-dropin) \
+  $(if $(filter final,$(SIGNOFF_REV)),check-match)
 SIGNOFF_ARGS ?=
 
 # Every layout, one sign-off run at a time: both ECOs, which build their released layouts first, then both revisions
@@ -147,7 +150,7 @@ signoff:
 
 signoff-revision: views
 	@echo "Sign-off run, log in $(BUILD)/signoff.log"
-	signoff run signoff/feldspar_bf.toml -D rev=$(REV) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status
+	signoff run $(SIGNOFF_CONFIG) -D rev=$(SIGNOFF_REV) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status
 	@grep -E "^(PASS|FAIL|OPEN|N/A|ERROR|SIGNOFF)" $(BUILD)/signoff.log || tail -20 $(BUILD)/signoff.log
 	@failed=0; for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); done; \
 	  echo "Own checks: $$failed of $(words $(SIGNOFF_CHECKS)) failed"; \
@@ -159,7 +162,8 @@ signoff-revision: views
 ci-flow: $(BUILD)/scan_stitch.stamp
 	@for mode in func shift; do \
 	  echo "CI flow: checking the $$mode mode"; \
-	  CHECK_MODE=$$mode $(PNR_RUN) flow/ci_checks.tcl > $(BUILD)/ci_checks_$$mode.log 2>&1; \
+	  sdc=$$(test $$mode = func && echo $(FUNC_SDC) || echo $(SHIFT_SDC)); \
+	  CHECK_MODE=$$mode CHECK_SDC=$$sdc $(PNR_RUN) flow/ci_checks.tcl > $(BUILD)/ci_checks_$$mode.log 2>&1; \
 	  grep -E "^(Reading|Checked|FAIL|CI checks)" $(BUILD)/ci_checks_$$mode.log; \
 	  if grep -E "not found|ERROR" $(BUILD)/ci_checks_$$mode.log; then echo "CI flow: a constraint names nothing or a check broke"; exit 1; fi; \
 	  grep -q "CI checks passed" $(BUILD)/ci_checks_$$mode.log || { echo "CI flow: FAILED in $$mode"; exit 1; }; \

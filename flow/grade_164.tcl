@@ -2,3 +2,4 @@
 # The floorplan, pins, SRAM slots and grid are the released ones: only what the 6.1035 ns period needs changes here.
 
 set func_sdc constraints/func_164.sdc
+set shift_sdc constraints/shift_164.sdc

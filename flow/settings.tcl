@@ -27,6 +27,7 @@ set top feldspar_bf
 set build_dir $::env(FLOW_BUILD)
 set netlist $::env(SYNTH_NETLIST)
 set func_sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
 set threads $::env(FLOW_THREADS)
 
 # Floorplan sizes in um

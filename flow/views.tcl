@@ -54,7 +54,7 @@ if {[info exists ::env(VIEW_MODE)]} {
   read_spef -corner slow $final_dir/${top}_slow.spef
   read_spef -corner fast $final_dir/${top}_fast.spef
   set ::clock_tree_built 1
-  read_sdc constraints/$mode.sdc
+  read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
   set_propagated_clock [all_clocks]
   write_sdc $work_dir/${top}_$mode.sdc
 

@@ -31,7 +31,8 @@ cell_area = $$(UTILIZATION_AREA_ONLY=1 UTILIZATION_DEF=$(1) openroad -no_splash 
   check-utilization check-utilization-bad
 
 checks: check-scan check-scan-bad check-xprop check-xprop-bad check-utilization check-utilization-bad \
-  check-clock-latency check-clock-latency-bad $(if $(filter final,$(REV)),check-match check-match-bad)
+  check-clock-latency check-clock-latency-bad $(if $(GRADE),check-dropin check-dropin-bad) \
+  $(if $(filter final,$(SIGNOFF_REV)),check-match check-match-bad)
 
 # Run a bench in the simulator: name, top, files and plusargs, verdict word.
 # It passes only on a zero exit and the bench's own PASS line, so a crash, a time-out or a missing file fails.
@@ -156,14 +157,16 @@ check-utilization-bad:
 	$(call expect_layout_failure,utilization_bad,scripts/check_utilization.tcl,UTILIZATION_DEF=$(UTILIZATION_DEF) UTILIZATION_CELL_AREA_UM2=$(call cell_area,$(CHECKS)/utilization_cut.def),FAIL: unreadable cell area)
 
 # Outline, pins and SRAMs of the final revision against the base's routed layout
-MATCH_BASE_DEF ?= build/base/final/feldspar_bf.def
-MATCH_FINAL_DEF ?= build/final/final/feldspar_bf.def
+MATCH_BASE_REV ?= $(if $(GRADE),$(GRADE)-)base
+MATCH_FINAL_REV ?= $(if $(GRADE),$(GRADE)-)final
+MATCH_BASE_DEF ?= build/$(MATCH_BASE_REV)/final/feldspar_bf.def
+MATCH_FINAL_DEF ?= build/$(MATCH_FINAL_REV)/final/feldspar_bf.def
 MATCH_LAYOUT ?= final
-.PHONY: check-match check-match-bad
+.PHONY: check-match check-match-bad check-dropin check-dropin-bad
 check-match:
 	@echo "match: building both routed layouts"
-	$(MAKE) --no-print-directory REV=base $(MATCH_LAYOUT)
-	$(MAKE) --no-print-directory REV=final $(MATCH_LAYOUT)
+	$(MAKE) --no-print-directory REV=$(MATCH_BASE_REV) $(MATCH_LAYOUT)
+	$(MAKE) --no-print-directory REV=$(MATCH_FINAL_REV) $(MATCH_LAYOUT)
 	python3 scripts/check_match.py $(MATCH_BASE_DEF) $(MATCH_FINAL_DEF)
 
 # The same check must refuse a final layout with one pin and one SRAM moved
@@ -180,3 +183,16 @@ check-match-bad:
 	@grep -q "^FAIL: pin smp_valid" $(CHECKS)/match_bad.log && grep -q "^FAIL: SRAM u_cal.u_bank0.u_macro" $(CHECKS)/match_bad.log || \
 	  { echo "match: the check missed the moved pin or the moved SRAM"; exit 1; }
 	@echo "match: the check refused the moved pin and SRAM, as it must"
+
+# A speed grade against the released layout of its revision: outline, pins and SRAMs
+DROPIN_RELEASED_DEF ?= build/$(SIGNOFF_REV)/final/feldspar_bf.def
+DROPIN_DEF ?= $(BUILD)/final/feldspar_bf.def
+check-dropin:
+	@test -n "$(GRADE)" || { echo "dropin: REV $(REV) is not a speed grade"; exit 1; }
+	@echo "dropin: building the released layout of $(SIGNOFF_REV)"
+	$(MAKE) --no-print-directory REV=$(SIGNOFF_REV) final
+	python3 scripts/check_match.py $(DROPIN_RELEASED_DEF) $(DROPIN_DEF)
+
+# The same check must refuse the grade's layout with one pin and one SRAM moved
+check-dropin-bad:
+	$(MAKE) --no-print-directory check-match-bad MATCH_BASE_DEF=$(DROPIN_RELEASED_DEF) MATCH_FINAL_DEF=$(DROPIN_DEF)

@@ -6,7 +6,7 @@ VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 
 # The router's own models are kept: OpenROAD's, tried in their place, missed the block's timing by up to 0.36 ns (runs/2026-12-20-views.rst)
-$(VIEWS)/feldspar_bf_%.lib: $(BUILD)/final.stamp flow/views_timing.tcl flow/settings.tcl tools/layout_hooks.tcl constraints/func.sdc
+$(VIEWS)/feldspar_bf_%.lib: $(BUILD)/final.stamp flow/views_timing.tcl flow/settings.tcl $(GRADE_SETTINGS) tools/layout_hooks.tcl $(FUNC_SDC)
 	@mkdir -p $(VIEWS)
 	@echo "Writing the $* timing model"
 	VIEW_CORNER=$* $(PNR_RUN) flow/views_timing.tcl > $(VIEWS)/views_$*.log 2>&1 || { tail -20 $(VIEWS)/views_$*.log; exit 1; }
@@ -15,7 +15,7 @@ $(VIEWS)/feldspar_bf.lef: $(BUILD)/final.stamp flow/views.tcl flow/settings.tcl
 	@echo "Writing the abstract and the netlist with supplies"
 	$(PNR_RUN) flow/views.tcl > $(VIEWS)/views_abstract.log 2>&1 || { tail -20 $(VIEWS)/views_abstract.log; exit 1; }
 $(VIEWS)/feldspar_bf_pg.v: $(VIEWS)/feldspar_bf.lef
-$(VIEWS)/feldspar_bf_%.sdc: $(BUILD)/final.stamp flow/views.tcl flow/settings.tcl constraints/%.sdc
+$(VIEWS)/feldspar_bf_%.sdc: $(BUILD)/final.stamp flow/views.tcl flow/settings.tcl $(GRADE_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC)
 	@mkdir -p $(VIEWS)
 	@echo "Writing the $* constraints"
 	VIEW_MODE=$* $(PNR_RUN) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || { tail -20 $(VIEWS)/views_$*.log; exit 1; }

@@ -1,0 +1,31 @@
+# Feldspar-BF 163.84 MHz grade sign-off configuration
+
+include = ["signoff/feldspar_bf_164.limits.toml", "signoff/feldspar_bf.shared.toml"]
+name = "feldspar_bf_164-$rev"
+design = "designs/164-$rev.json"
+
+[vars]
+rev = "base"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func_164.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift_164.sdc"]
+
+# Activity for power from the sustained workload run
+[power]
+workload = "+test=workload +period_ns=6.1035 +cases=build/eco1/src/tests/cases"
+
+[files]
+synth = "build/164-$rev/synth/synth.v"
+def = "build/164-$rev/final/feldspar_bf.def"
+gds = "build/164-$rev/final/feldspar_bf.gds"
+
+# The slot of the released layout of the same revision
+[frozen]
+start = "build/$rev/final/feldspar_bf.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade drops into the released revision's slot, so the chip top changes only its clock and budgets: the same ports, pin shapes and places, pin order and die outline"
