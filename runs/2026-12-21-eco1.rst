@@ -10,26 +10,59 @@ byte for byte (base ``4b336d36...``, final ``78980322...``).
 Connection plan
 ---------------
 
-``flow/eco1_plan.py`` found every tap by simulating the released netlist
-(``build/REV-eco1/plan.log``):
+``flow/eco1_plan.py`` found every tap by simulating the released netlist.
+Its whole log for each revision (``build/REV-eco1/plan.log``, rebuilt by
+``make eco1-plan REV=...``) reads:
 
 .. code-block:: text
 
-   base:  saturation pos_i: _20448_ (inverted, 6 loads, 2 candidates)
-          saturation neg_i: _20444_ (inverted, 3 loads, 2 candidates)
-          saturation pos_q: _20577_ (inverted, 6 loads, 3 candidates)
-          saturation neg_q: _20570_ (inverted, 4 loads, 3 candidates)
-          clear strobe _25674_ _00805_ net3336 from _74855_
-          STATUS read decode: _00768_ _00886_ _01317_ (of 46 nets that the read implies)
-          clock leaf: clknet_leaf_60_clk (7 loads, 283 um from the rounding stage)
-          chain 1 takes the register between u_cal.product_i_5[15]$_DFF_P_ and u_cal.input_remaining[0]$_DFF_PP0_ (0 um)
-          chain 1 hands its last flop u_row_fft.u_stage_a.g_slot[6].word_i[5]$_DFF_P_ to the head of chain 6
-   final: saturation pos_i: _02169_ (inverted, 7 loads, 1 candidates)
-          saturation neg_i: _02177_ (true, 7 loads, 1 candidates)
-          STATUS read decode: net9497 _09891_ _00594_ (of 48 nets that the read implies)
-          clock leaf: clknet_leaf_108_clk (7 loads, 103 um from the rounding stage)
-          scan enable: scan_en (1 loads, 757 um from the rounding stage)
-          chain 2 takes the register between u_cal.product_i_6[15]$_DFF_P_ and u_cal.product_i_6[12]$_DFF_P_ (0 um)
+   build/base/final/feldspar_bf.v: 127977 instances, base revision
+   saturation pos_i: _20448_ (inverted, 6 loads, 2 candidates)
+   saturation neg_i: _20444_ (inverted, 3 loads, 2 candidates)
+   saturation pos_q: _20577_ (inverted, 6 loads, 3 candidates)
+   saturation neg_q: _20570_ (inverted, 4 loads, 3 candidates)
+   stage enable: _01275_
+   write data bit 2: net8890 (4 loads)
+   clear strobe _25674_ _00805_ net3336 from _74855_
+   STATUS read decode: _00768_ _00886_ _01317_ (of 46 nets that the read implies)
+   clock leaf: clknet_leaf_60_clk (7 loads, 283 um from the rounding stage)
+   reset: net5762 (6 loads, 16 um from the rounding stage)
+   scan enable: net2775 (4 loads, 444 um from the rounding stage)
+   chain 1 takes the register between u_cal.product_i_5[15]$_DFF_P_ and u_cal.input_remaining[0]$_DFF_PP0_ (0 um)
+   chain 1 hands its last flop u_row_fft.u_stage_a.g_slot[6].word_i[5]$_DFF_P_ to the head of chain 6
+   chain 1 leaves through output7402
+   chain 0: 970 flops
+   chain 1: 970 flops
+   chain 2: 970 flops
+   chain 3: 970 flops
+   chain 4: 970 flops
+   chain 5: 970 flops
+   chain 6: 970 flops
+   chain 7: 103 flops
+   wrote build/base-eco1/plan.tcl and build/base-eco1/scan_chains.tsv
+
+   build/final/final/feldspar_bf.v: 130517 instances, final revision
+   saturation pos_i: _02169_ (inverted, 7 loads, 1 candidates)
+   saturation neg_i: _02177_ (true, 7 loads, 1 candidates)
+   saturation pos_q: _02227_ (inverted, 7 loads, 1 candidates)
+   saturation neg_q: _02231_ (true, 7 loads, 1 candidates)
+   stage enable: _00823_
+   write data bit 2: net9126 (6 loads)
+   clear strobe _09829_ net3426 _00629_ from _51236_
+   STATUS read decode: net9497 _09891_ _00594_ (of 48 nets that the read implies)
+   clock leaf: clknet_leaf_108_clk (7 loads, 103 um from the rounding stage)
+   reset: net6035 (6 loads, 170 um from the rounding stage)
+   scan enable: scan_en (1 loads, 757 um from the rounding stage)
+   chain 2 takes the register between u_cal.product_i_6[15]$_DFF_P_ and u_cal.product_i_6[12]$_DFF_P_ (0 um)
+   chain 0: 997 flops
+   chain 1: 996 flops
+   chain 2: 997 flops
+   chain 3: 996 flops
+   chain 4: 996 flops
+   chain 5: 996 flops
+   chain 6: 996 flops
+   chain 7: 103 flops
+   wrote build/final-eco1/plan.tcl and build/final-eco1/scan_chains.tsv
 
 Every net of the final's scan enable tree drives 8 loads, so the final's
 flop takes its scan enable from a new buffer beside the port's input
@@ -135,7 +168,7 @@ ECO layouts (sign-off runs of this record):
      - clean
      - clean
      - clean
-     - see Sign-off
+     - clean (release run of 3382a7f: drc 3 of 3, lvs 10 of 10 and antenna 1 of 1 items passed)
 
 The base's worst hold moved to the flop that chain 1 handed to chain 6: it
 now takes ``scan_in[6]`` from the input buffer 212 um away, where the old
