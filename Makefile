@@ -141,12 +141,14 @@ SIGNOFF_CHECKS := check-scan check-xprop check-clock-latency check-utilization $
   $(if $(filter final,$(SIGNOFF_REV)),check-match)
 SIGNOFF_ARGS ?=
 
-# Every layout, one sign-off run at a time: both ECOs, which build their released layouts first, then both revisions
+# Every layout, one sign-off run at a time: both ECOs, which build their released layouts first, then both
+# revisions, then both revisions of the 163.84 MHz grade
 signoff:
 	@failed=0; \
 	for rev in base final; do $(MAKE) --no-print-directory REV=$$rev signoff-eco1 || failed=$$((failed + 1)); done; \
 	for rev in base final; do $(MAKE) --no-print-directory REV=$$rev signoff-revision || failed=$$((failed + 1)); done; \
-	echo "Sign-off: $$failed of 4 layouts failed"; test $$failed -eq 0
+	for rev in 164-base 164-final; do $(MAKE) --no-print-directory REV=$$rev signoff-164 || failed=$$((failed + 1)); done; \
+	echo "Sign-off: $$failed of 6 layouts failed"; test $$failed -eq 0
 
 signoff-revision: views
 	@echo "Sign-off run, log in $(BUILD)/signoff.log"

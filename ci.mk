@@ -2,17 +2,22 @@
 
 CI_OUT := build/ci/$(REV)
 
-.PHONY: ci ci-revision ci-model ci-units ci-signoff ci-early ci-eco1
+.PHONY: ci ci-revision ci-model ci-units ci-signoff ci-early ci-eco1 ci-sources
 
-# Run every CI step: the model once, then both revisions side by side, each with half of the threads
-# and with its ECO 1 configuration; a branch stops at its first failure
+# Run every CI step: the model once, then four branches side by side. Each revision of the 163.84 MHz grade
+# runs its sources with mutants and coverage and its flow through placement with half of the threads; the
+# released revisions, whose layouts the release run holds, run the sources of 1.x and of ECO 1.
+# A branch stops at its first failure.
 CI_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
-ci: ci-model eco1-src
-	$(MAKE) --no-print-directory --output-sync=recurse -j 2 ci-branch-base ci-branch-final
-	@echo "CI: all steps passed for both revisions and their ECOs"
+ci: ci-model eco1-src grade-src
+	$(MAKE) --no-print-directory --output-sync=recurse -j 4 ci-branch-164-base ci-branch-164-final ci-released-base ci-released-final
+	@echo "CI: all steps passed for the grade's revisions and for the released revisions and their ECOs"
 
 ci-branch-%:
-	$(MAKE) --no-print-directory REV=$* THREADS=$(CI_THREADS) ci-revision ci-eco1
+	$(MAKE) --no-print-directory REV=$* THREADS=$(CI_THREADS) ci-revision
+
+ci-released-%:
+	$(MAKE) --no-print-directory REV=$* THREADS=1 ci-sources ci-eco1
 
 # Steps of one revision
 ci-revision: ci-signoff ci-flow check-floorplan check-floorplan-bad equivalence ci-early
@@ -34,13 +39,19 @@ ci-units:
 ci-signoff:
 	@mkdir -p $(CI_OUT)
 	@echo "CI: sign-off of the $(REV) sources"
-	signoff run signoff/feldspar_bf.toml -D rev=$(REV) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/signoff -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -D rev=$(SIGNOFF_REV) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/signoff -j $(THREADS)
+
+# Lock, design and bench alone
+ci-sources:
+	@mkdir -p $(CI_OUT)
+	@echo "CI: sign-off of the $(REV) sources, lock, design and bench"
+	signoff run $(SIGNOFF_CONFIG) -D rev=$(SIGNOFF_REV) --only lock,design,bench --out $(CI_OUT)/sources -j $(THREADS)
 
 # Constraints and taps on the placed DEF of the CI flow
 ci-early: $(BUILD)/scan_stitch.stamp
 	@mkdir -p $(CI_OUT)
 	@echo "CI: early sign-off of the $(REV) stitched placement"
-	signoff run signoff/feldspar_bf.toml -D rev=$(REV) --early $(BUILD)/scan_stitch.def --out $(CI_OUT)/early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -D rev=$(SIGNOFF_REV) --early $(BUILD)/scan_stitch.def --out $(CI_OUT)/early -j $(THREADS)
 
 # Lock, design and bench of the ECO 1 configuration, on the patched copy of the sources
 ci-eco1: eco1-src

@@ -414,8 +414,9 @@ an ECO 1 build with ``make signoff-eco1 REV=base`` or ``REV=final``.
 The grade runs ``clk`` at 163.84 MHz (6.1035 ns, 160 kS/s for each
 element). Ports, pins, registers, framing, arithmetic, reset behaviour and
 the rules of Where requests meet are those of ECO 1 above, and
-``STATUS.calibration_saturation`` behaves as ECO 1 gives it, except for the
-edge that sets it. Only the figures below differ.
+``STATUS.calibration_saturation`` behaves exactly as ECO 1 gives it, set on
+the sixth (base) or seventh (final) ``clk`` edge after the transfer edge.
+Only the figures below differ.
 
 .. list-table::
    :header-rows: 1
@@ -435,10 +436,6 @@ edge that sets it. Only the figures below differ.
    * - First beam after the frame's first sample, without back-pressure
      - 1,126 cycles
      - 1,132 cycles
-   * - ``calibration_saturation`` set edge after the transfer edge,
-       without stalls (base, final)
-     - sixth, seventh (ECO 1)
-     - seventh, eighth
 
 The limit on the first beam stays 1,200 cycles, and throughput stays one
 frame per 1,024 cycles. A gap inside a frame adds its length to the

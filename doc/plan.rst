@@ -984,7 +984,7 @@ Budgets
      - 2.30 ns
      - 1.95 ns
    * - Beam output and ``beam_ready``, 40% outside
-     - 4.09 ns
+     - 4.10 ns
      - 3.48 ns
    * - Crossings and ``rst_n``, bound of one sample period
      - 7.18 ns
@@ -1062,33 +1062,52 @@ checkout of 3382a7f).
 
 The released layouts were repaired only to their own period, so these
 figures show where the logic is deep, not what a layout for the grade
-reaches. A first layout of the grade's constraints with the 1.1 RTL
-(commit 719467c) reached +0.177 ns (base) and +0.176 ns (final) at
-placement, -0.014 and +0.114 ns after the clock tree and +0.147 and
-+0.221 ns at global routing. There its 30 worst paths were the SRAM reads
-of both tables (+0.114 ns in the base) and, in the final, the row
-transform's twiddle T1 (+0.221 ns). The release lost 0.13 ns from global
-routing to sign-off, so the 1.1 RTL would end within about 0.1 ns of the
-period, and the grade adds the stages below to get margin where the data
-shows the logic is deep.
+reaches. A first layout of the grade's constraints with the 1.1 RTL and the
+1.x flow settings (commit 719467c, ``runs/2026-12-21-grade-first-layout.rst``)
+placed with +0.177 ns (base) and +0.176 ns (final) of setup slack, and
+after routing and extraction had -0.081 and -0.183 ns. The routed paths
+below zero were the corner turn's read mux (-0.029 ns base, -0.183 ns
+final) and the base's register read mux from ``access_address`` to the
+bridge's ``read_data`` (-0.081 ns), whose cells were sized by the repair
+after routing on nominal capacitance, 0.21 to 0.37 ns more optimistic than
+the slow corner. The SRAM reads had +0.11 to +0.49 ns, and the SRAM inputs
+0.56 ns or more.
+
+A unit path gets a register stage when it comes within 0.10 ns of the
+period in that routed layout, or falls below zero at the grade's own
+placement. The corner turn's read mux is the one that did. The premultiplier,
+the twiddle steps and the phase factor get a stage as well, because their
+paths cross from one unit's registers to another's multipliers and were
+0.10 to 0.16 ns from the period, and a stage there costs only latency.
 
 SRAM read
 ~~~~~~~~~
 
-The kit's slow view gives 5.1 to 5.3 ns from ``A_CLK`` to ``A_DOUT``, or up
-to 5.57 ns with the 5% derate. With a balanced clock, 183 ps of uncertainty
-and the capture flop's setup (about 0.1 ns) this leaves about 0.15 ns for
-the wire at the worst pin. Every read bus is already captured by a register
-in ``sram_256x32`` at the macro's pins, with no logic between, so the grade
-meets the read by scheduling the SRAM clock pins early. The 1.x layouts hang
-each SRAM clock pin on a tree net that leads the registers' mean arrival by
-0 to 0.4 ns (0.03 to 0.28 ns in the grade's first layout). The grade asks
-for a lead of 0.35 to 0.65 ns, which moves 0.3 ns from the SRAM inputs to
-the read. The inputs had 3.6 ns or more of slack at the grade's first
-placement (address, data and enables), and hold into the SRAM improves with
-an earlier edge. The insertion delay at the SRAM pins drops by the lead, and
-the registers' (about 1.7 ns) is unchanged, so the 3.0 ns limit holds. The
-cts stage reports the leads it reached at both corners.
+The kit's slow view gives 5.19 to 5.31 ns from ``A_CLK`` to ``A_DOUT`` at
+the clock slews and loads of the layout, or up to 5.58 ns with the 5%
+derate, and the capture register (``sg13g2_sdfrbpq_1``) needs 0.29 to
+0.34 ns of setup. With a balanced clock and 183 ps of uncertainty that
+leaves 0.035 ns for the wire and the clock tree's derate, so the read needs
+the SRAM clock to lead its capture register by about 0.2 ns plus the wire.
+Every read bus is already captured by a register in ``sram_256x32`` at the
+macro's pins, with no logic between, so the grade meets the read by
+scheduling the SRAM clock pins early.
+
+The 1.x flow hangs each SRAM clock pin on a tree net that leads the
+registers' mean arrival by 0 to 0.4 ns. In the grade's first layout that
+gave leads of 0.03 to 0.36 ns, read slack of +0.11 to +0.49 ns, and 0.56 ns
+or more on every SRAM input, the tightest being ``A_MEN`` (setup 0.32 to
+0.53 ns in the kit's view). The grade asks for a lead of 0.2 to 0.45 ns,
+which moves about 0.17 ns on average from the inputs to the reads and
+leaves the inputs near 0.4 ns. The tree's slew limit of 0.2 ns holds on the
+net that feeds each SRAM clock pin, which keeps the read within the 5.31 ns
+of the view. Hold into the SRAM improves with an earlier edge, and at the
+fast corner the read (1.84 to 2.00 ns) is far from any hold limit. The
+insertion delay at the SRAM pins drops by the lead, and the registers'
+(about 1.7 ns) is unchanged, so the 3.0 ns limit holds. The cts stage
+reports the leads it reached at both corners, and a pin that finds no tree
+net in the window gets a buffer fed from a net further up, or stops the
+stage.
 
 Pipeline changes
 ~~~~~~~~~~~~~~~~
@@ -1106,10 +1125,10 @@ Pipeline changes
        normalising shift follows it
      - 0
    * - Calibration product
-     - The product takes three register stages in place of two, using one
-       of the delay stages that wait for the phase, so the calibrated sample
-       leaves ``u_cal`` at the same stage
-     - 0 (the flag is set one edge later, see below)
+     - None: a stage here would move the saturation flag's set edge, which
+       the grade keeps as ECO 1 gives it, and its paths had +0.11 ns or more
+       in the routed first layout
+     - 0
    * - Phase factor
      - A register stage between the table read and the correction
        products; ``u_cal`` delays its sample one stage more to stay aligned
@@ -1120,7 +1139,8 @@ Pipeline changes
      - 1
    * - Twiddle steps T1 and T2 of both transforms
      - An input register for the word and its position ahead of the partial
-       products
+       products, with the coefficient register delayed by the same stage so
+       that each word meets its own coefficient
      - 1 each, 2 in each transform
    * - Sample and beam ports
      - None: the pin flops and the output flops stay at the ports, and their
@@ -1128,16 +1148,21 @@ Pipeline changes
      - 0
 
 The phase generator's frame coefficient and phase products are already
-split over two stages each. At the grade's first placement and global
-routing they were not among the worst paths, so they are left as they are
-and judged again at the grade's own placement. The column transform's
-butterfly read, the register file and the reset tree are left to placement
-and repair for the same reason.
+split over two stages each, and had +0.10 ns or more in the routed first
+layout, so they are left as they are and judged again by the rule above at
+the grade's own placement. A stage there would add a cycle (1,133 in all)
+and one more 32-bit delay stage in ``u_cal``. The column transform's
+butterfly read, the register read mux and the reset tree are left to
+placement and repair: the read mux missed only because its repair saw
+nominal capacitance, and the grade's repair after routing keeps 0.4 ns of
+setup margin in place of 0.15 ns for that reason.
 
 Each added stage belongs to its unit's freeze domain: it holds while its
 unit is frozen and carries the valid bit and the position or element tag
 with the word, so back-pressure, frame boundaries and self-emptying stages
-work as described under Flow control.
+work as described under Flow control. Each added valid bit is reset by the
+synchronized ``rst_n`` and the data bits have no reset, as in 1.x, so a
+scan shift followed by a reset leaves no stray word in the pipeline.
 
 Latency
 ~~~~~~~
@@ -1169,6 +1194,9 @@ Latency
    * - Beam output
      - 1
      - 1
+   * - Not assigned to a unit (the unit benches' figures add to one less)
+     - 1
+     - 1
    * - Total, first sample to first beam (1,200 allowed)
      - 1,126
      - 1,132
@@ -1182,23 +1210,36 @@ Calibration saturation flag
 The flag is the logic of ECO 1 written into ``calibration_input`` and the
 register file: a saturation strobe from the stage that rounds the product,
 and a sticky ``STATUS`` bit 2 with the set winning over a clear in the same
-cycle. Because the product takes one more stage, the bit is set on the
-seventh ``clk`` edge after the transfer edge in the base and on the eighth
-in the final (sixth and seventh in ECO 1). doc/interface.rst gives the
-grade's edge beside ECO 1's.
+cycle. The calibration product keeps its 1.x stages, so the bit is set on
+the sixth ``clk`` edge after the transfer edge in the base and on the
+seventh in the final, exactly as doc/interface.rst gives it for ECO 1. The
+phase factor's added stage lies on the other branch, and ``u_cal`` takes
+the extra cycle in a delay stage after the rounding.
 
 Size and power
 ~~~~~~~~~~~~~~
 
 The grade's first layout with the 1.1 RTL synthesized to 45,434 cells in the
 base (6,892 registers) and 47,506 in the final (7,076), against 44,305 for
-the base at 7.18 ns. The stages above add about 490 registers: 8 for the
-bank select, 40 (base) or 56 (final) in the calibration product, about 60
-in the phase factor and 36 more in the calibration delay, 65 in the
-premultiplier and about 66 in each of the four twiddle steps. That is about
-46,000 and 48,000 cells. The first layout placed at 62% (base) and 63%
-(final) of the core with the SRAMs, and the added scan flops (about
-31,000 um2) take that to about 64%, in the released outline.
+the base at 7.18 ns. The stages above add about 530 registers: 8 for the
+bank select, about 60 in the phase factor and 36 more in the calibration
+delay, 65 in the premultiplier and about 90 in each of the four twiddle
+steps (word, position, valid and the delayed coefficient). That is about
+46,000 and 48,000 cells.
+
+The core is 1,865.76 by 1,243.62 um (2,320,237 um2), of which the twelve
+SRAMs take 593,862 um2. The first layout placed 848,502 um2 of standard
+cells in the base and 878,453 um2 in the final, 49.1% and 50.9% of the
+core outside the SRAMs. The added registers (63.5 um2 each as scan flops,
+about 33,700 um2) and their enables take that to about 51% and 53%, near
+the final's 54% that the outline was sized for. The project's utilization
+check measures the figure after scan insertion, before the clock tree and
+repair.
+
+The added registers lengthen the seven ``clk`` chains from 970 (base) and
+996 or 997 (final) flops to about 1,045 and 1,070. The ``hclk`` chain
+keeps its 103. The flow stitches the chains by location as in 1.x, and the
+scan flush check reads the lengths from the stitching report.
 
 The released builds drew 33.03 mW (base) and 34.07 mW (final) on the
 workload at 139.264 MHz, nearly all of it switching. At 163.84 MHz that

@@ -3,3 +3,12 @@
 
 set func_sdc constraints/func_164.sdc
 set shift_sdc constraints/shift_164.sdc
+
+# Clock tree
+# The SRAM reads bind at this period, so the SRAM clock pins lead the registers' mean arrival further than in 1.x.
+# The enables, the tightest SRAM inputs, kept 0.55 ns with the 1.x leads of 0.03 to 0.36 ns.
+set sram_clock_lead {0.2 0.45}
+
+# Routing
+# The repair after routing times nominal capacitance; at this period the slow corner's 12% more lost up to 0.37 ns after it.
+set eco_setup_margin 0.4

@@ -3,7 +3,7 @@
 GRADE_SRC := build/164/src
 GRADE_PERIOD := 6.1035
 
-.PHONY: grade-src sim-164
+.PHONY: grade-src sim-164 signoff-164
 
 # The patched bench, vectors and model of ECO 1, with the grade's own sources
 $(GRADE_SRC)/copied.stamp: $(ECO1_SRC)/patched.stamp $(RTL)
@@ -20,3 +20,10 @@ grade-src: $(GRADE_SRC)/copied.stamp
 sim-164: $(GRADE_SRC)/copied.stamp
 	@case "$(REV)" in 164-*) ;; *) echo "sim-164: REV must be 164-base or 164-final"; exit 1;; esac
 	$(MAKE) --no-print-directory -C $(GRADE_SRC) -f tb/sim.mk sim REV=$(REV) TB_PERIOD=$(GRADE_PERIOD)
+
+# Whole sign-off of a grade revision: the released layout of the same revision, which the drop-in checks read,
+# then the grade's flow, views, one sign-off run and the own checks
+signoff-164: grade-src
+	@case "$(REV)" in 164-*) ;; *) echo "signoff-164: REV must be 164-base or 164-final"; exit 1;; esac
+	$(MAKE) --no-print-directory REV=$(SIGNOFF_REV) final
+	$(MAKE) --no-print-directory signoff-revision
