@@ -9,7 +9,9 @@ statement of work and the plan's sections on that revision, and gave F1 to
 F14 before the final's RTL was laid out. A fourth took ECO 1 (the
 calibration saturation flag), given only the statement of work and the
 plan's and interface's sections on the change, and gave E1 to E9 before the
-ECO was signed off. Each row names the failing case, its severity, the fix, and the
+ECO was signed off. A fifth took the 163.84 MHz grade, given only the
+statement of work, the request for the grade and the plan's section on it,
+and gave G1 to G9 before the grade's RTL was laid out. Each row names the failing case, its severity, the fix, and the
 testbench run (``tb/README.rst``) or flow run (``runs/``) that covers it.
 
 First review
@@ -368,3 +370,90 @@ ECO 1 review
        sign-off command's equiv and rtl checks prove the result.
      - Equivalence of both ECO netlists.
 
+163.84 MHz grade
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan's lead of 0.35 to 0.65 ns for the SRAM clocks comes off the
+       SRAM inputs too. From the release's rescaled ``buffer_full`` to
+       ``A_MEN`` path (-0.249 ns) no lead meets both that path and the read
+       at the same bank.
+     - high
+     - The grade's own routed first layout measured the inputs: every SRAM
+       input kept 0.56 ns or more with leads of 0.03 to 0.36 ns, and the
+       reads +0.11 ns or more. The lead became 0.2 to 0.45 ns, which leaves
+       the inputs near 0.4 ns, and the plan states both sides per pin.
+     - ``runs/2026-12-21-grade-first-layout.rst``; sign-off slack of both
+       grade revisions.
+   * - G2
+     - Splitting the calibration product moves the flag's set edge from the
+       sixth to the seventh (base) edge, so a clear that takes effect on the
+       seventh edge clears the bit in ECO 1 and not in the grade.
+     - high
+     - The calibration product keeps its 1.x stages and the flag is set on
+       ECO 1's edges. interface.rst states the grade's flag exactly as
+       ECO 1's.
+     - The locked bench's saturation checks at 6.1035 ns, and the grade's
+       extra bench, which checks the set edge with a clear on each side.
+   * - G3
+     - The SRAM read budget took the capture flop's setup as 0.1 ns
+       (0.29 to 0.34 ns in the kit's view), left out the clock tree's derate
+       and cited a global-route figure that was the clock tree's.
+     - medium
+     - The budget is redone with the view's figures, and the lead is
+       derived from it and from the routed first layout's read slack.
+     - Sign-off slack of both grade revisions; the cts stage's report of
+       the leads.
+   * - G4
+     - An input register for the twiddle word and its position, with the
+       coefficient register left as it is, gives each word the next word's
+       coefficient.
+     - medium
+     - The coefficient register is delayed by the same stage, so each word
+       meets its own coefficient.
+     - Locked bench at 6.1035 ns (every beam against the model), both
+       revisions.
+   * - G5
+     - The grade's code sits in the files that ECO 1's RTL patch edits, so
+       a moved hunk or a line-number attribute could change a 1.x netlist.
+     - medium
+     - The grade's code stands behind ``FELDSPAR_164`` outside the patch's
+       context lines; the 1.x and ECO synthesized netlists were compared by
+       checksum after the change, and the release run compares every 1.x
+       view's checksum.
+     - 1.x and ECO 1 synthesis checksums; the 2.0 release run.
+   * - G6
+     - Paths as deep as the staged ones (phase generator, column butterfly
+       read) got no stage and no rule.
+     - low
+     - The plan states the rule (within 0.10 ns of the period in the routed
+       first layout, or below zero at the grade's placement) and the cost
+       of a phase generator stage.
+     - Placement and sign-off slack of both grade revisions.
+   * - G7
+     - The latency rows add to 1,125 and 1,131, not 1,126 and 1,132, and
+       4.0956 ns was rounded to 4.09.
+     - low
+     - A row for the cycle that no unit's bench counts, and 4.10 ns.
+     - The bench's ``first_beam_latency`` figure in every run.
+   * - G8
+     - The utilization step could not be reproduced from the figures given.
+     - low
+     - The plan gives the core, the SRAM area and the placed cell area, and
+       the step from the added registers.
+     - The project's utilization check on both grade revisions.
+   * - G9
+     - The plan gave no new chain lengths and did not say that the added
+       valid bits are reset.
+     - low
+     - The plan gives the lengths and the reset of every added valid bit.
+     - Scan flush and four-state reset checks on both grade revisions.
