@@ -14,8 +14,9 @@ each revision, which the sign-off command compares later runs with.
    * - ``run``
      - Name of the run's record.
    * - ``revision``
-     - ``base`` or ``final``, or ``base-eco1`` and ``final-eco1`` for the
-       ECO 1 layouts, which have no placement or global route of their own.
+     - ``base`` or ``final``, ``base-eco1`` and ``final-eco1`` for the
+       ECO 1 layouts, which have no placement or global route of their own,
+       and ``164-base`` and ``164-final`` for the 163.84 MHz grade.
    * - ``commit``
      - Commit whose files built the layout.
    * - ``stage``

@@ -13,3 +13,7 @@ run,revision,commit,stage,wns_ns,tns_ns,hold_ns,placement_overflow,route_overflo
 2026-12-21-release-1.1,final-eco1,3382a7f,sign-off,0.441,0.000,0.097,not run,not run,0 drc markers,1514552
 2026-12-21-release-1.1,base,3382a7f,sign-off,0.323,0.000,0.071,not recorded,25,0 drc markers,1477562
 2026-12-21-release-1.1,final,3382a7f,sign-off,0.441,0.000,0.097,not recorded,20,0 drc markers,1514409
+2026-12-21-grade-first-layout,164-base,719467c,final,-0.081,-0.161,0.109,0.0987,not recorded,0 router markers,1483560
+2026-12-21-grade-first-layout,164-final,719467c,final,-0.183,-0.183,0.128,0.0991,not recorded,0 router markers,1511241
+2026-12-21-grade-first-layout,164-base,7eaf337,final,0.188,0.000,0.109,0.0987,not recorded,0 router markers,1483379
+2026-12-21-grade-first-layout,164-final,7eaf337,final,0.110,0.000,0.126,0.0991,not recorded,0 router markers,1512681
