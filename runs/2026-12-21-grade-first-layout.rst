@@ -99,3 +99,9 @@ the stage allows for. Its read still had +0.21 ns.
 
 The grade's RTL (doc/plan.rst, Pipeline changes) adds its stages on top of
 these settings, chiefly to take the corner turn's read mux off the period.
+
+The sign-off command's timing checks alone (``--only
+slack,electrical,clocks``) on the base of the second run passed, with
+setup slack +0.285 ns and hold slack +0.078 ns (``shift`` mode, fast
+corner), clock insertion 1.643 ns and port skew 0.102 ns. Flow and sign-off
+agree within 0.1 ns here, as in 1.x.
