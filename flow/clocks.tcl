@@ -133,6 +133,7 @@ proc report_clock_arrivals {block master_name pin_name} {
         continue
       }
       lappend offsets [expr {$arrival - $mean}]
+      puts [format "  %s/%s at the %s corner: %.3f ns against that mean" [$inst getName] $pin_name $corner [expr {$arrival - $mean}]]
     }
     if {[llength $offsets]} {
       set offsets [lsort -real $offsets]
