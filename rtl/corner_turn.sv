@@ -78,7 +78,11 @@ module corner_turn (
   logic [2:0]  read_select_1;
   logic [3:0]  read_shift_1;
   logic        read_valid_2;
+`ifdef FELDSPAR_164
+  logic [7:0]  read_bank_2;
+`else
   logic [2:0]  read_select_2;
+`endif
   logic [3:0]  read_shift_2;
   logic [31:0] read_word;
   logic [15:0] shifted_i;
@@ -346,14 +350,37 @@ module corner_turn (
       read_select_1 <= {read_buffer, read_bank};
       read_shift_1 <= issue_shift;
     end
+`ifdef FELDSPAR_164
+    // Decode the bank as its word is captured
+    if (read_valid_1) begin
+      for (int x = 0; x < 8; x++) begin
+        read_bank_2[x] <= read_select_1 == 3'(x);
+      end
+      read_shift_2 <= read_shift_1;
+    end
+`else
     if (read_valid_1) begin
       read_select_2 <= read_select_1;
       read_shift_2 <= read_shift_1;
     end
+`endif
   end
 
+`ifdef FELDSPAR_164
+  // Select the captured word by AND-OR and normalise it
+  // The bank bits are decoded a cycle early to keep the decode off the path
+  // to the output register. Each bit drives 32 gates and is left to layout to
+  // buffer.
+  always_comb begin
+    read_word = 32'd0;
+    for (int x = 0; x < 8; x++) begin
+      read_word = read_word | (bank_data[x] & {32{read_bank_2[x]}});
+    end
+  end
+`else
   // Select the captured word and normalise it
   assign read_word = bank_data[read_select_2];
+`endif
   assign shifted_i = read_word[15:0] << read_shift_2;
   assign shifted_q = read_word[31:16] << read_shift_2;
   assign shifted_word = {shifted_q, shifted_i};
@@ -487,6 +514,12 @@ module corner_turn (
       buffer_read[x] |-> pending[x] == 11'd1024 - {1'b0, read_count});
   end
 
+`ifdef FELDSPAR_164
+  // Check that a captured word has exactly one bank bit
+  read_bank_single: assert property (@(posedge clk) disable iff (!checking)
+    read_valid_2 |-> $onehot(read_bank_2));
+
+`endif
   // Check the hold, the credits and the queue
   hold_matches_buffer: assert property (@(posedge clk) disable iff (!checking)
     front_hold == buffer_full[write_buffer]);
