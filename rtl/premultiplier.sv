@@ -20,6 +20,14 @@ module premultiplier (
 
   logic                advance;
 
+`ifdef FELDSPAR_164
+  logic                input_valid;
+  logic [15:0]         input_i;
+  logic [15:0]         input_q;
+  logic [15:0]         input_re;
+  logic [15:0]         input_im;
+`endif
+
   logic                partial_valid;
   logic signed [23:0]  ir_low;
   logic signed [23:0]  ir_high;
@@ -57,6 +65,33 @@ module premultiplier (
     return value[15:0];
   endfunction
 
+`ifdef FELDSPAR_164
+  // Register the sample and the phase factor
+  // Both come from registers of other units across the die, so they are
+  // registered here before they reach the multipliers.
+  always_ff @(posedge clk) begin
+    if (advance & cal_valid) begin
+      input_i <= cal_i;
+      input_q <= cal_q;
+      input_re <= phase_re;
+      input_im <= phase_im;
+    end
+  end
+
+  // Form the partial products
+  always_ff @(posedge clk) begin
+    if (advance & input_valid) begin
+      ir_low <= low_product(input_i, input_re[7:0]);
+      ir_high <= high_product(input_i, input_re[15:8]);
+      qi_low <= low_product(input_q, input_im[7:0]);
+      qi_high <= high_product(input_q, input_im[15:8]);
+      ii_low <= low_product(input_i, input_im[7:0]);
+      ii_high <= high_product(input_i, input_im[15:8]);
+      qr_low <= low_product(input_q, input_re[7:0]);
+      qr_high <= high_product(input_q, input_re[15:8]);
+    end
+  end
+`else
   // Form the partial products
   always_ff @(posedge clk) begin
     if (advance & cal_valid) begin
@@ -70,6 +105,7 @@ module premultiplier (
       qr_high <= high_product(cal_q, phase_re[15:8]);
     end
   end
+`endif
 
   // Sum the products and round by 14 bits
   assign sum_i = 33'(ir_low) + (33'(ir_high) <<< 8) - 33'(qi_low) - (33'(qi_high) <<< 8) + 33'sd8192;
@@ -91,6 +127,23 @@ module premultiplier (
   end
 
   // Advance the valid bits
+`ifdef FELDSPAR_164
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+      partial_valid <= 1'b0;
+      sum_valid <= 1'b0;
+      out_valid <= 1'b0;
+    end else if (advance) begin
+      input_valid <= cal_valid;
+      partial_valid <= input_valid;
+      sum_valid <= partial_valid;
+      out_valid <= sum_valid;
+    end
+  end
+
+  assign busy = input_valid | partial_valid | sum_valid | out_valid;
+`else
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_valid <= 1'b0;
@@ -104,6 +157,7 @@ module premultiplier (
   end
 
   assign busy = partial_valid | sum_valid | out_valid;
+`endif
 
   // Both inputs carry the same element
   // The assertion reads rst_n only through disable iff, so the lint waiver on rst_n covers nothing else.
