@@ -34,7 +34,16 @@ module fft_twiddle #(
   logic               part_clk;
   logic               out_load;
   logic               out_clk;
+`ifdef FELDSPAR_164
+  logic               take;
+  logic               word_valid;
+  logic               word_clk;
+`endif
 
+`ifdef FELDSPAR_164
+  logic signed [IN_WIDTH-1:0]   word_i;
+  logic signed [IN_WIDTH-1:0]   word_q;
+`endif
   logic signed [PART_WIDTH-1:0] wide_r;
   logic signed [PART_WIDTH-1:0] wide_i;
   logic signed [PART_WIDTH-1:0] wide_sum;
@@ -61,6 +70,50 @@ module fft_twiddle #(
     .coef_imag (next_imag)
   );
 
+`ifdef FELDSPAR_164
+  // The position counts words as they leave the input register, so the
+  // coefficients below belong to the word held there.
+  assign accept   = !hold && in_valid;
+  assign take     = !hold && word_valid;
+  assign out_load = !hold && part_valid;
+
+  // Advance the valid bits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position   <= '0;
+      word_valid <= 1'b0;
+      part_valid <= 1'b0;
+      out_valid  <= 1'b0;
+    end else if (!hold) begin
+      if (word_valid) begin
+        position <= next_position;
+      end
+      word_valid <= in_valid;
+      part_valid <= word_valid;
+      out_valid  <= part_valid;
+    end
+  end
+
+  // Register the incoming word
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_i <= in_i;
+    word_q <= in_q;
+  end
+
+  clock_gate u_part_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (part_clk)
+  );
+`else
   assign accept   = !hold && in_valid;
   assign out_load = !hold && part_valid;
 
@@ -85,6 +138,7 @@ module fft_twiddle #(
     .test_enable (scan_en),
     .gated_clk   (part_clk)
   );
+`endif
 
   // Hold the coefficients of the next word
   // With t = S' (x_r + x_i), the product takes three multiplies:
@@ -92,6 +146,19 @@ module fft_twiddle #(
   // These registers take the ungated clock with an enable, because their
   // reset value is used by the first word and a reset on a gated clock is
   // missed in simulation when the reset starts low.
+`ifdef FELDSPAR_164
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_imag       <= 16'sd0;
+      coef_sum        <= 16'sd16384;
+      coef_difference <= 16'sd16384;
+    end else if (take) begin
+      coef_imag       <= next_imag;
+      coef_sum        <= next_real + next_imag;
+      coef_difference <= next_real - next_imag;
+    end
+  end
+`else
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_imag       <= 16'sd0;
@@ -103,10 +170,16 @@ module fft_twiddle #(
       coef_difference <= next_real - next_imag;
     end
   end
+`endif
 
   // Form the partial products over low and high coefficient bytes
+`ifdef FELDSPAR_164
+  assign wide_r   = PART_WIDTH'(word_i);
+  assign wide_i   = PART_WIDTH'(word_q);
+`else
   assign wide_r   = PART_WIDTH'(in_i);
   assign wide_i   = PART_WIDTH'(in_q);
+`endif
   assign wide_sum = wide_r + wide_i;
 
   always_ff @(posedge part_clk) begin
@@ -136,6 +209,10 @@ module fft_twiddle #(
     out_q <= sum_i[14 +: OUT_WIDTH];
   end
 
+`ifdef FELDSPAR_164
+  assign busy = word_valid || part_valid || out_valid;
+`else
   assign busy = part_valid || out_valid;
+`endif
 
 endmodule

@@ -35,7 +35,16 @@ module fft_twiddle_eighth #(
   logic       part_load;
   logic       part_clk;
   logic       out_clk;
+`ifdef FELDSPAR_164
+  logic       take;
+  logic       word_valid;
+  logic       word_clk;
+`endif
 
+`ifdef FELDSPAR_164
+  logic signed [IN_WIDTH-1:0]  word_i;
+  logic signed [IN_WIDTH-1:0]  word_q;
+`endif
   logic signed [PRE_WIDTH-1:0] wide_r;
   logic signed [PRE_WIDTH-1:0] wide_i;
   logic signed [PRE_WIDTH-1:0] real_a;
@@ -68,6 +77,46 @@ module fft_twiddle_eighth #(
   // Pick e / 4 from e = 4 p0 (p2 + 2 p1)
   assign quarter = position[0] ? {position[1], position[2]} : 2'd0;
 
+`ifdef FELDSPAR_164
+  // The position counts words as they leave the input register, so the
+  // quarter belongs to the word held there.
+  assign accept    = !hold && in_valid;
+  assign take      = !hold && word_valid;
+  assign pre_load  = !hold && pre_valid;
+  assign part_load = !hold && part_valid;
+
+  // Advance the valid bits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position   <= '0;
+      word_valid <= 1'b0;
+      pre_valid  <= 1'b0;
+      part_valid <= 1'b0;
+      out_valid  <= 1'b0;
+    end else if (!hold) begin
+      if (word_valid) begin
+        position <= position + 1'b1;
+      end
+      word_valid <= in_valid;
+      pre_valid  <= word_valid;
+      part_valid <= pre_valid;
+      out_valid  <= part_valid;
+    end
+  end
+
+  // Register the incoming word
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_i <= in_i;
+    word_q <= in_q;
+  end
+`else
   assign accept    = !hold && in_valid;
   assign pre_load  = !hold && pre_valid;
   assign part_load = !hold && part_valid;
@@ -88,13 +137,19 @@ module fft_twiddle_eighth #(
       out_valid  <= part_valid;
     end
   end
+`endif
 
   // Pre-add for W^0, W^4, W^8 and W^12
   // W^0 and W^8 pass at 16384, which the rounding returns unchanged. Each
   // pre-add takes one carry, so the W^12 imaginary part comes out one low
   // and its rounding constant adds 11585 back.
+`ifdef FELDSPAR_164
+  assign wide_r = PRE_WIDTH'(word_i);
+  assign wide_i = PRE_WIDTH'(word_q);
+`else
   assign wide_r = PRE_WIDTH'(in_i);
   assign wide_i = PRE_WIDTH'(in_q);
+`endif
 
   always_comb begin
     case (quarter)
@@ -110,12 +165,21 @@ module fft_twiddle_eighth #(
   assign pre_r_next = real_a + real_b + PRE_WIDTH'(real_carry);
   assign pre_i_next = imag_a + imag_b + PRE_WIDTH'(imag_carry);
 
+`ifdef FELDSPAR_164
+  clock_gate u_pre_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (pre_clk)
+  );
+`else
   clock_gate u_pre_gate (
     .clk         (clk),
     .enable      (accept),
     .test_enable (scan_en),
     .gated_clk   (pre_clk)
   );
+`endif
 
   always_ff @(posedge pre_clk) begin
     pre_r      <= pre_r_next;
@@ -166,6 +230,10 @@ module fft_twiddle_eighth #(
     out_q <= sum_i[14 +: OUT_WIDTH];
   end
 
+`ifdef FELDSPAR_164
+  assign busy = word_valid || pre_valid || part_valid || out_valid;
+`else
   assign busy = pre_valid || part_valid || out_valid;
+`endif
 
 endmodule
