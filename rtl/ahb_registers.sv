@@ -39,6 +39,11 @@ module ahb_registers #(
   output logic [31:0] host_cal_write_data,
   input  logic        host_cal_done,
   input  logic [31:0] host_cal_read_data,
+`ifdef FELDSPAR_164
+
+  // Calibration saturation strobe
+  input  logic        calibration_saturation,
+`endif
 
   // Block events
   input  logic        frame_error,
@@ -119,6 +124,9 @@ module ahb_registers #(
     .write       (register_write),
     .index       (target_index[2:0]),
     .write_data  (write_data[15:0]),
+`ifdef FELDSPAR_164
+    .calibration_saturation (calibration_saturation),
+`endif
     .read_data   (register_read_data),
     .busy        (busy),
     .frame_error (frame_error),

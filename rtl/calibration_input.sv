@@ -30,13 +30,25 @@ module calibration_input (
   input  logic [31:0] host_cal_write_data,
   output logic        host_cal_done,
   output logic [31:0] host_cal_read_data,
+`ifdef FELDSPAR_164
+  output logic        saturation,
+`endif
   output logic        busy
 );
 
+`ifdef FELDSPAR_164
+  // The phase factor takes one stage more in the 163.84 MHz grade
+`ifdef FELDSPAR_FINAL
+  localparam int DelayStages = 4;
+`else
+  localparam int DelayStages = 5;
+`endif
+`else
 `ifdef FELDSPAR_FINAL
   localparam int DelayStages = 3;
 `else
   localparam int DelayStages = 4;
+`endif
 `endif
 
   typedef struct packed {
@@ -147,6 +159,28 @@ module calibration_input (
 
   assign advance = ~hold;
 
+`ifdef FELDSPAR_164
+  // Tell whether the rounded gain product lies outside 16 bits
+  function automatic logic product_saturates(input logic signed [19:0] low, input logic signed [19:0] high);
+    logic signed [27:0] sum;
+    logic signed [17:0] rounded;
+    sum = 28'(low) + (28'(high) <<< 8) + 28'sd512;
+    rounded = 18'(sum >>> 10);
+    return (rounded > 18'sd32767) || (rounded < -18'sd32768);
+  endfunction
+
+`ifdef FELDSPAR_FINAL
+  // Tell whether the rounded complex product lies outside 16 bits
+  function automatic logic sum_saturates(input logic signed [28:0] sum);
+    logic signed [28:0] biased;
+    logic signed [18:0] rounded;
+    biased = sum + 29'sd512;
+    rounded = 19'(biased >>> 10);
+    return (rounded > 19'sd32767) || (rounded < -19'sd32768);
+  endfunction
+
+`endif
+`endif
   // Round and saturate the gain product
   function automatic logic [15:0] round_product(input logic signed [19:0] low, input logic signed [19:0] high);
     logic signed [27:0] sum;
@@ -590,4 +624,14 @@ module calibration_input (
   assert property (@(posedge clk) disable iff (!rst_n) !(skid_count == 2'd2 && pin_take && !pop));
   assert property (@(posedge clk) disable iff (!rst_n) !(host_cal_request && host_pending));
 
+`ifdef FELDSPAR_164
+  // Flag a saturation in the cycle that forms the product
+  // The strobe comes from the stage ahead of the rounding, so the bit is set on the edge that loads the rounded product.
+`ifdef FELDSPAR_FINAL
+  assign saturation = advance & valid_5 & (sum_saturates(sum_i_5) | sum_saturates(sum_q_5));
+`else
+  assign saturation = advance & valid_4 & (product_saturates(i_low_4, i_high_4) | product_saturates(q_low_4, q_high_4));
+`endif
+
+`endif
 endmodule

@@ -98,6 +98,10 @@ module feldspar_bf #(
   logic        frame_done;
   logic [4:0]  frame_exp;
 
+`ifdef FELDSPAR_164
+  logic        calibration_saturation;
+
+`endif
   logic        busy_cal;
   logic        busy_phase;
   logic        busy_premult;
@@ -146,6 +150,9 @@ module feldspar_bf #(
     .host_cal_write_data (host_cal_write_data),
     .host_cal_done       (host_cal_done),
     .host_cal_read_data  (host_cal_read_data),
+`ifdef FELDSPAR_164
+    .saturation          (calibration_saturation),
+`endif
     .busy                (busy_cal)
   );
 
@@ -282,6 +289,9 @@ module feldspar_bf #(
     .host_cal_write      (host_cal_write),
     .host_cal_address    (host_cal_address),
     .host_cal_write_data (host_cal_write_data),
+`ifdef FELDSPAR_164
+    .calibration_saturation (calibration_saturation),
+`endif
     .host_cal_done       (host_cal_done),
     .host_cal_read_data  (host_cal_read_data),
     .frame_error         (frame_error),

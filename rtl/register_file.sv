@@ -12,6 +12,11 @@ module register_file #(
   input  logic [15:0] write_data,
   output logic [31:0] read_data,
 
+`ifdef FELDSPAR_164
+  // Calibration saturation strobe
+  input  logic        calibration_saturation,
+
+`endif
   // Block events
   input  logic        busy,
   input  logic        frame_error,
@@ -32,6 +37,10 @@ module register_file #(
   localparam logic [2:0] BIN_STEP    = 3'd5;
   localparam logic [2:0] ZONE_COUNT  = 3'd6;
 
+`ifdef FELDSPAR_164
+  logic        status_calibration_saturation;
+  logic        clear_calibration_saturation;
+`endif
   logic        status_busy;
   logic        status_frame_error;
   logic        clear_frame_error;
@@ -64,6 +73,21 @@ module register_file #(
     end
   end
 
+`ifdef FELDSPAR_164
+  // Keep STATUS.calibration_saturation; a new saturation wins over its clear
+  assign clear_calibration_saturation = write && (index == STATUS) && write_data[2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_calibration_saturation <= 1'b0;
+    end else if (calibration_saturation) begin
+      status_calibration_saturation <= 1'b1;
+    end else if (clear_calibration_saturation) begin
+      status_calibration_saturation <= 1'b0;
+    end
+  end
+
+`endif
   // Count frames and keep the last exponent
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,6 +126,12 @@ module register_file #(
       ZONE_COUNT:  read_data = 32'(ZONES);
       default:     read_data = 32'd0;
     endcase
+`ifdef FELDSPAR_164
+    // Show the calibration saturation in STATUS
+    if (index == STATUS) begin
+      read_data[2] = status_calibration_saturation;
+    end
+`endif
   end
 
 endmodule
