@@ -12,3 +12,7 @@ set sram_clock_lead {0.2 0.45}
 # Routing
 # The repair after routing times nominal capacitance; at this period the slow corner's 12% more lost up to 0.37 ns after it.
 set eco_setup_margin 0.4
+
+# A weak gate on a long net grows its slew faster than the 12% of extra capacitance at the slow corner: an a22oi_1
+# at 2.2 ns of nominal slew reached 2.62 ns against the limit of 2.51 ns, and cost 2.6 ns on a corner turn path.
+set slew_margin 30
