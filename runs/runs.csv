@@ -17,3 +17,7 @@ run,revision,commit,stage,wns_ns,tns_ns,hold_ns,placement_overflow,route_overflo
 2026-12-21-grade-first-layout,164-final,719467c,final,-0.183,-0.183,0.128,0.0991,not recorded,0 router markers,1511241
 2026-12-21-grade-first-layout,164-base,7eaf337,final,0.188,0.000,0.109,0.0987,not recorded,0 router markers,1483379
 2026-12-21-grade-first-layout,164-final,7eaf337,final,0.110,0.000,0.126,0.0991,not recorded,0 router markers,1512681
+2026-12-21-grade-layout,164-base,7f42c07,final,-0.491,-12.376,0.106,0.0991,not recorded,0 router markers,1498573
+2026-12-21-grade-layout,164-final,7f42c07,final,0.121,0.000,0.122,0.0994,not recorded,0 router markers,1533779
+2026-12-21-grade-layout,164-base,d96ff2e,final,0.110,0.000,0.109,0.0991,not recorded,0 router markers,1501247
+2026-12-21-grade-layout,164-final,d96ff2e,final,0.212,0.000,0.126,0.0994,not recorded,0 router markers,1532917
