@@ -110,5 +110,5 @@ The corner turn's read still limits both revisions, now on the captured
 word's wire from its bank to the output register rather than on the
 select's decode. In the base one SRAM clock pin (``u_cal.u_bank0``) led by
 only 0.10 ns, outside the window of 0.2 to 0.45 ns: the buffer that the
-stage put at its pin came out faster than the 0.15 ns it allows for. Its
+stage put at its pin came out slower than the 0.15 ns it allows for. Its
 read had +0.181 ns.
