@@ -1221,23 +1221,26 @@ Size and power
 
 The grade's first layout with the 1.1 RTL synthesized to 45,434 cells in the
 base (6,892 registers) and 47,506 in the final (7,076), against 44,305 for
-the base at 7.18 ns. The stages above add about 530 registers: 8 for the
-bank select, about 60 in the phase factor and 36 more in the calibration
-delay, 65 in the premultiplier and about 90 in each of the four twiddle
-steps (word, position, valid and the delayed coefficient). That is about
-46,000 and 48,000 cells.
+the base at 7.18 ns. The stages above were planned at about 530 registers.
+Synthesis of the grade's RTL kept 278 more than the 1.1 RTL in each
+revision (7,170 in the base, 7,354 in the final, 45,212 and 47,540 cells,
+``runs/2026-12-21-grade-layout.rst``): 5 for the bank select, 65 in the
+premultiplier, 156 in the four twiddle steps, 18 in the phase factor, 32 in
+the calibration delay and 2 for the flag and its valid bit. The twiddle
+steps delay their coefficient by moving its look-ahead one word later, so
+they need no copy of it.
 
 The core is 1,865.76 by 1,243.62 um (2,320,237 um2), of which the twelve
 SRAMs take 593,862 um2. The first layout placed 848,502 um2 of standard
 cells in the base and 878,453 um2 in the final, 49.1% and 50.9% of the
 core outside the SRAMs. The added registers (63.5 um2 each as scan flops,
-about 33,700 um2) and their enables take that to about 51% and 53%, near
+about 17,700 um2) and their enables take that to about 50% and 52%, near
 the final's 54% that the outline was sized for. The project's utilization
 check measures the figure after scan insertion, before the clock tree and
 repair.
 
 The added registers lengthen the seven ``clk`` chains from 970 (base) and
-996 or 997 (final) flops to about 1,045 and 1,070. The ``hclk`` chain
+996 or 997 (final) flops to about 1,010 and 1,036. The ``hclk`` chain
 keeps its 103. The flow stitches the chains by location as in 1.x, and the
 scan flush check reads the lengths from the stitching report.
 
