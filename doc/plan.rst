@@ -1225,8 +1225,8 @@ the base at 7.18 ns. The stages above were planned at about 530 registers.
 Synthesis of the grade's RTL kept 278 more than the 1.1 RTL in each
 revision (7,170 in the base, 7,354 in the final, 45,212 and 47,540 cells,
 ``runs/2026-12-21-grade-layout.rst``): 5 for the bank select, 65 in the
-premultiplier, 156 in the four twiddle steps, 18 in the phase factor, 32 in
-the calibration delay and 2 for the flag and its valid bit. The twiddle
+premultiplier, 156 in the four twiddle steps, 18 in the phase factor, 33 in
+the calibration delay (word and valid bit) and 1 for the flag. The twiddle
 steps delay their coefficient by moving its look-ahead one word later, so
 they need no copy of it.
 
