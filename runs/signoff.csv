@@ -29,6 +29,21 @@ feldspar_bf-final,setup_slack_ns,0.440783
 feldspar_bf-final,synth_cells,46707
 feldspar_bf-final,timed_endpoints,30801
 feldspar_bf-final,wire_length_um,2.57423e+06
+feldspar_bf_164-base,bench_cycles_per_frame,1024
+feldspar_bf_164-base,bench_first_beam_latency,1132
+feldspar_bf_164-base,cell_area_um2,907385
+feldspar_bf_164-base,core_area_um2,2.3203e+06
+feldspar_bf_164-base,die_area_um2,2.37267e+06
+feldspar_bf_164-base,excepted_endpoints,326
+feldspar_bf_164-base,exceptions,14
+feldspar_bf_164-base,hold_slack_ns,0.045372
+feldspar_bf_164-base,max_delays_ns,6.1
+feldspar_bf_164-base,period_ns,6.1035
+feldspar_bf_164-base,power_mw,40.2259
+feldspar_bf_164-base,setup_slack_ns,0.104148
+feldspar_bf_164-base,synth_cells,45200
+feldspar_bf_164-base,timed_endpoints,31201
+feldspar_bf_164-base,wire_length_um,2.54246e+06
 feldspar_bf_eco1-base,bench_cycles_per_frame,1024
 feldspar_bf_eco1-base,bench_first_beam_latency,1126
 feldspar_bf_eco1-base,cell_area_um2,883832
