@@ -44,6 +44,21 @@ feldspar_bf_164-base,setup_slack_ns,0.104148
 feldspar_bf_164-base,synth_cells,45200
 feldspar_bf_164-base,timed_endpoints,31201
 feldspar_bf_164-base,wire_length_um,2.54246e+06
+feldspar_bf_164-final,bench_cycles_per_frame,1024
+feldspar_bf_164-final,bench_first_beam_latency,1132
+feldspar_bf_164-final,cell_area_um2,939055
+feldspar_bf_164-final,core_area_um2,2.3203e+06
+feldspar_bf_164-final,die_area_um2,2.37267e+06
+feldspar_bf_164-final,excepted_endpoints,326
+feldspar_bf_164-final,exceptions,14
+feldspar_bf_164-final,hold_slack_ns,0.043707
+feldspar_bf_164-final,max_delays_ns,6.1
+feldspar_bf_164-final,period_ns,6.1035
+feldspar_bf_164-final,power_mw,41.439
+feldspar_bf_164-final,setup_slack_ns,0.204814
+feldspar_bf_164-final,synth_cells,47528
+feldspar_bf_164-final,timed_endpoints,31939
+feldspar_bf_164-final,wire_length_um,2.67875e+06
 feldspar_bf_eco1-base,bench_cycles_per_frame,1024
 feldspar_bf_eco1-base,bench_first_beam_latency,1126
 feldspar_bf_eco1-base,cell_area_um2,883832
