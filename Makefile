@@ -195,3 +195,4 @@ include eco/eco1.mk
 
 # The 163.84 MHz grade
 include scripts/grade164.mk
+include tests/grade164/grade.mk

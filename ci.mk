@@ -19,8 +19,8 @@ ci-branch-%:
 ci-released-%:
 	$(MAKE) --no-print-directory REV=$* THREADS=1 ci-sources ci-eco1
 
-# Steps of one revision
-ci-revision: ci-signoff ci-flow check-floorplan check-floorplan-bad equivalence ci-early
+# Steps of one revision; a grade's revision also runs the grade's own bench
+ci-revision: ci-signoff ci-flow check-floorplan check-floorplan-bad equivalence ci-early $(if $(GRADE),sim-grade164)
 	@echo "CI: all steps passed for the $(REV) revision"
 
 # Check the reference model
