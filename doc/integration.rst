@@ -59,6 +59,30 @@ around it.
      - ``build/final-eco1``
      - ``signoff run signoff/feldspar_bf_eco1.toml -D rev=final``
 
+The 163.84 MHz grade of each revision is a new layout of the same block for
+a sample clock of 163.84 MHz. It drops into the same slot: the die, the
+core, every pin and its order, and the SRAM places and orientations equal
+those of the released layout of the same revision (``make check-dropin``
+and the sign-off's frozen check), and its ports, registers and function
+are those of ECO 1 (interface.rst). What you change at the top for it is
+given under 163.84 MHz grade at the end of these notes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Built by
+     - Build folder
+     - Sign-off configuration
+   * - Base, 163.84 MHz
+     - ``make views REV=164-base``
+     - ``build/164-base``
+     - ``signoff run signoff/feldspar_bf_164.toml``
+   * - Final, 163.84 MHz
+     - ``make views REV=164-final``
+     - ``build/164-final``
+     - ``signoff run signoff/feldspar_bf_164.toml -D rev=final``
+
 Outline
 -------
 
@@ -410,6 +434,73 @@ takes it and grows to 997.
 ``make check-scan`` flushes a pattern through every chain of the netlist in
 simulation and checks each ``scan_out[k]`` after exactly its chain's length
 (tests/README.rst).
+
+163.84 MHz grade
+----------------
+
+The grade's layouts use the released outline, pins, pin order, SRAM slots,
+power grid and clock ports, so the floorplan of your chip does not change.
+You change the clock, the budgets and the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.x builds
+     - 163.84 MHz grade
+   * - ``clk`` period
+     - 7.1806 ns
+     - 6.1035 ns; ``hclk`` stays 20 ns and scan shift 40 ns
+   * - Sample port budget, input and output, max
+     - 4.67 ns
+     - 3.967 ns
+   * - Beam port budget, input and output, max
+     - 2.87 ns
+     - 2.441 ns
+   * - ``test_mode``, ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``,
+       ``rst_n`` in ``func``
+     - 3.59 ns
+     - 3.05 ns (half of the period)
+   * - ``rst_n`` to the synchronizer, and each crossing between ``clk``
+       and ``hclk``
+     - at most 7.18 ns
+     - at most 6.10 ns
+   * - AHB-Lite ports
+     - 10.0 ns
+     - 10.0 ns
+   * - ``clk`` insertion delay, slow corner (limit 3.0 ns)
+     - base 1.761 ns worst, final 1.812 ns
+     - base 1.917 ns worst, 1.731 ns mean; final 1.756 ns worst, 1.667 ns mean
+   * - ``hclk`` insertion delay, slow corner
+     - base 0.731 ns, final 0.751 ns
+     - base 0.734 ns; final 0.720 ns
+   * - Workload power, typical corner
+     - 33.07 mW (base), 34.12 mW (final)
+     - 40.23 mW (base), 41.44 mW (final)
+   * - Block's own static drop, worst rail
+     - 0.11% (base), 0.09% (final)
+     - 0.15% (base), 0.14% (final)
+
+The constraints of the grade are ``constraints/func_164.sdc`` and
+``constraints/shift_164.sdc``, and the views of ``make views REV=164-base``
+or ``REV=164-final`` carry them resolved on the routed netlist. The timing
+models were written from the routed grade with those constraints, so time
+your top with ``clk`` at 6.1035 ns against them. The insertion figures are
+from ``make check-clock-latency`` on the signed-off layouts. The SRAM clock
+pins inside the block are fed earlier than the registers (the earliest at
+1.361 ns in the base), which does not concern your tree, since the port
+budgets count from the registers' mean arrival. Size your TopMetal2 straps
+for about 41 mW.
+
+``make check-views`` reads the grade's views back as for the 1.x builds.
+The final's agree with its timing within 7.6 ps at every corner. The base's
+typical model asks 11.6 ps more setup on ``haddr[2]`` than the block's own
+timing (0.5473 against 0.5357 ns), beyond the check's 10 ps and 2%, so the
+check fails there and the item is open. The model writer times each input's
+setup with the other inputs at their slew limit, where the block's timing
+gives them no slew, and the ``haddr`` inputs share gates on their way to
+the slave's clock gate. The model is therefore the more pessimistic by up
+to 14 ps on the ``haddr`` ports, which have 8.8 ns of slack.
 
 Open items
 ----------

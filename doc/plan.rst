@@ -1267,8 +1267,12 @@ Verification
 
 The locked 1.1 testbench (``tb/feldspar_bf_tb.sv`` patched by
 ``eco/eco1/bench.patch``, with its vectors) runs all twelve runs at
-``+period_ns=6.1035`` on the grade's RTL in both revisions. An extra bench of
-the grade's configuration adds tests for what the deeper pipeline changes:
-the flag's exact set edge, a clear placed on each side of it, and frame
-boundaries and back-pressure across the added stages. It counts for mutants
-and coverage, but not under ``--release``.
+``+period_ns=6.1035`` on the grade's RTL in both revisions. A second bench,
+``tests/grade164`` (``make sim-grade164``), adds tests for what the deeper
+pipeline changes: the flag's exact set edge, a clear placed on each side of
+it, the exact first-beam latency, frame boundaries and back-pressure across
+the added stages, and zone, bin and calibration writes racing a frame. It
+observes the flag's register inside the block, which the sign-off
+command's mutant runs on a flattened copy cannot resolve, so it is not yet
+an extra bench of the sign-off configuration and counts for neither
+mutants nor coverage there; CI runs it on both revisions.

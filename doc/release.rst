@@ -1,3 +1,31 @@
+Release 2.0 (not yet made)
+==========================
+
+Release 2.0 is to add the 163.84 MHz grade of both revisions
+(``feldspar_bf_164-base`` and ``feldspar_bf_164-final``) to the four 1.x
+builds below, which stay as released. Its release run, ``make signoff
+SIGNOFF_ARGS=--release`` in a clean checkout, which rebuilds and signs off
+all six layouts one after another, has not been made, so there is no
+release commit, no release verdict and no checksum of the grade's views
+yet. The 1.x sections below remain the release of record.
+
+What stands so far:
+
+* Both grade revisions were signed off in the development build folder on
+  the layouts of commit d96ff2e: ``SIGNOFF PASS feldspar_bf_164-final`` (30
+  passed, at 0e8d38a) and the base (``runs/2026-12-21-grade-signoff.rst``).
+  The project's own checks passed on both (0 of 5 and 0 of 6 failed).
+* The 1.x sources and flow were changed only behind the grade's macro and
+  build names. After those changes the routed DEFs of both 1.x revisions
+  rebuilt byte for byte (base ``4b336d36...``, final ``78980322...``), and
+  the synthesized netlists of the 1.x revisions and of both ECO 1 builds
+  equal their 1.1 checksums. The 1.x views, the ECO layouts and the GDS
+  were not rebuilt and compared in this round; the release run does that.
+* Open for the grade: the base's timing model asks up to 14 ps more setup
+  on the ``haddr`` ports than the block's own timing, so its view check
+  fails at the typical corner (doc/integration.rst), and the final's
+  surviving mutant (``product_valid`` without reset) is listed.
+
 Release 1.1
 ===========
 
