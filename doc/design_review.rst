@@ -403,7 +403,8 @@ ECO 1 review
        ECO 1's edges. interface.rst states the grade's flag exactly as
        ECO 1's.
      - The locked bench's saturation checks at 6.1035 ns, and the grade's
-       extra bench, which checks the set edge with a clear on each side.
+       own bench (``tests/grade164``, ``test=flag``), which checks the set
+       edge with a clear on each side.
    * - G3
      - The SRAM read budget took the capture flop's setup as 0.1 ns
        (0.29 to 0.34 ns in the kit's view), left out the clock tree's derate
@@ -430,7 +431,9 @@ ECO 1 review
        context lines; the 1.x and ECO synthesized netlists were compared by
        checksum after the change, and the release run compares every 1.x
        view's checksum.
-     - 1.x and ECO 1 synthesis checksums; the 2.0 release run.
+     - 1.x and ECO 1 synthesis checksums and both 1.x routed DEFs rebuilt
+       byte for byte after the change (doc/release.rst); the 2.0 release
+       run, not yet made, compares every view.
    * - G6
      - Paths as deep as the staged ones (phase generator, column butterfly
        read) got no stage and no rule.
