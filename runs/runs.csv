@@ -21,3 +21,5 @@ run,revision,commit,stage,wns_ns,tns_ns,hold_ns,placement_overflow,route_overflo
 2026-12-21-grade-layout,164-final,7f42c07,final,0.121,0.000,0.122,0.0994,not recorded,0 router markers,1533779
 2026-12-21-grade-layout,164-base,d96ff2e,final,0.110,0.000,0.109,0.0991,not recorded,0 router markers,1501247
 2026-12-21-grade-layout,164-final,d96ff2e,final,0.212,0.000,0.126,0.0994,not recorded,0 router markers,1532917
+2026-12-21-grade-signoff,164-base,56fa45f,sign-off,0.104,0.000,0.045,not recorded,not recorded,0 drc markers,1501247
+2026-12-21-grade-signoff,164-final,0e8d38a,sign-off,0.205,0.000,0.044,not recorded,not recorded,0 drc markers,1532917
