@@ -13,7 +13,8 @@ What stands so far:
 
 * Both grade revisions were signed off in the development build folder on
   the layouts of commit d96ff2e: ``SIGNOFF PASS feldspar_bf_164-final`` (30
-  passed, at 0e8d38a) and the base (``runs/2026-12-21-grade-signoff.rst``).
+  passed, at 0e8d38a) and ``SIGNOFF PASS feldspar_bf_164-base`` (31 passed,
+  at 56fa45f), ``runs/2026-12-21-grade-signoff.rst``.
   The project's own checks passed on both (0 of 5 and 0 of 6 failed).
 * The 1.x sources and flow were changed only behind the grade's macro and
   build names. After those changes the routed DEFs of both 1.x revisions
