@@ -135,5 +135,7 @@ inputs at 2.5 ns, the block gives 0.5472 ns, within 0.1 ps of the model.
 The ``haddr`` inputs share gates on their way to the slave's clock gate, so
 their models ask up to 14 ps more setup than the block needs (``haddr[6]``
 +13.9 ps, not among the 25 ports that the check samples). The model errs
-on the safe side, but the check's limit stands, and the item is open. Not
+on the safe side, but the check's limit stands, and the item is open.
+``make check-views-bad`` refused a LEF with one pin moved and a model with
+one setup arc 0.1 ns late on both revisions, as it must. Not
 run: the stricter antenna deck on the grade's GDS, and metal fill.
