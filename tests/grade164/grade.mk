@@ -25,7 +25,7 @@ GRADE_TB_RUNS := \
 # are built without the probe, and every check of the set edge then fails.
 GRADE_TB_PROBE = $(if $(shell grep -ls 'status_calibration_saturation' $(GRADE_TB_RTL)/register_file.sv),+define+GRADE_PROBE)
 
-.PHONY: sim-grade164 grade164-vectors grade164-eco1-rtl
+.PHONY: sim-grade164 grade164-vectors grade164-release-rtl grade164-eco1-rtl grade164-mutants
 
 $(GRADE_TB_VECTORS)/stamp: tests/grade164/make_race.py $(wildcard model/*.py)
 	@mkdir -p $(GRADE_TB_VECTORS)
@@ -66,11 +66,19 @@ sim-grade164: $(GRADE_TB_BINARY) $(GRADE_TB_VECTORS)/stamp
 	echo "grade bench: $(REV) on $(GRADE_TB_RTL): $$(echo "$$(date +%s.%N) - $$total_start" | bc) s in all, $$failed of $(words $(GRADE_TB_RUNS)) runs failed"; \
 	test $$failed -eq 0
 
-# The ECO 1 sources, to check the bench against RTL that has the flag but the 1.x pipeline
-grade164-eco1-rtl:
+# Sources that the grade's figures must refuse: release 1.1, and ECO 1 with the 1.x pipeline
+GRADE_TB_RELEASE ?= 3382a7f
+grade164-release-rtl:
+	@rm -rf build/grade164/release-rtl build/grade164/release-tree
+	@mkdir -p build/grade164/release-tree
+	@git archive $(GRADE_TB_RELEASE) rtl | tar -x -C build/grade164/release-tree
+	@mv build/grade164/release-tree/rtl build/grade164/release-rtl
+	@rm -rf build/grade164/release-tree
+	@echo "grade bench: sources of $(GRADE_TB_RELEASE) in build/grade164/release-rtl"
+
+grade164-eco1-rtl: grade164-release-rtl
 	@rm -rf build/grade164/eco1-rtl
-	@mkdir -p build/grade164/eco1-rtl
-	@cp rtl/*.sv build/grade164/eco1-rtl/
+	@cp -r build/grade164/release-rtl build/grade164/eco1-rtl
 	@patch --batch --quiet --no-backup-if-mismatch -p2 -d build/grade164/eco1-rtl < eco/eco1/rtl.patch
 	@echo "grade bench: ECO 1 sources in build/grade164/eco1-rtl"
 

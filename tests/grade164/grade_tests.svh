@@ -133,6 +133,12 @@
     expect_frame_count();
   endtask
 
+  function automatic int boundary_stall();
+    int lengths [11];
+    lengths = '{1, 2, 3, 4, 5, 8, 13, 40, 300, 1500, 2600};
+    return lengths[draw(11)];
+  endfunction
+
   task automatic run_freeze();
     int base_frame;
     int frame;
@@ -163,6 +169,17 @@
     stall_at(base_frame + 9, 1010, 40);
     stall_at(base_frame + 9, 1023, 200);
     finish_part("workload", 1'b1);
+
+    // The same frames again, each with stalls drawn about its boundary and in its tail
+    reset_blocked();
+    base_frame = queue_case("workload again", 20, 0);
+    for (int f = 0; f < case_frames; f++) begin
+      stall_at(base_frame + f, FRAME_SIZE - 1 - draw(8), boundary_stall());
+      stall_at(base_frame + f, FRAME_SIZE - 9 - draw(24), boundary_stall());
+      if (f > 0)
+        stall_at(base_frame + f, draw(8), boundary_stall());
+    end
+    finish_part("workload again", 1'b0);
 
     // One frame with nothing before or after it, stalled in its tail
     load_case({cases_root, "/", CASE_SUBFOLDER, "isolated"});
@@ -387,6 +404,8 @@
   function automatic void expect_no_rise(input string what);
     if (flag_probe_present && flag_rises.size() != 0)
       fail($sformatf("%s: the flag rose on edge %0d, but no product saturated", what, flag_rises[0]));
+    else if (flag_probe_present)
+      progress($sformatf("%s: the flag stayed clear", what));
   endfunction
 
   // One loud sample in a frame without back-pressure; extra edges come from waiting in the input buffer
@@ -700,32 +719,40 @@
     expect_flag(lead >= 0, what);
   endtask
 
+  // Two placements of the clears, each against its own reference pattern
   task automatic flag_placed_clears();
     longint first_offset;
     longint second_offset;
+    longint first_pattern;
     real    clearance;
     longint number;
-    number = hclk_now() + 5;
-    while (hclk_pattern(number, clearance) < 0 || clearance < 0.35)
-      number++;
-    reference_pattern = hclk_pattern(number, clearance);
-    quiet_flag("placed clears");
-    measure_clear(first_offset);
-    quiet_flag("placed clears");
-    measure_clear(second_offset);
-    progress($sformatf("placed clears act %0d and %0d edges after the last clk edge before the sampled address phase",
-                       first_offset, second_offset));
-    if (!flag_probe_present) begin
-      fail("placed clears: the edge on which a clear acts cannot be observed, the STATUS flop is not in the RTL");
-      return;
+    first_pattern = -1;
+    for (int placement = 0; placement < 2; placement++) begin
+      number = hclk_now() + 5;
+      while (hclk_pattern(number, clearance) == first_pattern || clearance < 0.35)
+        number++;
+      reference_pattern = hclk_pattern(number, clearance);
+      first_pattern = reference_pattern;
+      quiet_flag("placed clears");
+      measure_clear(first_offset);
+      quiet_flag("placed clears");
+      measure_clear(second_offset);
+      progress($sformatf("placement %0d: hclk %0.3f ns after a clk edge, %0.3f ns clear of clk edges over eight edges",
+                         placement, hclk_time(number) - clk_time(clk_edge_at(hclk_time(number))), clearance));
+      progress($sformatf("placement %0d: clears act %0d and %0d edges after the last clk edge before the address phase",
+                         placement, first_offset, second_offset));
+      if (!flag_probe_present) begin
+        fail("placed clears: the edge on which a clear acts cannot be observed, the STATUS flop is not in the RTL");
+        return;
+      end
+      if (first_offset < 0 || first_offset != second_offset) begin
+        fail("placed clears do not act on a repeatable edge");
+        return;
+      end
+      placed_clear(1, first_offset);
+      placed_clear(0, first_offset);
+      placed_clear(-1, first_offset);
     end
-    if (first_offset < 0 || first_offset != second_offset) begin
-      fail("placed clears do not act on a repeatable edge");
-      return;
-    end
-    placed_clear(1, first_offset);
-    placed_clear(0, first_offset);
-    placed_clear(-1, first_offset);
   endtask
 
   // Reads and clears that the interface orders against the set without any placement
@@ -789,6 +816,40 @@
     quiet_flag("clear after the set");
   endtask
 
+  // hresetn leaves the flag, rst_n clears it
+  task automatic flag_resets();
+    logic [31:0] data;
+    bit okay;
+    quiet_flag("resets");
+    set_flag_now();
+    wait_beams("resets");
+    expect_frame_count();
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hresetn = 1'b0;
+    repeat (3) @(posedge hclk);
+    #(DRIVE_DELAY);
+    hresetn = 1'b1;
+    expect_flag(1'b1, "after hresetn");
+    wait_clk_cycles(1);
+    #(clk_period / 3.0);
+    rst_n = 1'b0;
+    wait_clk_cycles(4);
+    if (flag_probe_present && flag_now !== 1'b0)
+      fail("rst_n did not clear the flag");
+    #(clk_period / 3.0);
+    rst_n = 1'b1;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      bus_access(1'b0, ADDR_STATUS, 32'h0, data, okay);
+      if (okay)
+        break;
+    end
+    if (!okay)
+      fail("the block never answered OKAY after rst_n");
+    else if (data[2] !== 1'b0)
+      fail("STATUS.calibration_saturation reads 1 after rst_n");
+  endtask
+
   task automatic run_flag();
     program_flag_table();
     flag_plain();
@@ -798,9 +859,7 @@
     flag_back_pressure();
     flag_placed_clears();
     flag_bounds();
-    wait_stream_done();
-    wait_beams("flag");
-    expect_frame_count();
+    flag_resets();
   endtask
 
   // Register writes that race a frame
