@@ -270,47 +270,74 @@ module grade_tb;
 
   assign hready = slave_data_phase ? hreadyout : 1'b1;
 
-  // One single transfer; its address phase starts on hclk edge start_edge (the next one when negative)
+  // One single transfer; its address phase starts on hclk edge start_edge (the next one when negative).
+  // A single process drives the bus, so that the callers stay small.
+  bit          request_write;
+  logic [12:0] request_address;
+  logic [31:0] request_data;
+  longint      request_start;
+  logic [31:0] response_data;
+  bit          response_okay;
+  int          bus_requests;
+  int          bus_served;
+
   task automatic bus_access(input bit write, input logic [12:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit okay, input longint start_edge = -1);
-    int waited;
-    if (start_edge < 0) begin
-      @(posedge hclk);
-    end else begin
-      if (hclk_edge_at($realtime - DRIVE_DELAY) >= start_edge)
-        fail($sformatf("access to %h placed on hclk edge %0d, which has passed", address, start_edge));
-      while (hclk_now() < start_edge)
-        @(posedge hclk);
-    end
-    #(DRIVE_DELAY);
-    hsel = 1'b1;
-    htrans = TRANS_NONSEQ;
-    haddr = address;
-    hwrite = write;
-    hsize = 3'd2;
-    @(posedge hclk);
-    bus_sampled_edge = hclk_now();
-    #(DRIVE_DELAY);
-    hsel = 1'b0;
-    htrans = TRANS_IDLE;
-    hwdata = write ? data : 32'h0;
-    waited = 0;
-    forever begin
-      @(posedge hclk);
-      if (hreadyout === 1'b1)
-        break;
-      waited++;
-      if (waited > ACCESS_LIMIT) begin
-        fail($sformatf("access to %h did not end within %0d hclk cycles", address, ACCESS_LIMIT));
-        break;
-      end
-    end
-    bus_end_time = $realtime;
-    okay = (hresp === 1'b0);
-    read_data = hrdata;
-    if (!write && okay && $isunknown(hrdata))
-      fail($sformatf("read of %h returned unknown bits", address));
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_start = start_edge;
+    bus_requests++;
+    wait (bus_served == bus_requests);
+    read_data = response_data;
+    okay = response_okay;
   endtask
+
+  initial begin : bus_master
+    int waited;
+    bus_requests = 0;
+    bus_served = 0;
+    forever begin
+      wait (bus_served < bus_requests);
+      if (request_start < 0) begin
+        @(posedge hclk);
+      end else begin
+        if (hclk_edge_at($realtime - DRIVE_DELAY) >= request_start)
+          fail($sformatf("access to %h placed on hclk edge %0d, which has passed", request_address, request_start));
+        while (hclk_now() < request_start)
+          @(posedge hclk);
+      end
+      #(DRIVE_DELAY);
+      hsel = 1'b1;
+      htrans = TRANS_NONSEQ;
+      haddr = request_address;
+      hwrite = request_write;
+      hsize = 3'd2;
+      @(posedge hclk);
+      bus_sampled_edge = hclk_now();
+      #(DRIVE_DELAY);
+      hsel = 1'b0;
+      htrans = TRANS_IDLE;
+      hwdata = request_write ? request_data : 32'h0;
+      waited = 0;
+      forever begin
+        @(posedge hclk);
+        if (hreadyout === 1'b1)
+          break;
+        waited++;
+        if (waited > ACCESS_LIMIT) begin
+          fail($sformatf("access to %h did not end within %0d hclk cycles", request_address, ACCESS_LIMIT));
+          break;
+        end
+      end
+      bus_end_time = $realtime;
+      response_okay = (hresp === 1'b0);
+      response_data = hrdata;
+      if (!request_write && response_okay && $isunknown(hrdata))
+        fail($sformatf("read of %h returned unknown bits", request_address));
+      bus_served++;
+    end
+  end
 
   task automatic write_register(input logic [12:0] address, input logic [31:0] data, input longint start_edge = -1);
     logic [31:0] unused;
@@ -444,7 +471,8 @@ module grade_tb;
   longint      first_offer_edge [MAX_FRAMES];
   longint      first_beam_edge  [MAX_FRAMES];
   longint      last_beam_edge   [MAX_FRAMES];
-  logic [36:0] frame_bad_seen   [MAX_FRAMES];
+  logic [36:0] frame_seen_old   [MAX_FRAMES];
+  logic [36:0] frame_seen_new   [MAX_FRAMES];
   string       frame_label      [MAX_FRAMES];
 
   // Sink plan: low cycles before each beam, and a pattern for each frame
@@ -477,11 +505,11 @@ module grade_tb;
       EXPECT_OLD:
         if (!frame_old_ok[frame])
           fail($sformatf("%s beam %0d: %s, expected %s", name, frame_bad_old[frame] % FRAME_SIZE,
-                         beam_text(frame_bad_seen[frame]), beam_text(expect_old[frame_bad_old[frame]])));
+                         beam_text({3'b0, frame_seen_old[frame]}), beam_text(expect_old[frame_bad_old[frame]])));
       EXPECT_NEW:
         if (!frame_new_ok[frame])
           fail($sformatf("%s beam %0d: %s, expected %s", name, frame_bad_new[frame] % FRAME_SIZE,
-                         beam_text(frame_bad_seen[frame]), beam_text(expect_new[frame_bad_new[frame]])));
+                         beam_text({3'b0, frame_seen_new[frame]}), beam_text(expect_new[frame_bad_new[frame]])));
       default:
         if (!frame_old_ok[frame] && !frame_new_ok[frame])
           fail($sformatf("%s matches neither outcome (old from beam %0d, new from beam %0d)", name,
@@ -517,12 +545,12 @@ module grade_tb;
       if (seen !== expect_old[index][36:0] && frame_old_ok[frame]) begin
         frame_old_ok[frame] = 1'b0;
         frame_bad_old[frame] = index;
-        frame_bad_seen[frame] = seen;
+        frame_seen_old[frame] = seen;
       end
       if (seen !== expect_new[index][36:0] && frame_new_ok[frame]) begin
         frame_new_ok[frame] = 1'b0;
         frame_bad_new[frame] = index;
-        frame_bad_seen[frame] = seen;
+        frame_seen_new[frame] = seen;
       end
     end
     if (position == FRAME_SIZE - 1) begin
@@ -795,14 +823,17 @@ module grade_tb;
   // Calibration product of the revision, as plan.rst gives it
 
   function automatic longint signed_half(input logic [15:0] value);
+    /*verilator no_inline_task*/
     return longint'($signed(value));
   endfunction
 
   function automatic longint rounded(input longint sum);
+    /*verilator no_inline_task*/
     return (sum + 512) >>> 10;
   endfunction
 
   function automatic bit saturates(input logic [39:0] word, input logic [31:0] gain);
+    /*verilator no_inline_task*/
     longint x_i;
     longint x_q;
     longint g_r;
@@ -824,6 +855,7 @@ module grade_tb;
   endfunction
 
   function automatic bit on_bound(input logic [39:0] word, input logic [31:0] gain);
+    /*verilator no_inline_task*/
     longint x_i;
     longint x_q;
     longint g_r;
@@ -846,6 +878,7 @@ module grade_tb;
 
   function automatic logic [39:0] sample_word(input int x_i, input int x_q, input bit first, input int zone = 0,
                                               input int bin = 0);
+    /*verilator no_inline_task*/
     return {first, 8'(bin), 7'(zone), 12'(x_q), 12'(x_i)};
   endfunction
 
