@@ -233,7 +233,10 @@ module grade_tb;
   longint flag_falls [$];
 
 `ifdef GRADE_PROBE
-  wire flag_now = dut.u_ahb.u_registers.status_calibration_saturation;
+`ifndef GRADE_FLAG_FLOP
+`define GRADE_FLAG_FLOP dut.u_ahb.u_registers.status_calibration_saturation
+`endif
+  wire flag_now = `GRADE_FLAG_FLOP;
   initial flag_probe_present = 1'b1;
 `else
   wire flag_now = 1'b0;
