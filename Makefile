@@ -196,3 +196,20 @@ include eco/eco1.mk
 # The 163.84 MHz grade
 include scripts/grade164.mk
 include tests/grade164/grade.mk
+
+# The released views of 1.1 against this build's, file by file
+RELEASE_SUMS := python3 scripts/check_release_sums.py --build-root $(BUILD_ROOT)
+BUILD_ROOT ?= build
+.PHONY: check-release-sums check-release-sums-bad
+check-release-sums:
+	$(RELEASE_SUMS) --release "Release 1.1" --builds Base Final "Base ECO 1" "Final ECO 1"
+
+# The same comparison must refuse notes with one checksum changed
+check-release-sums-bad:
+	@mkdir -p $(BUILD_ROOT)/release-sums-bad
+	@awk '/^Release 1.1$$/ { inside = 1 } inside && !done && / feldspar_bf.lef$$/ { sub(/[0-9a-f]+/, "0000000000000000000000000000000000000000000000000000000000000000"); done = 1 } { print }' \
+	  doc/release.rst > $(BUILD_ROOT)/release-sums-bad/release.rst
+	@if cmp -s doc/release.rst $(BUILD_ROOT)/release-sums-bad/release.rst; then echo "check-release-sums-bad: no checksum was changed"; exit 1; fi
+	@if $(RELEASE_SUMS) --notes $(BUILD_ROOT)/release-sums-bad/release.rst --release "Release 1.1" --builds "Base ECO 1"; then \
+	  echo "check-release-sums-bad: FAILED, a changed checksum passed"; exit 1; \
+	else echo "check-release-sums-bad: the changed checksum was refused, as it must be"; fi
