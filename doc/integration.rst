@@ -513,8 +513,8 @@ ECO 1 builds (doc/release.rst). These items remain open:
 * The block has no metal fill, and the density rules were not run on it.
   The kit's antenna deck in its stricter form, which counts a diode only
   on the layers through which it already reaches the gate, found nothing on
-  either revision
-  (``runs/2026-12-20-strict-antenna.rst``).
+  either revision of 1.0 or of the grade
+  (``runs/2026-12-20-strict-antenna.rst``, ``runs/2026-12-21-grade-signoff.rst``).
 * The SPEF views come from the kit's nominal extraction rules, with the
   capacitance scaled for the slow and fast corners and the resistance left
   as it is.

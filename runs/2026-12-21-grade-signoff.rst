@@ -137,5 +137,24 @@ their models ask up to 14 ps more setup than the block needs (``haddr[6]``
 +13.9 ps, not among the 25 ports that the check samples). The model errs
 on the safe side, but the check's limit stands, and the item is open.
 ``make check-views-bad`` refused a LEF with one pin moved and a model with
-one setup arc 0.1 ns late on both revisions, as it must. Not
-run: the stricter antenna deck on the grade's GDS, and metal fill.
+one setup arc 0.1 ns late on both revisions, as it must. Metal fill and
+the density rules were not run.
+
+Stricter antenna deck
+---------------------
+
+The kit's antenna deck in the stricter form of
+``runs/2026-12-20-strict-antenna.rst`` ran once on each grade revision's
+merged GDS of the layouts of d96ff2e (base ``40b1a27b...``, final
+``41339822...``), side by side, in 30 and 32 minutes. Both reports list 31
+rules and no marker:
+
+.. code-block:: text
+
+   164-base:  31 categories, 0 items, exit 0
+   164-final: 31 categories, 0 items, exit 0
+
+The report path must be absolute, because the deck resolves it from the
+GDS file's folder. The first attempt gave a relative one, and the deck
+then failed to write its report with an error but still exited 0, so the
+counts above are read from the report files themselves.
