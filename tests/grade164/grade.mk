@@ -2,7 +2,8 @@
 
 # The grade's revisions only; GRADE_RTL points the bench at another copy of the sources
 GRADE_TB_RTL ?= rtl
-GRADE_TB_BUILD := build/grade164/$(REV)$(if $(filter-out rtl,$(GRADE_TB_RTL)),-$(notdir $(GRADE_TB_RTL)))
+GRADE_TB_PORTS_ONLY ?=
+GRADE_TB_BUILD := build/grade164/$(REV)$(if $(filter-out rtl,$(GRADE_TB_RTL)),-$(notdir $(GRADE_TB_RTL)))$(if $(GRADE_TB_PORTS_ONLY),-ports)
 GRADE_TB_BINARY := $(GRADE_TB_BUILD)/verilator/grade_tb
 GRADE_TB_VECTORS := build/grade164/vectors
 GRADE_TB_PERIOD := 6.1035
@@ -23,7 +24,8 @@ GRADE_TB_RUNS := \
 
 # The flag's register flop is the only point inside the block that the bench observes. Sources without it
 # are built without the probe, and every check of the set edge then fails.
-GRADE_TB_PROBE = $(if $(shell grep -ls 'status_calibration_saturation' $(GRADE_TB_RTL)/register_file.sv),+define+GRADE_PROBE)
+# GRADE_TB_PORTS_ONLY=1 builds the form that sign-off runs, which judges the flag by STATUS reads alone.
+GRADE_TB_PROBE = $(if $(GRADE_TB_PORTS_ONLY),+define+GRADE_PORTS_ONLY,$(if $(shell grep -ls 'status_calibration_saturation' $(GRADE_TB_RTL)/register_file.sv),+define+GRADE_PROBE))
 
 .PHONY: sim-grade164 grade164-vectors grade164-release-rtl grade164-eco1-rtl grade164-mutants
 
@@ -38,7 +40,7 @@ grade164-vectors: $(GRADE_TB_VECTORS)/stamp
 $(GRADE_TB_BINARY): $(GRADE_TB_SOURCES)
 	@case "$(REV)" in 164-*) ;; *) echo "grade bench: REV must be 164-base or 164-final"; exit 1;; esac
 	@mkdir -p $(GRADE_TB_BUILD)
-	@echo "grade bench: building the $(REV) bench on $(GRADE_TB_RTL) ($(REV_DEFINES)$(if $(GRADE_TB_PROBE), with the flag probe))"
+	@echo "grade bench: building the $(REV) bench on $(GRADE_TB_RTL) ($(REV_DEFINES)$(if $(GRADE_TB_PORTS_ONLY), ports only,$(if $(GRADE_TB_PROBE), with the flag probe)))"
 	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  $(foreach name,$(REV_DEFINES),+define+$(name)) $(GRADE_TB_PROBE) --top-module grade_tb \
 	  -f tests/grade164/files.f $(sort $(wildcard $(GRADE_TB_RTL)/*.sv)) -Itests/grade164 -j 4 \

@@ -18,7 +18,12 @@ module grade_tb;
   localparam real HCLK_FIRST    = 13.3;
   localparam real DRIVE_DELAY   = 1.0;
 
-  // Revision
+  // Revision; sign-off names it by GRADE_REVISION_base or GRADE_REVISION_final, the make files by the design's macros
+`ifdef GRADE_REVISION_final
+`ifndef FELDSPAR_FINAL
+`define FELDSPAR_FINAL
+`endif
+`endif
 `ifdef FELDSPAR_FINAL
   localparam string REVISION = "final";
   localparam string CASE_SUBFOLDER = "final/";
@@ -138,6 +143,10 @@ module grade_tb;
   int set_edge;
   int first_beam_latency;
 
+  // Edges from the last clk edge before a clear's sampled address phase to the edge on which it acts, as the
+  // probed runs measure it; the ports-only form places its clears by it
+  int clear_edge;
+
   // Reporting
 
   function automatic void progress(input string message);
@@ -231,6 +240,15 @@ module grade_tb;
   bit flag_before;
   longint flag_rises [$];
   longint flag_falls [$];
+
+  // Ports only: every set and clear is judged by STATUS reads, and the probe stays out even where the make
+  // file asks for it, because sign-off's benches may not reach inside the block
+`ifdef GRADE_PORTS_ONLY
+`undef GRADE_PROBE
+  localparam bit PORTS_ONLY = 1'b1;
+`else
+  localparam bit PORTS_ONLY = 1'b0;
+`endif
 
 `ifdef GRADE_PROBE
 `ifndef GRADE_FLAG_FLOP
@@ -927,10 +945,14 @@ module grade_tb;
     first_beam_latency = (figures == "eco1") ? 1126 : 1132;
     if ($value$plusargs("set_edge=%d", set_edge))
       figures = {figures, ", set edge from the command line"};
+    clear_edge = 7;
+    if ($value$plusargs("clear_edge=%d", clear_edge))
+      figures = {figures, ", clear edge from the command line"};
     #0;
     $display("grade bench: revision %s, test %s, seed %0d, clk %0.4f ns, figures %s (set edge %0d, latency %0d)%s%s",
              REVISION, test_name, seed, clk_period, figures, set_edge, first_beam_latency,
-             flag_probe_present ? "" : ", no flag probe", (fault == "") ? "" : {", fault ", fault});
+             PORTS_ONLY ? $sformatf(", ports only (clear edge %0d)", clear_edge) : flag_probe_present ? "" :
+             ", no flag probe", (fault == "") ? "" : {", fault ", fault});
     reset_block();
 
     case (test_name)

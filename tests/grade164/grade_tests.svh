@@ -378,12 +378,21 @@
     wait_clk_cycles(10);
     if (flag_now !== 1'b0 && flag_probe_present)
       fail($sformatf("%s: the flag did not clear", when));
+    if (PORTS_ONLY)
+      expect_flag(1'b0, {when, ", after a clear"});
     forget_flag_events();
     reset_blocked();
   endtask
 
-  // The flag rose exactly once, the given edges after the transfer edge, and did not fall
-  function automatic void expect_one_rise(input string what, input longint transfer, input int edges);
+  // The flag rose exactly once, the given edges after the transfer edge, and did not fall. Ports only, a
+  // STATUS read that starts after that edge must return 1.
+  task automatic expect_one_rise(input string what, input longint transfer, input int edges);
+    if (PORTS_ONLY) begin
+      if (clk_now() <= transfer + edges)
+        fail($sformatf("%s: bench read STATUS before the set edge %0d", what, transfer + edges));
+      expect_flag(1'b1, $sformatf("%s, read after the set edge %0d", what, transfer + edges));
+      return;
+    end
     if (!flag_probe_present) begin
       fail($sformatf("%s: the set edge cannot be observed, the STATUS flop is not in the RTL", what));
       return;
@@ -399,7 +408,7 @@
                      transfer, edges));
     else
       progress($sformatf("%s: set %0d edges after the transfer edge %0d, as expected", what, edges, transfer));
-  endfunction
+  endtask
 
   function automatic void expect_no_rise(input string what);
     if (flag_probe_present && flag_rises.size() != 0)
@@ -539,10 +548,12 @@
         last_before = n;
     transfer = (loud >= 0) ? transfer_edge[third + loud] : -1;
     set = (flag_rises.size() == 1) ? flag_rises[0] : -1;
-    if (loud >= 0 && flag_rises.size() != 1)
+    if (loud >= 0 && flag_rises.size() != 1 && !PORTS_ONLY)
       fail($sformatf("freeze with loud element %0d: %0d rises of the flag", loud, flag_rises.size()));
     if (loud < 0)
       expect_no_rise("freeze without a loud sample");
+    if (PORTS_ONLY)
+      expect_flag(loud >= 0, $sformatf("after a freeze with loud element %0d", loud));
   endtask
 
   task automatic flag_back_pressure();
@@ -571,7 +582,7 @@
         progress($sformatf("note: this freeze began %0d cycles after the frame, the pilot's after %0d", freeze,
                            pilot_freeze));
       if (set < 0 || !flag_probe_present) begin
-        if (!flag_probe_present)
+        if (!flag_probe_present && !PORTS_ONLY)
           fail("freeze: the set edge cannot be observed, the STATUS flop is not in the RTL");
         continue;
       end
@@ -606,7 +617,9 @@
       if (verdict != "")
         fail($sformatf("freeze, loud element %0d: %s", loud, verdict));
     end
-    if (common < 0)
+    if (PORTS_ONLY)
+      progress("freeze: the added edges are not judged, since no port shows the set edge");
+    else if (common < 0)
       fail("freeze: no loud sample was in flight when the block froze");
     else
       figure("freeze_added_edges", common);
@@ -719,7 +732,15 @@
     expect_flag(lead >= 0, what);
   endtask
 
-  // Two placements of the clears, each against its own reference pattern
+  // hclk phases after a clk edge at which the probed runs place their clears
+  localparam real PROBED_PHASES [2] = '{1.441, 3.366};
+
+  function automatic real hclk_phase(input longint number);
+    return hclk_time(number) - clk_time(clk_edge_at(hclk_time(number)));
+  endfunction
+
+  // Two placements of the clears, each against its own reference pattern. Ports only, the clear's edge cannot
+  // be measured, so the clears go to the probed runs' phases, where the bench takes it as given.
   task automatic flag_placed_clears();
     longint first_offset;
     longint second_offset;
@@ -729,19 +750,26 @@
     first_pattern = -1;
     for (int placement = 0; placement < 2; placement++) begin
       number = hclk_now() + 5;
-      while (hclk_pattern(number, clearance) == first_pattern || clearance < 0.35)
+      while (hclk_pattern(number, clearance) == first_pattern || clearance < 0.35
+             || (PORTS_ONLY && (hclk_phase(number) - PROBED_PHASES[placement] > 0.1
+                                || PROBED_PHASES[placement] - hclk_phase(number) > 0.1)))
         number++;
       reference_pattern = hclk_pattern(number, clearance);
       first_pattern = reference_pattern;
-      quiet_flag("placed clears");
-      measure_clear(first_offset);
-      quiet_flag("placed clears");
-      measure_clear(second_offset);
+      if (PORTS_ONLY) begin
+        first_offset = clear_edge;
+        second_offset = clear_edge;
+      end else begin
+        quiet_flag("placed clears");
+        measure_clear(first_offset);
+        quiet_flag("placed clears");
+        measure_clear(second_offset);
+      end
       progress($sformatf("placement %0d: hclk %0.3f ns after a clk edge, %0.3f ns clear of clk edges over eight edges",
-                         placement, hclk_time(number) - clk_time(clk_edge_at(hclk_time(number))), clearance));
-      progress($sformatf("placement %0d: clears act %0d and %0d edges after the last clk edge before the address phase",
-                         placement, first_offset, second_offset));
-      if (!flag_probe_present) begin
+                         placement, hclk_phase(number), clearance));
+      progress($sformatf("placement %0d: clears act %0d and %0d edges after the last clk edge before the address phase%s",
+                         placement, first_offset, second_offset, PORTS_ONLY ? " (taken as given)" : ""));
+      if (!flag_probe_present && !PORTS_ONLY) begin
         fail("placed clears: the edge on which a clear acts cannot be observed, the STATUS flop is not in the RTL");
         return;
       end
