@@ -843,18 +843,27 @@ module grade_tb;
 
   // Calibration product of the revision, as plan.rst gives it
 
+  // The arithmetic stays out of line, which halves the build. Sign-off moves a long process into a file of its own
+  // beside declarations of the functions that it calls, which fails for these out-of-line ones, so the
+  // ports-only form lets them be inlined.
+`ifdef GRADE_PORTS_ONLY
+`define GRADE_OUT_OF_LINE
+`else
+`define GRADE_OUT_OF_LINE /*verilator no_inline_task*/
+`endif
+
   function automatic longint signed_half(input logic [15:0] value);
-    /*verilator no_inline_task*/
+    `GRADE_OUT_OF_LINE
     return longint'($signed(value));
   endfunction
 
   function automatic longint rounded(input longint sum);
-    /*verilator no_inline_task*/
+    `GRADE_OUT_OF_LINE
     return (sum + 512) >>> 10;
   endfunction
 
   function automatic bit saturates(input logic [39:0] word, input logic [31:0] gain);
-    /*verilator no_inline_task*/
+    `GRADE_OUT_OF_LINE
     longint x_i;
     longint x_q;
     longint g_r;
@@ -876,7 +885,7 @@ module grade_tb;
   endfunction
 
   function automatic bit on_bound(input logic [39:0] word, input logic [31:0] gain);
-    /*verilator no_inline_task*/
+    `GRADE_OUT_OF_LINE
     longint x_i;
     longint x_q;
     longint g_r;
@@ -899,7 +908,7 @@ module grade_tb;
 
   function automatic logic [39:0] sample_word(input int x_i, input int x_q, input bit first, input int zone = 0,
                                               input int bin = 0);
-    /*verilator no_inline_task*/
+    `GRADE_OUT_OF_LINE
     return {first, 8'(bin), 7'(zone), 12'(x_q), 12'(x_i)};
   endfunction
 
