@@ -14,7 +14,8 @@ $(GRADE_SRC)/copied.stamp: $(ECO1_SRC)/patched.stamp $(RTL)
 	@cp -r rtl $(GRADE_SRC)/
 	@touch $@
 
-grade-src: $(GRADE_SRC)/copied.stamp
+# The grade bench's race vectors go with them, since sign-off runs that bench as an extra bench
+grade-src: $(GRADE_SRC)/copied.stamp grade164-vectors
 
 # The bench's twelve runs at the grade's period
 sim-164: $(GRADE_SRC)/copied.stamp

@@ -29,3 +29,12 @@ gds = "build/164-$rev/final/feldspar_bf.gds"
 start = "build/$rev/final/feldspar_bf.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade drops into the released revision's slot, so the chip top changes only its clock and budgets: the same ports, pin shapes and places, pin order and die outline"
+
+# The grade bench in its ports-only form, which reads tests/cases and the race vectors of make grade164-vectors
+[[extra_bench]]
+top = "grade_tb"
+files = ["tests/grade164/grade_tb.sv"]
+inc = ["tests/grade164"]
+defines = ["FELDSPAR_164", "GRADE_REVISION_$rev", "GRADE_PORTS_ONLY"]
+timescale = "1ns/1ps"
+plusargs = ["+test=flag", "+test=latency", "+test=freeze +seed=1", "+test=race +seed=1"]
