@@ -1,31 +1,151 @@
-Release 2.0 (not yet made)
-==========================
+Release 2.0
+===========
 
-Release 2.0 is to add the 163.84 MHz grade of both revisions
-(``feldspar_bf_164-base`` and ``feldspar_bf_164-final``) to the four 1.x
-builds below, which stay as released. Its release run, ``make signoff
-SIGNOFF_ARGS=--release`` in a clean checkout, which rebuilds and signs off
-all six layouts one after another, has not been made, so there is no
-release commit, no release verdict and no checksum of the grade's views
-yet. The 1.x sections below remain the release of record.
+Release 2.0 adds the 163.84 MHz grade of both revisions
+(``feldspar_bf_164-base`` and ``feldspar_bf_164-final``), a new layout of
+each revision in its released slot with ``STATUS.calibration_saturation``
+in the RTL, to the four 1.x builds, which stay as released. The release
+commit is 2546c45. The release run rebuilt all six layouts from synthesis
+in a clean checkout and signed each off under the release bars. The 1.x
+builds are unchanged: their routed DEFs equal 1.0's byte for byte (base
+``4b336d36...``, final ``78980322...``), and all 48 view files of the four
+1.x builds, GDS included, equal the checksums of release 1.1 below.
+That comparison, ``make check-release-sums``, was added after the release
+commit and ran on the release run's build folder; ``make signoff`` now
+ends with it. The grade's routed DEFs and GDS equal those
+of the development sign-off runs (layouts of commit d96ff2e).
 
-What stands so far:
+Sign-off runs
+-------------
 
-* Both grade revisions were signed off in the development build folder on
-  the layouts of commit d96ff2e: ``SIGNOFF PASS feldspar_bf_164-final`` (30
-  passed, at 0e8d38a) and ``SIGNOFF PASS feldspar_bf_164-base`` (31 passed,
-  at 56fa45f), ``runs/2026-12-21-grade-signoff.rst``.
-  The project's own checks passed on both (0 of 5 and 0 of 6 failed).
-* The 1.x sources and flow were changed only behind the grade's macro and
-  build names. After those changes the routed DEFs of both 1.x revisions
-  rebuilt byte for byte (base ``4b336d36...``, final ``78980322...``), and
-  the synthesized netlists of the 1.x revisions and of both ECO 1 builds
-  equal their 1.1 checksums. The 1.x views, the ECO layouts and the GDS
-  were not rebuilt and compared in this round; the release run does that.
-* Open for the grade: the base's timing model asks up to 14 ps more setup
-  on the ``haddr`` ports than the block's own timing, so its view check
-  fails at the typical corner (doc/integration.rst), and the final's
-  surviving mutant (``product_valid`` without reset) is listed.
+``make signoff SIGNOFF_ARGS=--release`` ran once in a clean checkout of the
+release commit, with the build folder empty. It builds and signs off both
+ECOs and both revisions as in 1.1, then each grade revision (the released
+layout of the same revision, which the drop-in check reads, the grade's
+flow to GDS, the views, one whole sign-off run of
+``signoff/feldspar_bf_164.toml`` under the release bars, and the project's
+own checks). It ended with ``Sign-off: 0 of 6 layouts failed`` after
+141 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Sign-off verdict
+     - Own checks
+   * - Base ECO 1
+     - SIGNOFF PASS, 31 passed, not applicable: rebuilt, levels, faults
+     - scan flush, four-state reset, clock insertion, utilization: 0 of 4 failed
+   * - Final ECO 1
+     - SIGNOFF PASS, 31 passed, not applicable: rebuilt, levels, faults
+     - the same and the match with the base ECO: 0 of 5 failed
+   * - Base
+     - SIGNOFF PASS, 30 passed, not applicable: frozen, rebuilt, levels, faults
+     - scan flush, four-state reset, clock insertion, utilization: 0 of 4 failed
+   * - Final
+     - SIGNOFF PASS, 30 passed, not applicable: frozen, rebuilt, levels, faults
+     - the same and the match with the base: 0 of 5 failed
+   * - Grade base
+     - SIGNOFF PASS, 31 passed, not applicable: rebuilt, levels, faults
+     - scan flush, four-state reset, clock insertion, utilization, drop-in
+       match with the released base: 0 of 5 failed
+   * - Grade final
+     - SIGNOFF PASS, 31 passed, not applicable: rebuilt, levels, faults
+     - the same and the match with the grade base: 0 of 6 failed
+
+The figures of each run are in ``runs/2026-12-21-release-2.0.rst``.
+
+Changes since 1.1
+-----------------
+
+* The grade: a pipeline deeper by six cycles behind the macro
+  ``FELDSPAR_164`` (the corner turn's bank select, the premultiplier's and
+  twiddles' input stages, a phase factor stage and one more calibration
+  delay), first beam after 1,132 cycles, and the flag in RTL on ECO 1's
+  edges (doc/plan.rst, doc/interface.rst). Its constraints
+  (``constraints/func_164.sdc``, ``shift_164.sdc``), flow settings
+  (``flow/grade_164.tcl``), sign-off configuration with the locked limits
+  of the grade, and a [frozen] table against the released layout.
+* Settings that every configuration shares moved to
+  ``signoff/feldspar_bf.shared.toml``. The 1.x configurations read the same
+  settings as before.
+* The grade's own bench (``tests/grade164``) checks the flag's set and
+  clear edges, the latency, frame boundaries under back-pressure and
+  racing register writes. Its ports-only form is an extra bench of the
+  grade's sign-off, which counts it for mutants and coverage but not under
+  the release bars; it landed after the release commit and caught no
+  mutant that the main bench misses.
+* ``make ci`` runs the grade's two revisions through placement with
+  equivalence and early sign-off, and the 1.x and ECO sources.
+
+Views
+-----
+
+The views stand in ``build/<build>/views`` after ``make views REV=<build>``
+(``164-base`` or ``164-final`` for the grade); doc/integration.rst describes
+them. The checksums below are ``sha256sum`` of the files that the release
+run wrote, and equal those of the development build of the same layouts.
+The 1.x builds' checksums are those of release 1.1, and ``make
+check-release-sums`` compares a build folder with them.
+
+Grade base:
+
+.. code-block:: text
+
+   40b1a27b8839b0a1d46c27b569323ddf8adb52137242130b52f8a0eaf4f894d5  feldspar_bf.gds
+   75964f808896a80e64d59385f41ad531ba12ce00038878aa202a38910efb9368  feldspar_bf.lef
+   55dbf02ed7d2676e7e2244485d91f4a8182ed91e5b721cbf4682c78c05ecee0e  feldspar_bf_slow.lib
+   ba0c6b502fb44e74e830278c3b302eb45f708ebd6f4456ce4bbc3e15bee4aebe  feldspar_bf_typ.lib
+   ec85fae709b0127c74ed2d06fd66d521e3860f19a35693c5ecf063a9d51f43a3  feldspar_bf_fast.lib
+   d6a46d1b2039f9ba8a2e61ad046fd91968ab00a14d91b892f8cf6a94ef29730b  feldspar_bf.v
+   de952071198ecdfcffcee8ec383210644c62020350be1bbf84a60a0d7bd02063  feldspar_bf_pg.v
+   289c4cfc27ab742928d229e5cd44fba3874a305a25ea303b3c4122783fa6b406  feldspar_bf_typ.spef
+   55371d1706a2721982b61a6329aa226290dc65e7cc9b5b433b1ec7feaf1c708e  feldspar_bf_slow.spef
+   2a51c485eb2667176948e2f0d37fceb5724b60a294cfab9bb6656b984de2a8b0  feldspar_bf_fast.spef
+   5bd07a8facb79318057b8dbd77a32d2568cf29fca75e0f49dcf7c4f30b8110d7  feldspar_bf_func.sdc
+   8062d0907b81a6793a18f7501aa0b9bd951fde5bc619a1f84d32e509bb816c06  feldspar_bf_shift.sdc
+
+Grade final:
+
+.. code-block:: text
+
+   41339822c7610cb10fb39c319c93b1aad56d9637193f5a535de0d9f3a5d0abf8  feldspar_bf.gds
+   c5608900d7a77c38447d4bd2128fb1f9c51b9b3166f3aa557bd194df86b7fa61  feldspar_bf.lef
+   05a4669871014676e43daf157133e1f468a12da653e435cfc25612a2d0ff2f35  feldspar_bf_slow.lib
+   45af54bcff70273c0bf51dc675607f0e351807e250fd88fc96a15f5b191d11a1  feldspar_bf_typ.lib
+   20ed7f71d01f698730835c38a978a0cfd0162a3d4220e88042183853d6cf2153  feldspar_bf_fast.lib
+   b6d9236479a319686a439436261f4ea1be47261a03d5c6273fa596bee95106b8  feldspar_bf.v
+   386e4ff907574ad2c34ee8b4b939fdf8add0a5824c554e6d469afe1cdbe3bbf0  feldspar_bf_pg.v
+   299ab327bd4b59e817d6d81a7f68922233579a16ae182982198f7dbd4b666683  feldspar_bf_typ.spef
+   65b06b7a99cc9609ea41ac13dc55d7e534de9a44858f33f939c43c310139ec29  feldspar_bf_slow.spef
+   83e3a8a5be5da73c5763a78c9255914ffeadccea3788b6e6942b8ca26d184289  feldspar_bf_fast.spef
+   9ffde544a1d9bfb11baa520e97bc9aa10db7e5457f7eae0cae014af5ea99a554  feldspar_bf_func.sdc
+   a9b49f817b5342271988253c497a03845bb4e196c92a7118a946a8dad7c7f52a  feldspar_bf_shift.sdc
+
+Open items
+----------
+
+* ``make check-views REV=164-base`` fails at the typical corner: the timing
+  model asks 11.6 ps more setup on ``haddr[2]`` than the block's own
+  timing, beyond the check's limit of 10 ps or 2%, and up to 14 ps on other
+  ``haddr`` ports. The model writer times each input with the other inputs
+  at their slew limit, and the ``haddr`` inputs share gates, so the error
+  is on the safe side (``runs/2026-12-21-grade-signoff.rst``). The final
+  passes (largest difference 10.3 ps, 1.0%, slow corner).
+* The grade final's sign-off mutants: 29 of 30 caught, 20 of 20 in control
+  logic. The survivor is the phase factor's ``product_valid`` without its
+  reset, which the two-flop reset synchronizer masks at the ports. Neither
+  the grade's own bench nor its ports-only form catches it.
+* The grade's own bench reads the flag's register flop to judge the exact
+  set edge. Its ports-only form, which sign-off runs, judges the flag by
+  ``STATUS`` reads and so does not see that edge (``tests/grade164/README.rst``).
+* Carried from 1.1: the final's chain noise misses the plan's 6 dB budget
+  by 0.07 dB; the sign-off's RTL check rests 835 to 971 compare points on
+  random simulation; the views' read-back check compares neither minimum
+  period nor slew limits.
+* Not run: metal fill and the density rules, which are left to the chip.
+  The kit's stricter antenna deck ran on the 1.0 and the grade GDS
+  (``runs/2026-12-21-grade-signoff.rst``), not on the ECO GDS.
 
 Release 1.1
 ===========

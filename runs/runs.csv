@@ -23,3 +23,9 @@ run,revision,commit,stage,wns_ns,tns_ns,hold_ns,placement_overflow,route_overflo
 2026-12-21-grade-layout,164-final,d96ff2e,final,0.212,0.000,0.126,0.0994,not recorded,0 router markers,1532917
 2026-12-21-grade-signoff,164-base,56fa45f,sign-off,0.104,0.000,0.045,not recorded,not recorded,0 drc markers,1501247
 2026-12-21-grade-signoff,164-final,0e8d38a,sign-off,0.205,0.000,0.044,not recorded,not recorded,0 drc markers,1532917
+2026-12-21-release-2.0,base-eco1,2546c45,sign-off,0.322,0.000,0.063,not run,not run,0 drc markers,1477694
+2026-12-21-release-2.0,final-eco1,2546c45,sign-off,0.441,0.000,0.097,not run,not run,0 drc markers,1514552
+2026-12-21-release-2.0,base,2546c45,sign-off,0.323,0.000,0.071,not recorded,25,0 drc markers,1477562
+2026-12-21-release-2.0,final,2546c45,sign-off,0.441,0.000,0.097,not recorded,20,0 drc markers,1514409
+2026-12-21-release-2.0,164-base,2546c45,sign-off,0.104,0.000,0.045,not recorded,not recorded,0 drc markers,1501247
+2026-12-21-release-2.0,164-final,2546c45,sign-off,0.205,0.000,0.044,not recorded,not recorded,0 drc markers,1532917
