@@ -493,7 +493,8 @@ budgets count from the registers' mean arrival. Size your TopMetal2 straps
 for about 41 mW.
 
 ``make check-views`` reads the grade's views back as for the 1.x builds.
-The final's agree with its timing within 7.6 ps at every corner. The base's
+The final's agree with its timing within the check's limit at every corner
+(largest difference 10.3 ps, 1.0%, on ``haddr[2]`` setup at the slow corner). The base's
 typical model asks 11.6 ps more setup on ``haddr[2]`` than the block's own
 timing (0.5473 against 0.5357 ns), beyond the check's 10 ps and 2%, so the
 check fails there and the item is open. The model writer times each input's

@@ -120,7 +120,9 @@ Views
 -----
 
 ``make check-views`` passed on the final at every corner (largest
-difference 7.6 ps, ``haddr[2]`` setup). On the base it failed at the typical
+difference 10.3 ps, 1.0%, ``haddr[2]`` setup at the slow corner, under the
+2% limit; this record first gave the fast corner's 7.6 ps as the largest,
+corrected after the release run's check gave the same three figures). On the base it failed at the typical
 corner:
 
 .. code-block:: text
