@@ -142,13 +142,15 @@ SIGNOFF_CHECKS := check-scan check-xprop check-clock-latency check-utilization $
 SIGNOFF_ARGS ?=
 
 # Every layout, one sign-off run at a time: both ECOs, which build their released layouts first, then both
-# revisions, then both revisions of the 163.84 MHz grade
+# revisions, then both revisions of the 163.84 MHz grade; last, every view against the released checksums
 signoff:
 	@failed=0; \
 	for rev in base final; do $(MAKE) --no-print-directory REV=$$rev signoff-eco1 || failed=$$((failed + 1)); done; \
 	for rev in base final; do $(MAKE) --no-print-directory REV=$$rev signoff-revision || failed=$$((failed + 1)); done; \
 	for rev in 164-base 164-final; do $(MAKE) --no-print-directory REV=$$rev signoff-164 || failed=$$((failed + 1)); done; \
-	echo "Sign-off: $$failed of 6 layouts failed"; test $$failed -eq 0
+	echo "Sign-off: $$failed of 6 layouts failed"; \
+	sums=0; $(MAKE) --no-print-directory check-release-sums || sums=1; \
+	test $$failed -eq 0 -a $$sums -eq 0
 
 signoff-revision: views
 	@echo "Sign-off run, log in $(BUILD)/signoff.log"
@@ -197,12 +199,13 @@ include eco/eco1.mk
 include scripts/grade164.mk
 include tests/grade164/grade.mk
 
-# The released views of 1.1 against this build's, file by file
+# The released views against this build's, file by file: the 1.x builds of 1.1 and the grade of 2.0
 RELEASE_SUMS := python3 scripts/check_release_sums.py --build-root $(BUILD_ROOT)
 BUILD_ROOT ?= build
 .PHONY: check-release-sums check-release-sums-bad
 check-release-sums:
 	$(RELEASE_SUMS) --release "Release 1.1" --builds Base Final "Base ECO 1" "Final ECO 1"
+	$(RELEASE_SUMS) --release "Release 2.0" --builds "Grade base" "Grade final"
 
 # The same comparison must refuse notes with one checksum changed
 check-release-sums-bad:
