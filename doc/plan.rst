@@ -1273,6 +1273,9 @@ pipeline changes: the flag's exact set edge, a clear placed on each side of
 it, the exact first-beam latency, frame boundaries and back-pressure across
 the added stages, and zone, bin and calibration writes racing a frame. It
 observes the flag's register inside the block, which the sign-off
-command's mutant runs on a flattened copy cannot resolve, so it is not yet
-an extra bench of the sign-off configuration and counts for neither
-mutants nor coverage there; CI runs it on both revisions.
+command's mutant runs on a flattened copy cannot resolve. Its ports-only
+form, which judges the flag by ``STATUS`` reads, is an extra bench of the
+grade's sign-off configuration and counts there for mutants and coverage
+(not under the release bars). CI runs the probed form with ``make
+sim-grade164`` and the ports-only form within its sign-off of the sources,
+on both revisions.
