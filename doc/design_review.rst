@@ -433,7 +433,8 @@ ECO 1 review
        view's checksum.
      - 1.x and ECO 1 synthesis checksums and both 1.x routed DEFs rebuilt
        byte for byte after the change (doc/release.rst); the 2.0 release
-       run, not yet made, compares every view.
+       run of 2546c45 rebuilt every 1.x view equal to release 1.1's
+       checksums, 48 files (``runs/2026-12-21-release-2.0.rst``).
    * - G6
      - Paths as deep as the staged ones (phase generator, column butterfly
        read) got no stage and no rule.
