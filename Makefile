@@ -197,7 +197,7 @@ signoff-builds:
 	$(call side_by_side,base:views final:views)
 	$(MAKE) --no-print-directory eco1-src grade-src eco2-src
 	$(call side_by_side,base:views-eco1 final:views-eco1 base:eco1-synth final:eco1-synth 164-base:views 164-final:views)
-	$(call side_by_side,164-base:views-eco2 164-final:views-eco2 164-base:eco2-synth 164-final:eco2-synth)
+	$(call side_by_side,164-base:views-eco2 164-final:views-eco2 164-base:eco2-reference 164-final:eco2-reference)
 
 signoff-layouts: $(addprefix signoff-layout-,$(SIGNOFF_LAYOUTS))
 

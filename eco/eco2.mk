@@ -24,11 +24,40 @@ sim-eco2: $(ECO2_SRC)/patched.stamp
 	@case "$(REV)" in 164-*) ;; *) echo "sim-eco2: REV must be 164-base or 164-final"; exit 1;; esac
 	$(MAKE) --no-print-directory -C $(ECO2_SRC) -f tb/sim.mk sim REV=$(REV) TB_PERIOD=$(GRADE_PERIOD)
 
-# Synthesis of the patched RTL: the reference of the equivalence checks, never placed
+# A fresh synthesis of the patched RTL, never placed, kept to compare with the reference below
 ECO2_RTL = $(sort $(wildcard $(ECO2_SRC)/rtl/*.sv))
 $(ECO2_BUILD)/synth.stamp: $(ECO2_SRC)/patched.stamp tools/synth.tcl $(FUNC_SDC) FORCE
 	@mkdir -p $(ECO2_BUILD)
 	$(call stage,$(ECO2_PATCHES) $(RTL) tools/synth.tcl $(FUNC_SDC) tools/tools.mk <(echo $(ZONES) $(REV_DEFINES)),$(ECO2_BUILD)/synth/synth.v,mkdir -p $(ECO2_BUILD)/synth && $(SYNTH_RUN) $(ECO2_BUILD)/synth $(THREADS) $(ZONES) flat $(ECO2_RTL))
+
+# Reference of the equivalence checks: the grade's synthesized netlist with the patch's logic added by script, so
+# that its products keep the form that the layout has. A fresh synthesis of the patched RTL (above) builds them
+# otherwise, which the sign-off's prover cannot decide.
+ECO2_REFERENCE := $(ECO2_BUILD)/reference/feldspar_bf.v
+$(ECO2_BUILD)/reference.stamp: $(BUILD)/synth.stamp flow/eco2_logical.py flow/eco1_plan.py FORCE
+	@mkdir -p $(ECO2_BUILD)/reference
+	$(call stage,$(BUILD)/synth.stamp flow/eco2_logical.py flow/eco1_plan.py,$(ECO2_REFERENCE),python3 flow/eco2_logical.py \
+	  --liberty $(ECO2_LIBERTY) --netlist $(SYNTH_NETLIST) --out $(ECO2_REFERENCE))
+
+# The reference against the patched RTL in full, with the grade synthesis's hints
+ECO2_PROOF_DIR = $(realpath $(dir $(ECO2_BUILD)))/$(notdir $(ECO2_BUILD))/reference_eqcheck
+.PHONY: eco2-reference equivalence-eco2-reference equivalence-eco2-reference-bad
+eco2-reference: $(ECO2_BUILD)/reference.stamp
+
+equivalence-eco2-reference: $(ECO2_BUILD)/reference.stamp $(ECO2_SRC)/patched.stamp
+	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(ECO2_REFERENCE) EQUIV_STAMP=$(ECO2_BUILD)/reference.stamp \
+	  EQUIV_RTL="$(ECO2_RTL)" EQUIV_DIR=$(ECO2_PROOF_DIR)
+
+# The same proof must refuse a reference whose clear takes write data bit 2
+equivalence-eco2-reference-bad: $(ECO2_BUILD)/reference.stamp $(ECO2_SRC)/patched.stamp
+	sed 's/^    \.B(\\u_ahb\.u_bridge\.access_data\[3\] )/    .B(\\u_ahb.u_bridge.access_data[2] )/' $(ECO2_REFERENCE) > $(ECO2_BUILD)/reference_bad.v
+	@if cmp -s $(ECO2_REFERENCE) $(ECO2_BUILD)/reference_bad.v; then echo "equivalence-eco2-reference-bad: nothing was changed"; exit 1; fi
+	@$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(ECO2_BUILD)/reference_bad.v EQUIV_STAMP=$(ECO2_BUILD)/reference.stamp \
+	  EQUIV_RTL="$(ECO2_RTL)" EQUIV_DIR=$(ECO2_PROOF_DIR)_bad > $(ECO2_BUILD)/reference_bad.log 2>&1; \
+	  status=$$?; grep -E "Verdict" $(ECO2_BUILD)/reference_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "equivalence-eco2-reference-bad: FAILED, the wrong reference was proved"; exit 1; fi; \
+	  if ! grep -q "Verdict: NOT EQUIVALENT" $(ECO2_BUILD)/reference_bad.log; then echo "equivalence-eco2-reference-bad: the proof ended without a verdict"; exit 1; fi; \
+	  echo "equivalence-eco2-reference-bad: the wrong reference was refused, as it must be"
 
 # Taps and islands, from the grade's routed netlist, placement and island table
 ECO2_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -84,15 +113,19 @@ checks-eco2: $(ECO2_BUILD)/final.stamp $(ECO2_SRC)/patched.stamp
 	  echo "Own checks of the ECO: $$failed of $(words $(ECO2_CHECKS)) failed"; test $$failed -eq 0
 
 # Whole sign-off of the ECO: its layout, views, one sign-off run and the own checks
-signoff-eco2: views-eco2 $(ECO2_BUILD)/synth.stamp
+signoff-eco2: views-eco2 $(ECO2_BUILD)/reference.stamp
 	@case "$(REV)" in 164-*) ;; *) echo "signoff-eco2: REV must be 164-base or 164-final"; exit 1;; esac
+	@echo "ECO 2 reference against the patched RTL, log in $(ECO2_BUILD)/reference_proof.log"
+	@$(MAKE) --no-print-directory equivalence-eco2-reference > $(ECO2_BUILD)/reference_proof.log 2>&1; echo $$? > $(ECO2_BUILD)/reference_proof.status
+	@grep -E "Verdict" $(ECO2_BUILD)/reference_proof.log || tail -5 $(ECO2_BUILD)/reference_proof.log
 	@echo "ECO 2 sign-off run, log in $(ECO2_BUILD)/signoff.log"
 	signoff run signoff/feldspar_bf_eco2.toml -D rev=$(SIGNOFF_REV) $(SIGNOFF_ARGS) > $(ECO2_BUILD)/signoff.log 2>&1; echo $$? > $(ECO2_BUILD)/signoff.status
 	@grep -E "^(PASS|FAIL|OPEN|N/A|ERROR|SIGNOFF)" $(ECO2_BUILD)/signoff.log || tail -20 $(ECO2_BUILD)/signoff.log
 	@$(MAKE) --no-print-directory checks-eco2; checks=$$?; \
-	  status=$$(cat $(ECO2_BUILD)/signoff.status); \
+	  status=$$(cat $(ECO2_BUILD)/signoff.status); proof=$$(cat $(ECO2_BUILD)/reference_proof.status); \
+	  echo "ECO 2 reference proof exit status $$proof"; \
 	  echo "ECO 2 sign-off run exit status $$status"; \
-	  test $$status -eq 0 -a $$checks -eq 0
+	  test $$status -eq 0 -a $$checks -eq 0 -a $$proof -eq 0
 
 # Routed picture of the ECO layout with the used spares ringed
 .PHONY: picture-eco2

@@ -20,7 +20,7 @@ sdc = ["constraints/shift_164.sdc"]
 workload = "+test=workload +period_ns=6.1035 +cases=build/eco2/src/tests/cases"
 
 [files]
-synth = "build/164-$rev-eco2/synth/synth.v"
+synth = "build/164-$rev-eco2/reference/feldspar_bf.v"
 def = "build/164-$rev-eco2/final/feldspar_bf.def"
 gds = "build/164-$rev-eco2/final/feldspar_bf.gds"
 
