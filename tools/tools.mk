@@ -18,6 +18,10 @@ synth-units:
 	$(SYNTH_RUN) $(BUILD)/synth_units $(THREADS) $(ZONES) units $(RTL) > $(BUILD)/synth_units.log 2>&1
 	grep -E "^=== |cells$$" $(BUILD)/synth_units/cells.rpt
 
+# Lines of an equivalence log that give its verdict, and the verdict that refuses a netlist
+EQUIV_VERDICT = grep -E "Verdict:"
+EQUIV_REFUSED = grep -q "Verdict: NOT-EQUIVALENT"
+
 # A layout stage script, run to its end
 PNR_RUN = $(PNR) -exit
 
