@@ -54,9 +54,9 @@ equivalence-eco2-reference-bad: $(ECO2_BUILD)/reference.stamp $(ECO2_SRC)/patche
 	@if cmp -s $(ECO2_REFERENCE) $(ECO2_BUILD)/reference_bad.v; then echo "equivalence-eco2-reference-bad: nothing was changed"; exit 1; fi
 	@$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(ECO2_BUILD)/reference_bad.v EQUIV_STAMP=$(ECO2_BUILD)/reference.stamp \
 	  EQUIV_RTL="$(ECO2_RTL)" EQUIV_DIR=$(ECO2_PROOF_DIR)_bad > $(ECO2_BUILD)/reference_bad.log 2>&1; \
-	  status=$$?; grep -E "Verdict" $(ECO2_BUILD)/reference_bad.log; \
+	  status=$$?; $(EQUIV_VERDICT) $(ECO2_BUILD)/reference_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "equivalence-eco2-reference-bad: FAILED, the wrong reference was proved"; exit 1; fi; \
-	  if ! grep -q "Verdict: NOT EQUIVALENT" $(ECO2_BUILD)/reference_bad.log; then echo "equivalence-eco2-reference-bad: the proof ended without a verdict"; exit 1; fi; \
+	  if ! $(EQUIV_REFUSED) $(ECO2_BUILD)/reference_bad.log; then echo "equivalence-eco2-reference-bad: the proof ended without a verdict"; exit 1; fi; \
 	  echo "equivalence-eco2-reference-bad: the wrong reference was refused, as it must be"
 
 # Taps and islands, from the grade's routed netlist, placement and island table
@@ -117,7 +117,7 @@ signoff-eco2: views-eco2 $(ECO2_BUILD)/reference.stamp
 	@case "$(REV)" in 164-*) ;; *) echo "signoff-eco2: REV must be 164-base or 164-final"; exit 1;; esac
 	@echo "ECO 2 reference against the patched RTL, log in $(ECO2_BUILD)/reference_proof.log"
 	@$(MAKE) --no-print-directory equivalence-eco2-reference > $(ECO2_BUILD)/reference_proof.log 2>&1; echo $$? > $(ECO2_BUILD)/reference_proof.status
-	@grep -E "Verdict" $(ECO2_BUILD)/reference_proof.log || tail -5 $(ECO2_BUILD)/reference_proof.log
+	@$(EQUIV_VERDICT) $(ECO2_BUILD)/reference_proof.log || tail -5 $(ECO2_BUILD)/reference_proof.log
 	@echo "ECO 2 sign-off run, log in $(ECO2_BUILD)/signoff.log"
 	signoff run signoff/feldspar_bf_eco2.toml -D rev=$(SIGNOFF_REV) $(SIGNOFF_ARGS) > $(ECO2_BUILD)/signoff.log 2>&1; echo $$? > $(ECO2_BUILD)/signoff.status
 	@grep -E "^(PASS|FAIL|OPEN|N/A|ERROR|SIGNOFF)" $(ECO2_BUILD)/signoff.log || tail -20 $(ECO2_BUILD)/signoff.log
