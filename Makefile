@@ -75,7 +75,8 @@ $(BUILD)/spares.stamp: $(BUILD)/pdn.stamp flow/spares.tcl flow/regions.tcl $(FLO
 # Stub budget of each region from a routed layout of the grade (BUDGET_START, its final folder)
 .PHONY: spares-budget
 spares-budget:
-	BUDGET_START=$(BUDGET_START) $(PNR_RUN) flow/spares_budget.tcl | grep -A4 "^region"
+	@test -n "$(GRADE)" || { echo "spares-budget: REV must be 164-base or 164-final"; exit 1; }
+	set -o pipefail; BUDGET_START=$(BUDGET_START) $(PNR_RUN) flow/spares_budget.tcl | grep -A4 "^region"
 
 $(BUILD)/global_place.stamp: $(BUILD)/$(PLACE_START).stamp flow/global_place.tcl flow/regions.tcl $(FLOW_COMMON) FORCE
 	$(call stage,$(BUILD)/$(PLACE_START).stamp flow/global_place.tcl flow/regions.tcl $(FLOW_COMMON),$(BUILD)/global_place.odb,$(PNR_RUN) flow/global_place.tcl)
@@ -190,6 +191,7 @@ signoff:
 	echo "Sign-off: $$failed of $(words $(SIGNOFF_LAYOUTS)) layouts failed"; \
 	sums=0; $(MAKE) --no-print-directory check-release-sums || sums=1; \
 	old=$$(cat $(RELEASE_DIR)/release-2.0.status 2>/dev/null || echo missing); \
+	grep -E "^(release sums|  same|  DIFFERS)" $(RELEASE_DIR)/release-2.0.log || echo "Release 2.0: no comparison in $(RELEASE_DIR)/release-2.0.log"; \
 	echo "Release 2.0 grade views rebuilt from $(RELEASE_2_0): exit status $$old"; \
 	test $$failed -eq 0 -a $$sums -eq 0 -a "$$old" = 0
 

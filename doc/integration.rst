@@ -568,6 +568,50 @@ that needs more gates than the spares near it, a new clock or reset, or a
 stronger driver on a tapped net, takes new base layers. ECO 2 used 10
 spares in three islands of each revision.
 
+Reach of a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change taps nets of the layout and runs a stub from each tap
+to a spare island. The driver of a tapped net cannot be resized, so the
+stub's load limits how far the island may lie from the tap. On a drive-1
+driver at the slow corner each um of stub costs up to 1.6 ps. The reach
+below is the 5th-percentile setup slack of the drive-1 nets in each region
+of the 2.1 routed layouts, less 0.1 ns, at that cost. It was measured with
+``make spares-budget REV=164-base`` and ``REV=164-final`` on the release
+build of commit 4efe975 (``runs/2026-12-21-spares-slack.rst``). Plan your
+change with the reach of the grade, the shorter of the two revisions. Every
+placed standard cell lies within the largest distance given below of its
+nearest ``clk`` island (``runs/2026-12-21-spares.rst``). Behind a NOR2,
+AOI21 or OAI21 of drive 1 a stub costs about 2.7 ps per um, so a tap on
+such a net further than the last column's distance takes a buffered copy
+of the net or its register output.
+The ECO stage times every tap with its stub before routing and stops if one
+keeps less than 0.05 ns of slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Reach, base / final (um)
+     - Reach of the grade (um)
+     - Largest distance to a ``clk`` island (um)
+     - Reach behind a stacked drive-1 gate (um)
+   * - West
+     - 270 / 186
+     - 186
+     - 173
+     - 110
+   * - SRAM column
+     - 277 / 179
+     - 179
+     - 117
+     - 106
+   * - East
+     - 288 / 188
+     - 188
+     - 177
+     - 111
+
 Open items
 ----------
 
