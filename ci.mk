@@ -6,7 +6,7 @@ CI_OUT := build/ci/$(REV)
 
 # Run every CI step: the model once, then four branches side by side. Each revision of the 163.84 MHz grade
 # runs its sources with mutants and coverage, its flow through the spare cells and placement with half of the
-# threads and the sources of its ECO 2; the released revisions, whose layouts the release run holds, run the
+# threads and the sources and reference proof of its ECO 2; the released revisions, whose layouts the release run holds, run the
 # sources of 1.x and of ECO 1.
 # A branch stops at its first failure.
 CI_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
@@ -60,8 +60,12 @@ ci-eco1: eco1-src
 	@echo "CI: sign-off of the $(REV) ECO 1 sources"
 	signoff run signoff/feldspar_bf_eco1.toml -D rev=$(REV) --only lock,design,bench --out $(CI_OUT)/eco1 -j $(THREADS)
 
-# Lock, design and bench of the ECO 2 configuration, on the patched copy of the grade's sources
+# Lock, design and bench of the ECO 2 configuration, on the patched copy of the grade's sources, and the proof of
+# its reference netlist with that proof's bad twin
 ci-eco2: eco2-src
 	@mkdir -p $(CI_OUT)
 	@echo "CI: sign-off of the $(REV) ECO 2 sources"
 	signoff run signoff/feldspar_bf_eco2.toml -D rev=$(SIGNOFF_REV) --only lock,design,bench --out $(CI_OUT)/eco2 -j $(THREADS)
+	@echo "CI: the $(REV) ECO 2 reference against the patched RTL"
+	$(MAKE) --no-print-directory equivalence-eco2-reference
+	$(MAKE) --no-print-directory equivalence-eco2-reference-bad
