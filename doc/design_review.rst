@@ -620,3 +620,79 @@ Spare cells and ECO 2
      - The ECO stage never calls the antenna repair; an antenna violation after
        its route stops it.
      - The ECO 2 stage log and the antenna check of both ECO 2 sign-off runs.
+
+Findings of release 2.1
+-----------------------
+
+These items come from the release 2.1 run and its record, not from a
+reviewer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The ECO 2 final's sign-off compared its layout with a fresh synthesis
+       of the patched RTL. Synthesis maps the flat design anew after any
+       change and built the final's calibration and phase factor products
+       in another form, so the prover left 88 registers undecided and the
+       layout was not signed off.
+     - high
+     - The reference of both ECO 2 layouts is the grade's synthesized
+       netlist with the change added by ``flow/eco2_logical.py``. The
+       project's equivalence run proves it equal to the patched RTL in full,
+       inside ``make signoff-eco2`` and in CI, with a bad twin that must be
+       refused.
+     - runs/2026-12-21-eco2-reference.rst; ``make
+       equivalence-eco2-reference`` and ``-bad`` for both revisions; sign-off
+       ``equiv`` of both ECO 2 layouts.
+   * - R2
+     - The grade final's setup slack fell from +0.205 to +0.078 ns with the
+       spare cells, and the cause was not read.
+     - medium
+     - The worst paths of 2.0 and 2.1 were compared. Both run through the
+       corner turn's read merge across an SRAM row, on different inputs, so
+       the loss is placement noise. The clock stage's short SRAM clock lead
+       in the 2.1 final is listed for the next respin.
+     - runs/2026-12-21-spares-slack.rst.
+   * - R3
+     - The islands' pitch rested on the 2.0 layouts' slack.
+     - medium
+     - The stub budget was measured again on both 2.1 layouts, and the
+       integration notes give the reach per region for the next metal-only
+       change. The east pitch (190 um) now exceeds the final's east reach
+       (188 um), which is listed for the next respin.
+     - ``make spares-budget`` in runs/2026-12-21-spares-slack.rst.
+   * - R4
+     - The base's static drop fell from 0.15% to 0.10% on the same grid with
+       more power, unexplained.
+     - low
+     - The 2.0 figure came from one clock-tree ``buf_16`` beside an SRAM,
+       which 2.1 replaced with a ``buf_8``.
+     - runs/2026-12-21-spares-slack.rst.
+   * - R5
+     - The ECO 2 final had only a ``--record`` run of its figures' checks
+       before the release run.
+     - medium
+     - Every layout of a release run has a whole development sign-off run
+       first.
+     - The development runs named in doc/release.rst, Release 2.2.
+   * - R6
+     - The stricter antenna deck's exit status was not kept, and the ECO 1
+       GDS files had not been run.
+     - low
+     - Each run keeps its exit status and report path in the record. Both
+       ECO 1 GDS files were run.
+     - runs/2026-12-20-strict-antenna.rst, ECO 1 layouts.
+   * - R7
+     - The release run's checksum comparison had an empty build root and was
+       made by hand.
+     - low
+     - The build root is set before use, and ``make signoff`` prints the
+       lines of the 1.1, 2.0 and 2.1 comparisons.
+     - The release 2.2 run's log.

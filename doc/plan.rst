@@ -1607,13 +1607,49 @@ the flop) and the read path (flag through the buffer, the mux and the
 decode into the bridge's flop) are register-to-register paths in ``clk``
 with a full period each.
 
+Equivalence reference
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``equiv`` check compares each ECO 2 layout with a reference
+netlist of the patched RTL (``files.synth`` of
+``signoff/feldspar_bf_eco2.toml``). The reference is a logical ECO of the
+grade's own synthesized netlist of the same revision, the form that ECO
+tools write. ``flow/eco2_logical.py`` finds the taps as the plan script
+does and adds the change as seven new cells: an ``o21ai`` for the set,
+NAND2 gates for the clear, the hold term and the next state, the flop
+``status_unfocused_frame`` on the clock and reset nets of the other
+``STATUS`` flags, an AND2 of the read decode and a MUX2 in front of the
+read data flop. Apart from that flop's data pin, every line of the
+synthesized netlist is kept, so the reference builds every product in
+the form that the layout has.
+
+A fresh synthesis of the patched RTL is not used. Synthesis maps the
+flat design anew after any change, and for the final revision it then
+builds the calibration and phase factor products in a smaller form than
+the grade's synthesis did. The sign-off prover could not decide 88 of
+those registers at its conflict limit (release 2.1,
+``runs/2026-12-21-eco2-reference.rst``).
+
+The reference is only as good as its proof against the patched RTL.
+``make equivalence-eco2-reference`` proves it equal in full with the
+project's equivalence run (verdict EQUIVALENT, no bound and no random
+cycles), and ``make signoff-eco2`` runs that proof before the sign-off
+run and fails unless it ends EQUIVALENT. ``make signoff`` therefore runs
+it for both ECO 2 revisions, and CI runs it with its bad twin
+(``equivalence-eco2-reference-bad``, the clear taken from write data bit
+2, which must be refused). The layout is then tied to the patched RTL in
+two proved steps, layout to reference in sign-off and reference to RTL in
+the project's run. Sign-off's ``rtl`` check also compares the layout
+with the patched RTL directly.
+
 The equivalence checks see the spare flops as registers that the RTL does
 not have. Their data input is tied low and their output reaches only the
 next flop's scan input, which functional mode does not read, so they
 change no compared point. The flag's flop keeps its island's name, and the
-checks match it to the RTL's ``status_unfocused_frame`` by its function.
-The project's equivalence run of the routed netlist against the patched RTL
-and sign-off's ``equiv`` and ``rtl`` checks show both.
+checks match it to the reference's ``status_unfocused_frame`` by its
+function. The project's equivalence run of the routed netlist against the
+patched RTL (``make equivalence-eco2``) shows the same without the
+reference.
 
 Frozen figures
 ~~~~~~~~~~~~~~
