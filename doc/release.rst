@@ -70,6 +70,77 @@ run by hand on the run's build folder: 48 of 48 files equal in each. The
 figures and the ECO 2 final's equivalence item are in
 ``runs/2026-12-21-release-2.1.rst``.
 
+Targets and results
+-------------------
+
+The grade is a new layout of each revision for ``clk`` at 163.84 MHz, in the
+released slot, with ECO 1's flag in its RTL (doc/plan.rst, 163.84 MHz
+grade). Its limits scale with the period
+(``signoff/feldspar_bf_164.limits.toml``); the others are those of the 1.x
+builds (Release 1.1, Targets and results). From
+release 2.1 it carries 96 islands of spare cells, and ECO 2 adds
+``STATUS.unfocused_frame`` on them in metal and vias alone. The figures
+come from the development sign-off runs of the 2.1 layouts (commit
+421ec8f, ``runs/2026-12-21-spares.rst``, ``runs/2026-12-21-eco2.rst``);
+the ECO 2 final's from the 2.1 release run
+(``runs/2026-12-21-release-2.1.rst``). Release 2.0's figures are in
+``runs/2026-12-21-release-2.0.rst``. Every layout here is SIGNOFF PASS
+except the ECO 2 final, whose sign-off failed one item of ``equiv`` in
+this release: the check's prover left 88 multiplier registers undecided.
+Release 2.2 signs it off with a new reference netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Base
+     - Final
+     - ECO 2 base
+     - ECO 2 final
+   * - Throughput, first-beam latency
+     - 1,024 cycles per frame, 1,200 cycles
+     - 1,024, 1,132
+     - 1,024, 1,132
+     - 1,024, 1,132
+     - 1,024, 1,132
+   * - Setup slack, every mode and corner, 183 ps uncertainty
+     - 0 ns at 6.1035 ns
+     - +0.396 ns
+     - +0.078 ns
+     - +0.396 ns
+     - +0.078 ns
+   * - Hold slack, every mode and corner
+     - 0 ns
+     - +0.043 ns
+     - +0.060 ns
+     - +0.044 ns
+     - +0.060 ns
+   * - DRC, LVS, antennas; drop-in with the released slot
+     - none; equal
+     - none; equal
+     - none; equal
+     - none; equal
+     - none; equal
+   * - Metal-only change: cells added, removed, moved, resized; nets rerouted
+     - 0; at most 40
+     -
+     -
+     - 0; 26
+     - 0; 26
+   * - Spare islands; utilization before repair
+     - 1% of the cells; outline's 54%
+     - 96 (18,289 um2); 51.6%
+     - 96; 53.6%
+     - 10 spares used in 3 islands
+     - 10 spares used in 3 islands
+   * - Power on the workload, typical corner
+     - none set
+     - 41.29 mW
+     - 42.59 mW
+     - 41.30 mW
+     - 42.59 mW
+
 Changes since 2.0
 -----------------
 
@@ -368,6 +439,120 @@ checks on the ECO layout) and then each revision as in 1.0. It ended with
      - SIGNOFF PASS, 30 passed, not applicable: frozen, rebuilt, levels, faults
      - scan flush, four-state reset, clock insertion, utilization, match with the base: 0 of 5 failed
      - ``runs/2026-12-20-signoff-final.rst`` (layout)
+
+Targets and results
+-------------------
+
+Each figure names its run and commit. The sign-off figures of the 1.0
+revisions come from the release runs of commit 48f8454 (Release 1.0,
+``runs/signoff.csv``), whose layouts equal those of the earlier sign-off
+runs (``runs/2026-12-20-signoff.rst`` for the base at 9956b7e,
+``runs/2026-12-20-final-first-route.rst`` for the final at 7a78801) and are
+unchanged since. The ECO 1 figures come from the sign-off runs of commit
+4a7c8a9 and the release runs of commit 3382a7f, which gave the same
+figures (``runs/2026-12-21-eco1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Base
+     - Final
+     - Base ECO 1
+     - Final ECO 1
+     - Run, commit
+   * - Throughput
+     - 1,024 cycles per frame
+     - 1,024
+     - 1,024
+     - 1,024
+     - 1,024
+     - Bench run ``test=workload`` in sign-off, 48f8454 and 4a7c8a9
+   * - First-beam latency without back-pressure
+     - 1,200 cycles
+     - 1,126
+     - 1,126
+     - 1,126
+     - 1,126
+     - Every bench run without back-pressure, 48f8454 and 4a7c8a9
+   * - Chain noise for a full-scale focused point target, ahead of the
+       output rounding
+     - 6 dB below the 12-bit input's
+     - 6.05 dB below (meets by 0.05 dB)
+     - 5.93 dB below (misses by 0.07 dB, open)
+     - as the base
+     - as the final
+     - ``python3 model/error_budget.py``, cc2479d
+   * - Setup slack, every mode and corner, 5% OCV (worst: ``func``, slow)
+     - 0 ns
+     - +0.323 ns
+     - +0.441 ns
+     - +0.322 ns
+     - +0.441 ns
+     - Sign-off, 48f8454 and 4a7c8a9
+   * - Hold slack, every mode and corner (worst: ``shift``, fast)
+     - 0 ns
+     - +0.071 ns
+     - +0.097 ns
+     - +0.063 ns
+     - +0.097 ns
+     - Sign-off, 48f8454 and 4a7c8a9
+   * - Port budgets (sample 4.67 ns, beam 2.87 ns, AHB-Lite 10 ns)
+     - met from the clock at the registers
+     - met
+     - met
+     - met
+     - met
+     - Sign-off, 48f8454 and 4a7c8a9
+   * - Clock insertion delay, slow corner
+     - 3.0 ns
+     - ``clk`` 1.761 ns, ``hclk`` 0.731 ns
+     - ``clk`` 1.812 ns, ``hclk`` 0.751 ns
+     - ``clk`` 1.761 ns, ``hclk`` 0.731 ns
+     - ``clk`` 1.813 ns, ``hclk`` 0.751 ns
+     - ``make check-clock-latency``, 48f8454; ``make checks-eco1``, 3382a7f
+   * - Static IR drop per rail
+     - 3% (shared with the chip's grid)
+     - ``VDD`` 0.11%, ``VSS`` 0.09%
+     - ``VDD`` 0.07%, ``VSS`` 0.09%
+     - 0.11% (worst rail)
+     - 0.09% (worst rail)
+     - Sign-off, 48f8454 and 4a7c8a9
+   * - DRC, LVS, antennas, router markers
+     - none
+     - none
+     - none
+     - none
+     - none
+     - Sign-off, 48f8454 and 4a7c8a9
+   * - Outline, fixed at RTL freeze (01150ae)
+     - 3:2; 50% with the base netlist, about 54% with the final's
+     - die 1,884.96 by 1,258.74 um, core 1,865.76 by 1,243.62 um, 49.2%
+     - the same outline, pins and SRAMs (``make check-match``), 51.3%
+     - outline, pins, pin order and placement of the base (frozen check)
+     - outline, pins, pin order and placement of the final (frozen check)
+     - ``make check-utilization``, ``make check-match``, 48f8454; frozen check, 4a7c8a9
+   * - Cells
+     - about 30,000 in the base (estimate), about 8% more in the final
+     - 44,293 synthesized at ``ZONES`` = 32
+     - 46,707 (5.4% more)
+     - 9 added, 0 moved, 33 nets rerouted (bounds 12, 0, 40)
+     - 10 added, 0 moved, 27 nets rerouted
+     - Sign-off, 48f8454 and 4a7c8a9
+   * - Power on the workload, typical corner
+     - none set
+     - 33.07 mW
+     - 34.12 mW
+     - 33.04 mW
+     - 34.09 mW
+     - Sign-off, 48f8454 and 4a7c8a9
+
+Cell counts are estimates in the specification. The two transforms hold about
+half of the cells, and the count stays above the estimate at the smallest
+accepted zone table (``runs/2026-12-20-placement-zones-32.rst``). The final's
+added logic is smaller than the estimate, so its utilization in the frozen
+outline is 51.3% rather than about 54% (doc/plan.rst, Floorplan).
 
 Changes since 1.0
 -----------------
