@@ -36,3 +36,5 @@ run,revision,commit,stage,wns_ns,tns_ns,hold_ns,placement_overflow,route_overflo
 2026-12-21-release-2.1,164-final,4efe975,sign-off,0.078,0.000,0.060,not recorded,not recorded,0 drc markers,961550
 2026-12-21-release-2.1,164-base-eco2,4efe975,sign-off,0.396,0.000,0.044,not recorded,not recorded,0 drc markers,927663
 2026-12-21-release-2.1,164-final-eco2,4efe975,sign-off,0.078,0.000,0.060,not recorded,not recorded,0 drc markers,961550
+2026-12-21-eco2-reference,164-base-eco2,f70d656,sign-off,0.396,0.000,0.044,not recorded,not recorded,0 drc markers,927663
+2026-12-21-eco2-reference,164-final-eco2,f70d656,sign-off,0.078,0.000,0.060,not recorded,not recorded,0 drc markers,961550
