@@ -615,16 +615,18 @@ keeps less than 0.05 ns of slack.
 Open items
 ----------
 
-Both revisions are signed off in release 1.0, and release 1.1 adds both
-ECO 1 builds (doc/release.rst). These items remain open:
+Release 2.2 signs off all eight layouts: both revisions of 1.0, their
+ECO 1 builds, both grade revisions and their ECO 2 builds (doc/release.rst).
+These items remain open:
 
 * The final's chain noise at full precision misses the plan's 6 dB budget
   by 0.07 dB (doc/plan.rst). It changes nothing at the ports.
 * The block has no metal fill, and the density rules were not run on it.
   The kit's antenna deck in its stricter form, which counts a diode only
   on the layers through which it already reaches the gate, found nothing on
-  either revision of 1.0 or of the grade
-  (``runs/2026-12-20-strict-antenna.rst``, ``runs/2026-12-21-grade-signoff.rst``).
+  any of the eight delivered GDS files
+  (``runs/2026-12-20-strict-antenna.rst``, ``runs/2026-12-21-grade-signoff.rst``,
+  ``runs/2026-12-21-release-2.1.rst``).
 * The SPEF views come from the kit's nominal extraction rules, with the
   capacitance scaled for the slow and fast corners and the resistance left
   as it is.
