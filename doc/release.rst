@@ -1,3 +1,150 @@
+Release 2.2
+===========
+
+Release 2.2 hands over the same eight layouts as release 2.1, and signs off
+all of them: the 1.0 base and final, their ECO 1 builds, the 163.84 MHz
+grade of both revisions with its spare cells, and their ECO 2 builds. No
+layout changed. The ECO 2 layouts are now proved against a reference
+netlist made from the grade's own synthesis, which settles the ECO 2
+final's ``equiv`` item that 2.1 left open. The release commit is 0025d1a.
+
+Sign-off runs
+-------------
+
+``make signoff SIGNOFF_ARGS="--release -j 3"`` ran once in a clean clone of
+0025d1a with an empty build folder and ended after 58 minutes with exit
+status 0 (``runs/2026-12-21-release-2.2.rst``). The shared builds took
+four minutes, the four 1.x runs 24 minutes side by side, and the grade and
+ECO 2 runs 30 minutes, beside the rebuild of release 2.0's grade views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Sign-off verdict
+     - Own checks
+   * - Base, final
+     - SIGNOFF PASS, 30 passed each
+     - 0 of 4 and 0 of 5 failed
+   * - Base ECO 1, final ECO 1
+     - SIGNOFF PASS, 31 passed each
+     - 0 of 4 and 0 of 5 failed
+   * - Grade base, grade final
+     - SIGNOFF PASS, 31 passed each
+     - 0 of 6 and 0 of 7 failed
+   * - ECO 2 base, ECO 2 final
+     - SIGNOFF PASS, 31 passed each; the reference proof EQUIVALENT in both
+     - 0 of 6 and 0 of 7 failed
+
+The run printed its own checksum comparisons: the four 1.x builds equal
+release 1.1 (48 of 48 files), the grade and ECO 2 builds equal release 2.1
+(48 of 48), and release 2.0's grade views rebuilt from 2546c45 equal
+release 2.0 (24 of 24). The views of 2.2 are therefore those of 2.1 and
+1.1, and their checksums are not repeated here. Every routed DEF equals
+the 2.1 release build's.
+
+Each layout had a whole development sign-off run before the release run.
+The ECO 2 layouts had theirs at f70d656 with the new reference, both SIGNOFF
+PASS (``runs/2026-12-21-eco2-reference.rst``). The other six had theirs
+with the same layouts in earlier releases (the table in the release
+record).
+
+Targets and results
+-------------------
+
+All figures come from the release run. Throughput is 1,024 cycles per frame
+and DRC, LVS and antennas are clean in every layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Setup, hold (ns)
+     - First-beam latency (cycles)
+     - Static IR drop, worst rail
+     - Power, typical (mW)
+     - Synthesized cells
+   * - Base, final (7.1806 ns)
+     - +0.323, +0.071; +0.441, +0.097
+     - 1,126; 1,126
+     - 0.11%; 0.09%
+     - 33.03; 34.07
+     - 44,293; 46,707
+   * - Base ECO 1, final ECO 1
+     - +0.322, +0.063; +0.441, +0.097
+     - 1,126; 1,126
+     - 0.11%; 0.09%
+     - 33.04; 34.09
+     - 44,308; 46,729
+   * - Grade base, grade final (6.1035 ns)
+     - +0.396, +0.043; +0.078, +0.060
+     - 1,132; 1,132
+     - 0.10%; 0.12%
+     - 41.29; 42.59
+     - 45,200; 47,528
+   * - ECO 2 base, ECO 2 final
+     - +0.396, +0.044; +0.078, +0.060
+     - 1,132; 1,132
+     - 0.10%; 0.12%
+     - 41.30; 42.59
+     - 45,207; 47,535 (the reference)
+
+Changes since 2.1
+-----------------
+
+* The reference of both ECO 2 layouts' ``equiv`` is the grade's synthesized
+  netlist with the change added by ``flow/eco2_logical.py``, proved equal
+  to the patched RTL by ``make equivalence-eco2-reference``, which ``make
+  signoff-eco2`` runs before the sign-off run and CI runs with its bad twin
+  (doc/plan.rst, Equivalence reference). The ``tool:`` row is gone from
+  ``signoff/pending``.
+* ``make signoff`` prints the lines of all three checksum comparisons, 2.0's
+  among them.
+* ``make spares-budget`` refuses a revision outside the grade and fails
+  when its script fails.
+* The integration notes give the next metal-only change's reach per region,
+  from the 2.1 layouts (doc/integration.rst).
+* The README is the hand-off's first page. The command table is in
+  doc/commands.rst, and the per-release figures are here.
+
+After the release commit, the ECO 2 bench's ``unfocused`` run gained a check
+that catches the ECO 2 layouts' surviving mutant under the release bars
+(Open items).
+
+Open items
+----------
+
+* The ECO 2 layouts each left one sign-off mutant alive under the release
+  bars (29 of 30): ``u_cal.input_remaining[3]`` stuck at 1 in the frame's
+  sample count, which only the ``enable`` run catches, and that run stands
+  in the extra bench, which a release does not count. Release 2.1 had the
+  same survivor. The ``unfocused`` run now catches it too, after this
+  release's commit: whole release-bar runs of both ECO 2 layouts at 5ba555b
+  were SIGNOFF PASS with 30 of 30 (``runs/2026-12-21-release-2.2.rst``).
+* The grade final's survivor, the phase factor's ``product_valid`` without
+  reset, changes nothing at the ports and is listed, as in 2.0 and 2.1.
+* The final's chain noise at full precision is 5.93 dB below the input's,
+  0.07 dB short of the 6 dB budget (``model/README.rst``).
+* ``make check-views`` fails at the typical corner on the grade base and the
+  ECO 2 base: the timing model asks 11.6 ps more setup on ``haddr[2]``
+  than the block. Setting the inputs' slew before the model is written left
+  the model unchanged, so the model writer does not take it.
+* The view check compares neither minimum period nor slew limits.
+* Sign-off's ``rtl`` check rests part of its points on random cycles rather
+  than a proof (for the grade 835 of 946).
+* The bench's known misses are listed in ``tb/README.rst``. The ECO 2 bench
+  places its reads and clears around a frame's opening only without
+  back-pressure and holds the opening edge only to the interface's bounds.
+  The grade's ports-only extra bench cannot see the flag's exact set edge.
+* No metal fill and no density run; both are left to the chip.
+* For the next grade respin (``runs/2026-12-21-spares-slack.rst``): the
+  clock stage left four corner turn SRAMs of the grade final with 0.100 to
+  0.162 ns of clock lead, below the 0.2 ns at which the grade's window
+  starts; the east island pitch (190 um) exceeds the final's east reach
+  (188 um); the global-route repair aims at about 1.23 ns of slew under the
+  1.76 ns limit.
+
+
 Release 2.1
 ===========
 
