@@ -230,4 +230,5 @@ CI
 
 ``make ci THREADS=8`` passed in 630 s on a clean clone of a5e6fb7, beside
 the two ECO 2 development runs, with the ECO 2 reference proof and its bad
-twin in both grade branches.
+twin in both grade branches. With the changed ECO 2 bench it passed again
+in 597 s on a clean clone of e7e1a0f, alone on the machine.
