@@ -15,9 +15,14 @@ sdc = ["constraints/func_164.sdc"]
 name = "shift"
 sdc = ["constraints/shift_164.sdc"]
 
-# Activity for power from the sustained workload run
+# Activity for power from the sustained workload run, in its steady state: from the clk edge that takes
+# the first beam of the first frame to the one that takes the last sample of the last frame, at the
+# 6.1035 ns period (9,107 clk cycles), where every unit works. scripts/power_window.py derives the pair
+# from the run, and make check-power-window compares it with the run of the current sources
 [power]
 workload = "+test=workload +period_ns=6.1035 +cases=build/eco1/src/tests/cases"
+from_ns = 160935.012
+to_ns = 216524.140
 
 [files]
 synth = "build/164-$rev/synth/synth.v"
