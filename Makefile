@@ -22,6 +22,7 @@ SHIFT_SDC := constraints/shift$(if $(GRADE),_$(GRADE)).sdc
 GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)
 
 include tools/tools.mk
+include tools/sim_build.mk
 include tb/sim.mk
 include ci.mk
 -include scripts/checks.mk
@@ -291,3 +292,6 @@ check-release-sums-bad:
 	@if $(RELEASE_SUMS) --notes $(BUILD_ROOT)/release-sums-bad/release.rst --release "Release 1.1" --builds "Base ECO 1"; then \
 	  echo "check-release-sums-bad: FAILED, a changed checksum passed"; exit 1; \
 	else echo "check-release-sums-bad: the changed checksum was refused, as it must be"; fi
+
+# Power window of every sign-off configuration
+include scripts/power.mk

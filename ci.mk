@@ -4,13 +4,14 @@ CI_OUT := build/ci/$(REV)
 
 .PHONY: ci ci-revision ci-model ci-units ci-signoff ci-early ci-eco1 ci-eco2 ci-sources
 
-# Run every CI step: the model once, then four branches side by side. Each revision of the 163.84 MHz grade
+# Run every CI step: the model and the power window of every configuration once, then four branches side by side. Each revision of the 163.84 MHz grade
 # runs its sources with mutants and coverage, its flow through the spare cells and placement with half of the
 # threads and the sources and reference proof of its ECO 2; the released revisions, whose layouts the release run holds, run the
 # sources of 1.x and of ECO 1.
 # A branch stops at its first failure.
 CI_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 ci: ci-model eco1-src grade-src eco2-src
+	$(MAKE) --no-print-directory THREADS=4 check-power-window check-power-window-bad
 	$(MAKE) --no-print-directory --output-sync=recurse -j 4 ci-branch-164-base ci-branch-164-final ci-released-base ci-released-final
 	@echo "CI: all steps passed for the grade's revisions and for the released revisions and their ECOs"
 

@@ -5,12 +5,14 @@ The power and IR checks of every configuration are limited to the steady state o
 workload run: from the clk edge that takes the first beam of the first frame to the clk edge that
 takes the last sample of the last frame. In that span every unit works. This script builds the
 configuration's bench from its design description, binds tests/power/window_probe.sv beside the
-block, runs the configuration's workload run at its period with the simulator that sign-off uses,
-and reads the probe's lines.
+block, runs the configuration's workload run at its period, as sign-off's power check runs it,
+and reads the probe's lines. The simulator's build command comes from make (SIM_BUILD); it takes
+Verilator's options, as sign-off's bench runs do.
 
-    power_window.py CONFIG --rev REV --out DIR            derive: DIR/NAME.txt holds the figures
-    power_window.py CONFIG --rev REV --out DIR --check    also compare power.from_ns and power.to_ns
-                                                          of CONFIG with the run; exit 1 on a difference
+    power_window.py CONFIG --rev REV --out DIR --sim CMD            derive: DIR/NAME/NAME.txt
+    power_window.py CONFIG --rev REV --out DIR --sim CMD --check    also compare power.from_ns and
+                                                                    power.to_ns of CONFIG with the run;
+                                                                    exit 1 on a difference
 
 A check that cannot run fails: a missing file, a failed build, a run that does not end in BENCH PASS,
 a missing probe line or a configuration without both window keys.
@@ -77,7 +79,7 @@ def load_config(path, variables):
     return power, name, design
 
 
-def build(design, out_dir, threads):
+def build(design, out_dir, threads, simulator):
     """Builds the bench of a design description with the probe; returns the binary's path."""
     with open(design) as handle:
         description = json.load(handle)
@@ -94,13 +96,13 @@ def build(design, out_dir, threads):
     obj = os.path.join(out_dir, "obj")
     binary = os.path.join(obj, "bench")
     stamp = os.path.join(out_dir, "sources.txt")
-    listing = "\n".join(files + defines + bench.get("inc", [])) + "\n"
+    listing = "\n".join([simulator] + files + defines + bench.get("inc", [])) + "\n"
     digest = subprocess.run(["sha256sum"] + files, capture_output=True, text=True, check=True).stdout
     listing += digest
     if os.path.isfile(binary) and os.path.isfile(stamp) and open(stamp).read() == listing:
         return binary, description
     os.makedirs(out_dir, exist_ok=True)
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = simulator.split() + ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", bench.get("timescale", "1ns/1ps"), "--top-module", bench["top"],
                "--Mdir", obj, "-o", "bench", "-j", str(threads)]
     command += [f"+define+{name}" for name in defines]
@@ -122,15 +124,18 @@ def main():
     parser.add_argument("--rev", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--check", action="store_true")
+    parser.add_argument("--sim", default="", help="the simulator's build command, with Verilator's options")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--limit", type=int, default=300)
     args = parser.parse_args()
 
+    if not args.sim.strip():
+        fail("no simulator build command (--sim, SIM_BUILD in make)")
     power, name, design = load_config(args.config, {"rev": args.rev})
     if not os.path.isfile(design):
         fail(f"design description {design} is missing")
     out_dir = os.path.join(args.out, name)
-    binary, description = build(design, out_dir, args.threads)
+    binary, description = build(design, out_dir, args.threads, args.sim)
     period = description["clocks"][0]["period_ns"]
     workload = power.get("workload")
     if not workload:

@@ -1,0 +1,33 @@
+# Power window of every sign-off configuration, and its check against the bench's run
+
+POWER_OUT := $(BUILD_ROOT)/power
+# Each layout: its configuration and revision
+POWER_LAYOUTS := feldspar_bf:base feldspar_bf:final feldspar_bf_eco1:base feldspar_bf_eco1:final \
+  feldspar_bf_164:base feldspar_bf_164:final feldspar_bf_eco2:base feldspar_bf_eco2:final
+POWER_WINDOW = python3 scripts/power_window.py --sim "$(SIM_BUILD)" --threads $(THREADS) --out $(POWER_OUT)/window
+# The bad input: the grade's configuration with to_ns one clk period late
+POWER_BAD := $(POWER_OUT)/window-bad/feldspar_bf_164.toml
+
+.PHONY: power-window check-power-window check-power-window-bad
+
+# Derive the window of every layout from its workload run and print it
+power-window: eco1-src grade-src eco2-src
+	@for layout in $(POWER_LAYOUTS); do \
+	  $(POWER_WINDOW) signoff/$${layout%%:*}.toml --rev $${layout##*:} || exit 1; \
+	done
+
+# Every configuration's power.from_ns and power.to_ns must equal its run's window
+check-power-window: eco1-src grade-src eco2-src
+	@failed=0; for layout in $(POWER_LAYOUTS); do \
+	  $(POWER_WINDOW) signoff/$${layout%%:*}.toml --rev $${layout##*:} --check | grep -E "PASS|FAIL" || failed=$$((failed + 1)); \
+	done; \
+	echo "check-power-window: $$failed of $(words $(POWER_LAYOUTS)) layouts failed"; test $$failed -eq 0
+
+# The check must refuse a window that ends one clk period after the last sample
+check-power-window-bad: eco1-src grade-src
+	@mkdir -p $(dir $(POWER_BAD))
+	@awk '/^to_ns = / { $$3 = sprintf("%.3f", $$3 + 6.1035); changed = 1 } { print } END { exit !changed }' \
+	  signoff/feldspar_bf_164.toml > $(POWER_BAD) || { echo "check-power-window-bad: no to_ns line to change"; exit 1; }
+	@if $(POWER_WINDOW) $(POWER_BAD) --rev base --check --out $(POWER_OUT)/window-bad; then \
+	  echo "check-power-window-bad: FAIL, a window one period late was accepted"; exit 1; \
+	else echo "check-power-window-bad: PASS, the late window was refused"; fi
