@@ -31,3 +31,19 @@ check-power-window-bad: eco1-src grade-src
 	@if $(POWER_WINDOW) $(POWER_BAD) --rev base --check --out $(POWER_OUT)/window-bad; then \
 	  echo "check-power-window-bad: FAIL, a window one period late was accepted"; exit 1; \
 	else echo "check-power-window-bad: PASS, the late window was refused"; fi
+
+# Power of each layout by state (configuration, idle with CTRL.enable clear, idle enabled with no frame,
+# streaming in the window), with sign-off's tool and corner and activity from the routed netlist's runs
+POWER_STATES = python3 scripts/power_states.py --sim "$(SIM_BUILD)" --threads $(THREADS) --jobs $(POWER_JOBS) --out $(POWER_OUT)
+POWER_JOBS ?= 4
+.PHONY: power-states check-power-states-bad
+power-states: $(addprefix power-states-,$(subst :,.,$(POWER_LAYOUTS)))
+power-states-%: power-window
+	$(POWER_STATES) signoff/$(word 1,$(subst ., ,$*)).toml --rev $(word 2,$(subst ., ,$*))
+
+# The check must refuse an activity that leaves out every second net of the block
+check-power-states-bad: power-window
+	@if $(POWER_STATES) signoff/feldspar_bf_164.toml --rev base --states off --name bad-activity \
+	  --def build/164-base/final/feldspar_bf.def --spef build/164-base/final/feldspar_bf.spef --drop-nets 2; then \
+	  echo "check-power-states-bad: FAIL, an activity without half the nets was accepted"; exit 1; \
+	else echo "check-power-states-bad: PASS, the activity without half the nets was refused"; fi

@@ -174,7 +174,7 @@ def main():
         handle.write(f"# Written by scripts/power_window.py from the workload run of {name}\n")
         handle.write(f"config {args.config}\nrev {args.rev}\nperiod_ns {period}\nplusargs {' '.join(plusargs)}\n")
         for key in KEYS:
-            handle.write(f"{key} {figures[key]:g}\n" if key.endswith("_ns") else f"{key} {int(figures[key])}\n")
+            handle.write(f"{key} {figures[key]:.3f}\n" if key.endswith("_ns") else f"{key} {int(figures[key])}\n")
     print(f"power-window: {name}: period {period} ns, run {seconds:.1f} s, "
           f"reset released {figures['reset_release_ns']:.3f} ns, enabled {figures['enable_ns']:.3f} ns, "
           f"first beam {figures['first_beam_ns']:.3f} ns, last sample {figures['last_sample_ns']:.3f} ns, "
