@@ -9,7 +9,7 @@ feldspar_bf-base,exceptions,14
 feldspar_bf-base,hold_slack_ns,0.070558
 feldspar_bf-base,max_delays_ns,7.18
 feldspar_bf-base,period_ns,7.1806
-feldspar_bf-base,power_mw,33.0707
+feldspar_bf-base,power_mw,84.3965
 feldspar_bf-base,setup_slack_ns,0.322517
 feldspar_bf-base,synth_cells,44293
 feldspar_bf-base,timed_endpoints,30063
@@ -24,7 +24,7 @@ feldspar_bf-final,exceptions,14
 feldspar_bf-final,hold_slack_ns,0.096993
 feldspar_bf-final,max_delays_ns,7.18
 feldspar_bf-final,period_ns,7.1806
-feldspar_bf-final,power_mw,34.1174
+feldspar_bf-final,power_mw,87.5113
 feldspar_bf-final,setup_slack_ns,0.440783
 feldspar_bf-final,synth_cells,46707
 feldspar_bf-final,timed_endpoints,30801
@@ -39,7 +39,7 @@ feldspar_bf_164-base,exceptions,14
 feldspar_bf_164-base,hold_slack_ns,0.043493
 feldspar_bf_164-base,max_delays_ns,6.1
 feldspar_bf_164-base,period_ns,6.1035
-feldspar_bf_164-base,power_mw,41.2926
+feldspar_bf_164-base,power_mw,104.081
 feldspar_bf_164-base,setup_slack_ns,0.396462
 feldspar_bf_164-base,synth_cells,45200
 feldspar_bf_164-base,timed_endpoints,31585
@@ -54,7 +54,7 @@ feldspar_bf_164-final,exceptions,14
 feldspar_bf_164-final,hold_slack_ns,0.060343
 feldspar_bf_164-final,max_delays_ns,6.1
 feldspar_bf_164-final,period_ns,6.1035
-feldspar_bf_164-final,power_mw,42.5882
+feldspar_bf_164-final,power_mw,108.212
 feldspar_bf_164-final,setup_slack_ns,0.077896
 feldspar_bf_164-final,synth_cells,47528
 feldspar_bf_164-final,timed_endpoints,32323
@@ -69,7 +69,7 @@ feldspar_bf_eco1-base,exceptions,14
 feldspar_bf_eco1-base,hold_slack_ns,0.063096
 feldspar_bf_eco1-base,max_delays_ns,7.18
 feldspar_bf_eco1-base,period_ns,7.1806
-feldspar_bf_eco1-base,power_mw,33.0433
+feldspar_bf_eco1-base,power_mw,84.4109
 feldspar_bf_eco1-base,setup_slack_ns,0.322472
 feldspar_bf_eco1-base,synth_cells,44308
 feldspar_bf_eco1-base,timed_endpoints,30069
@@ -84,7 +84,7 @@ feldspar_bf_eco1-final,exceptions,14
 feldspar_bf_eco1-final,hold_slack_ns,0.097088
 feldspar_bf_eco1-final,max_delays_ns,7.18
 feldspar_bf_eco1-final,period_ns,7.1806
-feldspar_bf_eco1-final,power_mw,34.0875
+feldspar_bf_eco1-final,power_mw,87.5302
 feldspar_bf_eco1-final,setup_slack_ns,0.440593
 feldspar_bf_eco1-final,synth_cells,46729
 feldspar_bf_eco1-final,timed_endpoints,30807
@@ -99,7 +99,7 @@ feldspar_bf_eco2-base,exceptions,14
 feldspar_bf_eco2-base,hold_slack_ns,0.043633
 feldspar_bf_eco2-base,max_delays_ns,6.1
 feldspar_bf_eco2-base,period_ns,6.1035
-feldspar_bf_eco2-base,power_mw,41.2956
+feldspar_bf_eco2-base,power_mw,104.085
 feldspar_bf_eco2-base,setup_slack_ns,0.396439
 feldspar_bf_eco2-base,synth_cells,45224
 feldspar_bf_eco2-base,timed_endpoints,31587
@@ -114,7 +114,7 @@ feldspar_bf_eco2-final,exceptions,14
 feldspar_bf_eco2-final,hold_slack_ns,0.060288
 feldspar_bf_eco2-final,max_delays_ns,6.1
 feldspar_bf_eco2-final,period_ns,6.1035
-feldspar_bf_eco2-final,power_mw,42.5897
+feldspar_bf_eco2-final,power_mw,108.213
 feldspar_bf_eco2-final,setup_slack_ns,0.077898
 feldspar_bf_eco2-final,synth_cells,47505
 feldspar_bf_eco2-final,timed_endpoints,32325
