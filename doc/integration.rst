@@ -315,17 +315,66 @@ yours; the block puts nothing on it.
      - Measured
    * - Block's own static drop on each rail, from the feed points above
      - 3% of the supply (36 mV), shared with your grid
-     - Base ``VDD`` 0.11% (1.33 mV), ``VSS`` 0.09% (1.05 mV) at 33.07 mW
-       of workload power (``runs/2026-12-20-signoff.rst``); final ``VDD``
-       0.07% (0.87 mV), ``VSS`` 0.09% (1.07 mV) at 34.12 mW (sign-off
-       of the final, ``runs/``)
+     - At the streaming power, worst rail: base and ECO 1 base 0.160%
+       (``VDD``, 1.92 mV), final and ECO 1 final 0.214% (``VSS``, 2.57 mV),
+       grade base and ECO 2 base 0.157% (``VDD``, 1.88 mV), grade final and
+       ECO 2 final 0.170% (``VDD``, 2.04 mV)
 
 The specification allows 3% of static drop per rail for the chip as a whole,
 and in a hierarchy the drops of the levels add. The block's own share is its
-drop from the TopMetal1 feed points down to the cells: about 0.1% in either
-revision. Your grid, from the supply pads down to those feed points, can
-therefore take up to about 2.9% per rail. Size your TopMetal2 straps for the
-block's 34 mW.
+drop from the TopMetal1 feed points down to the cells: at most 0.22% in any
+layout while samples stream. Your grid, from the supply pads down to those
+feed points, can therefore take up to about 2.7% per rail.
+
+Budget the block's supply for the states in the table below, all at the
+typical corner (1.2 V, 25 C). Streaming is the steady state of the
+sustained workload, one sample and one beam every ``clk`` cycle, and it is
+the figure to size your straps and supply for. Configuration is the host
+writing the calibration table, the zones and the other registers at 6 to
+8 wait states an access. In both idle states both clocks run, no sample is
+offered and the host is quiet; setting ``CTRL.enable`` changes nothing
+until a sample arrives. The block stops no clock of its own, so its idle
+power is that of its free-running clock network and registers. Stop
+``clk`` and ``hclk`` at the top where you need less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Streaming
+     - Configuration
+     - Idle, ``CTRL.enable`` clear
+     - Idle, enabled, no frame
+   * - Base, ECO 1 base (7.1806 ns)
+     - 84.4 mW
+     - 11.9 mW
+     - 10.8 mW
+     - 10.8 mW
+   * - Final, ECO 1 final (7.1806 ns)
+     - 87.5 mW
+     - 12.1 mW
+     - 10.9 mW
+     - 10.9 mW
+   * - Grade base, ECO 2 base (6.1035 ns)
+     - 104.1 mW
+     - 15.9 mW
+     - 14.6 mW
+     - 14.6 mW
+   * - Grade final, ECO 2 final (6.1035 ns)
+     - 108.2 mW
+     - 16.0 mW
+     - 14.7 mW
+     - 14.7 mW
+
+The streaming figures are sign-off's, in the window from the first beam of
+the first frame to the last sample of the last frame of the locked bench's
+workload run. The other states come from ``make power-states``, which uses
+the same analysis and agrees with sign-off within 0.25% while streaming.
+Both are in ``runs/2026-12-22-power-window.rst``. Releases up to 2.2 gave
+the average over the whole workload run (33 to 43 mW), two thirds of which
+is configuration; do not budget from those. Activity is zero-delay, so glitch
+power is not included; add your usual margin for it and for the slow and
+fast corners, which were not measured.
 
 The block has no metal fill, and the kit's density rules were not run on
 it. Insert metal and active fill over the whole chip, the block's outline
@@ -498,12 +547,12 @@ You change the clock, the budgets and the views.
    * - ``hclk`` insertion delay, slow corner
      - base 0.731 ns, final 0.751 ns
      - base 0.734 ns; final 0.720 ns
-   * - Workload power, typical corner
-     - 33.07 mW (base), 34.12 mW (final)
-     - 40.23 mW (base), 41.44 mW (final)
-   * - Block's own static drop, worst rail
-     - 0.11% (base), 0.09% (final)
-     - 0.15% (base), 0.14% (final)
+   * - Streaming power, typical corner (section Power)
+     - 84.4 mW (base), 87.5 mW (final)
+     - 104.1 mW (base), 108.2 mW (final)
+   * - Block's own static drop at streaming power, worst rail
+     - 0.160% (base), 0.214% (final)
+     - 0.157% (base), 0.170% (final)
 
 The constraints of the grade are ``constraints/func_164.sdc`` and
 ``constraints/shift_164.sdc``, and the views of ``make views REV=164-base``
@@ -514,7 +563,7 @@ from ``make check-clock-latency`` on the signed-off layouts. The SRAM clock
 pins inside the block are fed earlier than the registers (the earliest at
 1.361 ns in the base), which does not concern your tree, since the port
 budgets count from the registers' mean arrival. Size your TopMetal2 straps
-for about 41 mW.
+for the grade's streaming power of 104 to 108 mW (section Power).
 
 ``make check-views`` reads the grade's views back as for the 1.x builds.
 In the 2.1 release run's build, the final's agree with its timing within
