@@ -219,7 +219,7 @@ and draining around the two.
 Breakdown of the streaming power
 --------------------------------
 
-``scripts/power_breakdown.py`` (commit 17fcc60) splits sign-off's windowed
+``scripts/power_breakdown.py`` splits sign-off's windowed
 per-instance power (``power/instances.tsv``) by group and by unit, so the
 tables add up to sign-off's figure. The group of each instance comes from
 the script's own trace of the clock network (buffers, inverters and clock
@@ -279,51 +279,57 @@ only when every register below it belongs to that unit.
    * - Calibration input stage
      - 11.73 (1.57, 4.25, 2.11, 3.80)
      - 15.36 (2.06, 5.47, 4.02, 3.80)
-     - 14.18 (1.84, 5.40, 2.48, 4.45)
-     - 18.52 (2.29, 6.88, 4.90, 4.45)
+     - 14.11 (1.84, 5.33, 2.48, 4.45)
+     - 18.45 (2.29, 6.81, 4.90, 4.45)
    * - Phase generator
      - 6.26 (1.21, 2.59, 2.46)
      - 6.18 (1.12, 2.60, 2.46)
-     - 6.99 (1.40, 3.29, 2.30)
-     - 6.96 (1.43, 3.27, 2.25)
+     - 6.91 (1.37, 3.24, 2.30)
+     - 6.91 (1.43, 3.22, 2.25)
    * - Premultiplier
      - 6.83 (0.57, 2.31, 3.95)
      - 6.77 (0.43, 2.30, 4.04)
-     - 9.20 (0.86, 3.42, 4.91)
-     - 8.99 (0.71, 3.40, 4.87)
+     - 8.98 (0.70, 3.38, 4.91)
+     - 8.84 (0.59, 3.37, 4.87)
    * - Row transform
      - 20.85 (3.09, 10.33, 7.43)
      - 20.72 (3.16, 10.36, 7.19)
-     - 26.41 (4.14, 13.18, 9.08)
-     - 26.25 (4.00, 13.14, 9.10)
+     - 26.00 (3.93, 12.99, 9.08)
+     - 25.92 (3.86, 12.96, 9.10)
    * - Column transform
      - 21.72 (3.26, 10.69, 7.76)
      - 21.46 (3.25, 10.66, 7.54)
-     - 26.67 (4.03, 13.47, 9.16)
-     - 26.53 (4.05, 13.45, 9.03)
+     - 26.35 (3.85, 13.34, 9.16)
+     - 26.15 (3.81, 13.31, 9.03)
    * - Corner turn
      - 12.16 (0.44, 1.32, 1.69, 8.72)
      - 12.03 (0.40, 1.33, 1.58, 8.72)
-     - 14.47 (0.71, 1.69, 1.83, 10.23)
-     - 14.41 (0.57, 1.72, 1.89, 10.23)
+     - 14.22 (0.54, 1.61, 1.83, 10.23)
+     - 14.19 (0.46, 1.62, 1.89, 10.23)
    * - Output stage
      - 1.52 (0.28, 1.02, 0.21)
      - 1.52 (0.28, 1.03, 0.21)
-     - 1.79 (0.33, 1.22, 0.25)
-     - 1.79 (0.33, 1.22, 0.25)
+     - 1.76 (0.31, 1.20, 0.25)
+     - 1.74 (0.29, 1.20, 0.25)
    * - AHB-Lite registers
      - 1.10 (0.44, 0.61, 0.04)
      - 1.05 (0.38, 0.61, 0.05)
-     - 1.40 (0.56, 0.79, 0.05)
-     - 1.30 (0.47, 0.79, 0.04)
+     - 1.07 (0.33, 0.69, 0.05)
+     - 1.03 (0.31, 0.68, 0.04)
+   * - Spare cells
+     - none
+     - none
+     - 0.70 (register internal)
+     - 0.70 (register internal)
    * - Clock tree at the top, shared
      - 2.23
      - 2.42
-     - 2.97
-     - 3.44
+     - 3.97
+     - 4.25
 
-The reset synchronizer draws 0.01 to 0.02 mW. The grade's 864 and 865
-spare cells draw leakage alone, below 0.01 mW.
+The reset synchronizer draws 0.01 to 0.02 mW. In the grade, the 96 spare
+flops are clocked from the start, so they draw 0.70 mW of register internal
+power, and the clock buffers that feed them count as shared.
 
 Where the register power goes. Of the ECO 1 final's 34.37 mW of register
 internal power, 27.67 mW is drawn by 6,177 flops behind clock gates (900 of

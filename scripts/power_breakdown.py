@@ -25,7 +25,7 @@ IDLE_READ_PJ = 0.3024
 IDLE_WRITE_PJ = 0.5036
 UNITS = [("u_reset_sync", "Reset synchronizer"), ("u_cal", "Calibration input stage"), ("u_phase", "Phase generator"), ("u_premult", "Premultiplier"),
          ("u_row_fft", "Row transform"), ("u_col_fft", "Column transform"), ("u_corner_turn", "Corner turn"),
-         ("u_beam_out", "Output stage"), ("u_ahb", "AHB-Lite registers"), ("clock_tree", "Clock tree at the top"),
+         ("u_beam_out", "Output stage"), ("u_ahb", "AHB-Lite registers"), ("spares", "Spare cells"), ("clock_tree", "Clock tree at the top"),
          ("top", "Other cells at the top")]
 GROUPS = [("clock_network", "Clock network with its gates"), ("register_internal", "Register internal"),
           ("combinational", "Combinational, register outputs included"), ("sram", "SRAMs"), ("leakage", "Leakage")]
@@ -98,6 +98,8 @@ def assign_units(names, nets):
         match = NAMED_UNIT.match(name)
         if match:
             unit[name] = match.group(1)
+        elif name.startswith("spare_"):
+            unit[name] = "spares"
     loads_of = {}
     drivers_of = {}
     for net, (drivers, loads) in nets.items():
