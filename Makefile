@@ -183,6 +183,8 @@ endef
 signoff:
 	@rm -rf $(RELEASE_DIR)
 	@$(MAKE) --no-print-directory signoff-builds
+	@mkdir -p $(RELEASE_DIR); $(MAKE) --no-print-directory check-power-window > $(RELEASE_DIR)/power-window.log 2>&1; \
+	  echo $$? > $(RELEASE_DIR)/power-window.status; grep -E "PASS|FAIL|layouts failed" $(RELEASE_DIR)/power-window.log
 	@$(MAKE) --no-print-directory -j $(RELEASE_JOBS) signoff-layouts check-release-2.0 || true
 	@failed=0; for layout in $(SIGNOFF_LAYOUTS); do \
 	  status=$$(cat $(RELEASE_DIR)/$$layout.status 2>/dev/null || echo missing); \
@@ -194,7 +196,9 @@ signoff:
 	old=$$(cat $(RELEASE_DIR)/release-2.0.status 2>/dev/null || echo missing); \
 	grep -E "^(release sums|  same|  DIFFERS)" $(RELEASE_DIR)/release-2.0.log || echo "Release 2.0: no comparison in $(RELEASE_DIR)/release-2.0.log"; \
 	echo "Release 2.0 grade views rebuilt from $(RELEASE_2_0): exit status $$old"; \
-	test $$failed -eq 0 -a $$sums -eq 0 -a "$$old" = 0
+	window=$$(cat $(RELEASE_DIR)/power-window.status 2>/dev/null || echo missing); \
+	echo "Power window of every configuration against the bench's run: exit status $$window"; \
+	test $$failed -eq 0 -a $$sums -eq 0 -a "$$old" = 0 -a "$$window" = 0
 
 signoff-builds:
 	$(call side_by_side,base:views final:views)
