@@ -1248,7 +1248,9 @@ The released builds drew 33.03 mW (base) and 34.07 mW (final) on the
 workload at 139.264 MHz, nearly all of it switching. At 163.84 MHz that
 scales to 38.9 and 40.1 mW, and the added registers and clock load bring it
 to about 40 and 41 mW. The static drop scales with it, from 0.11% to about
-0.14%, against 3%.
+0.14%, against 3%. These are averages over the whole workload run, two
+thirds of which is configuration; section Power on the streaming workload
+gives the figures while samples stream.
 
 Flow
 ~~~~
@@ -1665,3 +1667,291 @@ nets whose pins change, so the clock and reset nets keep their wiring. The goals
 and resized, and at most 40 nets rerouted: the about 12 change nets, the
 tapped nets, the tie nets that lose a load and the nets the router must
 move to fit them.
+
+Power on the streaming workload
+-------------------------------
+
+Up to release 2.2 the power figure was the average over the whole
+``workload`` run, in which the host configures the block for two thirds of
+the time with ``CTRL.enable`` clear. The power and IR checks now take the
+run's steady state alone, from the ``clk`` edge that takes the first beam
+of the first frame to the one that takes the last sample of the last frame
+(186,346.130 to 251,777.470 ns at 7.1806 ns, 160,935.012 to 216,524.140 ns
+at 6.1035 ns, 9,113 and 9,107 cycles). ``scripts/power_window.py`` derives
+the pair from the bench's run, and ``make check-power-window`` compares it
+with the configurations. The figures below are from
+``runs/2026-12-22-power-window.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - ECO 1 base
+     - ECO 1 final
+     - Grade base
+     - Grade final
+   * - Streaming (sign-off, window)
+     - 84.41 mW
+     - 87.53 mW
+     - 104.08 mW
+     - 108.21 mW
+   * - Configuration
+     - 11.90 mW
+     - 12.06 mW
+     - 15.85 mW
+     - 15.96 mW
+   * - Idle, ``CTRL.enable`` clear or set
+     - 10.85 mW
+     - 10.95 mW
+     - 14.58 mW
+     - 14.67 mW
+
+Power structure
+~~~~~~~~~~~~~~~
+
+The design already saves power where its data flow allows it. Each
+transform stage writes its delay into slots in place, every slot under its
+own clock gate, so in the row transform's first stage each of the 16 slots
+of 34 flops takes one edge in 16 (6.2%), the second stage's 8 slots one in
+8, and so on. Each SRAM's ``A_MEN`` is set only on its own access, so each
+of the twelve is accessed on 25% of the edges while streaming. The clock
+gates of the AHB-Lite registers stay shut while no register is written.
+
+What is left is the clock and the data that stream every cycle. In the ECO
+1 final the 87.53 mW split into 13.51 mW of clock network (15.4%), 34.37 mW
+of register internal power (39.3%), 27.12 mW of combinational power with
+the registers' output nets (31.0%) and 12.52 mW in the SRAMs (14.3%). The
+transforms draw 42.2 mW of it, the calibration stage 15.4 mW, the corner
+turn 12.0 mW (8.7 mW of it in the SRAMs), the premultiplier and the phase
+generator 6.8 and 6.2 mW. The clock gates pass 46% of the edges in the row
+transform and 41% in the column transform, weighted by their registers,
+because the output and twiddle stages take every edge. 900 flops are on
+free-running trees: the premultiplier's 265 (2.30 mW), the output stage's
+136 (1.03 mW), 129 of the AHB-Lite registers (0.60 mW), and about 100 in
+each transform. While idle, the clock network draws 4.98 mW and the
+free-running flops 5.23 mW of the ECO 1 final's 10.95 mW.
+
+Candidates
+~~~~~~~~~~
+
+Each candidate below is estimated in the window, from the breakdown of
+sign-off's per-instance power. Where a trial backs the estimate, it was a
+scratch build with one change, measured in the window at the clock tree
+stage with placement parasitics against the released build measured the
+same way. No trial changes a released layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate
+     - Share addressed (ECO 1 final)
+     - Saving in the window, ECO 1 base, final; grade base, final
+     - Cost
+     - Needs
+   * - SRAM edges without access: drive ``A_REN`` with ``enable & ~write``
+       and ``A_WEN`` with ``enable & write`` in ``sram_256x32`` (L3)
+     - SRAMs, 12.52 mW (14.3%); of it the edges without access, 0.46 mW
+     - 0.46, 0.46; 0.55, 0.55 mW, from the kit's 0.3024 pJ (``A_REN``
+       high) and 0.5036 pJ (``A_WEN`` high) a rising edge with ``A_MEN``
+       low, at the 75% of edges without access. Also 0.51 mW (1.x) and
+       0.60 mW (grade) while idle
+     - 24 two-input gates. ``A_REN`` and ``A_WEN`` then follow ``A_MEN``
+       through one more gate, about 0.1 ns at the slow corner, against
+       ``A_MEN``'s worst setup slack of 1.012 ns (ECO 1 final) and 0.486 ns
+       (grade final); hold at the fast corner only gains. Bench and
+       equivalence as for any RTL change; sign-off sets aside mutants that
+       change only an idle SRAM's pins
+     - RTL
+   * - Clock buffers: ``cts_buffers`` ``sg13g2_buf_4 sg13g2_buf_8`` and a
+       ``sg13g2_buf_8`` root, in place of ``buf_8 buf_16`` and a ``buf_16``
+       root (trial t5)
+     - Clock network, 13.51 mW (15.4%): 417 leaf ``buf_8`` that pass every
+       edge draw 7.3 mW and 63 trunk ``buf_16`` 2.59 mW
+     - About 2.9, 3.0; 4.9, 5.1 mW. The finals were trialled: 88.90 to
+       85.92 mW (1.x final) and 109.58 to 104.51 mW (grade final) at the
+       clock tree stage, nearly all of it clock network (14.36 to 11.36 mW
+       and 18.47 to 13.57 mW). The bases' figures are the finals' scaled
+       by their clock network power
+     - Setup and hold still met at the clock tree stage (1.x final +0.731
+       and +0.174 ns slow, grade final +0.144 and +0.192 ns). One 1.x SRAM
+       clock pin lags the registers by 0.157 ns where the flow wants a
+       lead, the grade's largest register slew reaches 0.200 ns against the
+       tree's 0.2 ns, and the grade's skew 173.8 ps against the tree's
+       0.15 ns. The clock buffers take 11,879 um² less area (1.x final). Every layout is
+       rebuilt from the clock tree and signed off again, and ECO 1 and ECO
+       2 need new plans on the new layouts
+     - Flow
+   * - AHB-Lite registers' free-running flops: gate their ``hclk`` with a
+       transfer's ``hsel``, keeping the synchronizers on the free clock
+     - 129 flops, 0.60 mW of register internal power
+     - At most 0.5 mW in every layout (the flops' clock pins while the
+       host is quiet)
+     - A few clock gates on ``hclk``, whose 20 ns period leaves room.
+       The AHB-Lite runs, the crossing check and both resets alone must
+       pass again
+     - RTL
+   * - Repair buffers on data nets: fewer, through placement of the paths
+       that need them
+     - 5,946 buffers, 3.42 mW (grade final 6,224, 4.24 mW); at the clock
+       tree stage 4,567 buffers draw 3.08 mW, 3,077 of them ``buf_1`` from
+       the timing-driven global placement
+     - Not estimated: no trial. 3.08 mW is the bound
+     - Setup and hold slack that the repair now buys; the limits on slew,
+       capacitance and fanout (8) still need part of them
+     - Flow
+   * - Corner-turn read merge: place the merge next to the SRAM column's
+       output pins
+     - 256 bank output nets, 0.05 mW (grade final 0.12 mW)
+     - Below 0.1 mW; its worth is the slack of the worst setup paths, not
+       power
+     - Placement regions for the merge
+     - Flow
+   * - Spare flops off the clock (grade only): feed the 96 spare flops
+       from a gate that is shut until a metal-only change opens it
+     - 0.70 mW of register internal power
+     - 0.70 mW in the grade
+     - A later metal-only change must also rewire the gate's enable. The
+       islands were clocked from the start so that ECO 2 needed no clock
+       change
+     - Flow (RTL for the gate's wrapper)
+   * - Free-running datapath registers of the premultiplier and output
+       stage: clock gates on their valid
+     - 401 flops, 3.33 mW
+     - None in the window, since samples stream every cycle; 2.4 mW
+       while idle
+     - A clock gate per stage, on paths that already carry the valid
+     - RTL
+   * - Idle clock stop: a gate on each unit's tree root, shut while no
+       frame is open and the pipeline has drained
+     - Idle: clock network 4.98 mW and free-running flops 5.23 mW
+     - None in the window; most of the 10.9 mW (1.x) and 14.7 mW (grade)
+       while idle
+     - Clock tree built below the gates, ``test_enable`` on each gate for
+       scan, the AHB-Lite bridge's ``clk`` side kept on the free clock,
+       and the latency of the first frame after a stop
+     - RTL and flow
+
+The register internal and combinational power of the streaming datapath,
+about 70% of the total, has no cheap candidate: the pipeline registers
+take every edge while samples stream, and the logic switches with the
+data. A lower figure there needs fewer registers or narrower data, which is
+a change of the architecture.
+
+What each product can reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trials at the clock tree stage of the released finals, each with one
+change to the flow and measured in the window with placement parasitics,
+repeat exactly; the released build measured twice gives the same figures.
+The layout's own noise, seen by rerunning each trial with a small
+disturbance (the clock gates moved before the tree), is about 0.4 mW on the
+1.x final (at most 0.70 mW) and 0.96 mW on the grade final.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial on the 1.x final
+     - Power at the clock tree stage
+     - Clock network
+     - Reading
+   * - Released build
+     - 88.90 mW
+     - 14.36 mW
+     - 1.39 mW above sign-off's routed figure
+   * - t1: ``buf_4`` added to the tree's buffers
+     - 86.57 mW (-2.33)
+     - 12.14 mW
+     - Real on the 1.x final, but the grade final then misses setup by
+       0.250 ns (a corner-turn SRAM's clock lags 0.275 ns)
+   * - t2: buffer distance 1,200 um in place of 600 um
+     - 88.73 mW (-0.17)
+     - 14.09 mW
+     - Noise
+   * - t3: clock gates moved to their registers' centroid before the tree
+     - 89.03 mW (+0.13)
+     - 14.55 mW
+     - Noise: the tree builder already moves each gate to within a median
+       12.5 um of its registers
+   * - t4: ``buf_8`` alone, root ``buf_8``
+     - 87.97 mW (-0.93)
+     - 13.47 mW
+     - Small, and its skew of 241.6 ps exceeds the tree's 0.15 ns
+   * - t5: ``buf_4`` and ``buf_8``, root ``buf_8``
+     - 85.92 mW (-2.99)
+     - 11.36 mW
+     - Real: -3.69 mW in its rerun, -5.07 and -4.11 mW on the grade final
+
+The sink clustering was not trialled, since the library's fanout limit of
+8 caps it at its present 8. The flops' clock-pin energy is nearly flat with
+slew (0.01107, 0.01071 and 0.01097 pJ at 19, 97 and 329 ps), so smaller
+leaf buffers cost the registers almost nothing (-0.11 mW of register
+internal power in t5).
+
+With every candidate in the table taken except the idle-only ones and the
+repair buffers, which have no trial, the streaming power in the window can
+fall by about:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Released, window
+     - SRAM edges
+     - Clock buffers
+     - AHB-Lite gates
+     - Spare flops
+     - Read merge
+     - Reachable
+   * - 139.264 MHz base (ECO 1 base)
+     - 84.41 mW
+     - 0.46
+     - 2.9
+     - 0.5
+     - none
+     - below 0.1
+     - about 3.9 mW (4.6%), to about 80.5 mW
+   * - 139.264 MHz final (ECO 1 final)
+     - 87.53 mW
+     - 0.46
+     - 3.0
+     - 0.5
+     - none
+     - below 0.1
+     - about 4.0 mW (4.5%), to about 83.5 mW
+   * - Grade base
+     - 104.08 mW
+     - 0.55
+     - 4.9
+     - 0.5
+     - 0.70
+     - below 0.1
+     - about 6.7 mW (6.4%), to about 97.4 mW
+   * - Grade final
+     - 108.21 mW
+     - 0.55
+     - 5.1
+     - 0.5
+     - 0.70
+     - below 0.1
+     - about 6.9 mW (6.3%), to about 101.4 mW
+
+The clock buffer figure carries the layout noise of 0.4 to 1.0 mW, and the
+AHB-Lite figure is a bound. The repair buffers could add up to 3.08 mW
+more, unproven. Idle power is where the large saving lies: the idle clock
+stop with the datapath gates would take most of the 10.9 mW (1.x) and
+14.7 mW (grade) that the block now draws with no frame, but nothing in the
+window.
+
+Target of the low-power spin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spin of the 139.264 MHz product takes its target from the reachable
+figures less the widest noise (0.7 mW): about 81.2 mW for the base and
+84.3 mW for the final in the window, about 3.8% below the released 84.41
+and 87.53 mW. The two
+revisions differ by 3.1 mW, so one bound cannot serve both: the limits hold
+a ``power_mw`` bound per revision (the final's in the locked limits and the
+base's tighter one in a per-revision include, or one level per revision),
+decided when they are locked. The bound is judged in the window, never over
+the whole run, and idle power is reported beside it rather than counted
+into it.
