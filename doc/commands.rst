@@ -22,7 +22,8 @@ the spare cells and placement with scan stitching and its checks, the
 equivalence check of the stitched netlist against the RTL, the floorplan
 check and its bad-input case, early sign-off of the placed design, the
 grade's own bench and sign-off of its ECO 2 sources (lock, design and
-bench). Each released revision runs sign-off of its sources and of its
+bench). Before the branches, every configuration's power window is
+checked against its workload run, with the bad-input case. Each released revision runs sign-off of its sources and of its
 ECO 1 sources (lock, design and bench); their layouts are held by the
 release run. On a clean checkout it took 7 minutes 26 seconds (commit
 63ae99f, ``make ci THREADS=8``, with no other run on the machine).
@@ -45,8 +46,9 @@ Targets
        dependency order, then the eight sign-off runs (both ECO 1 layouts,
        both revisions, both grade revisions and both ECO 2 layouts) four at
        a time (``RELEASE_JOBS``), each by the targets below, beside a
-       rebuild of release 2.0's grade views from its release commit; last,
-       the view checksums of 1.1, 2.0 and 2.1, with their lines shown. ``SIGNOFF_ARGS=--release`` runs
+       rebuild of release 2.0's grade views from its release commit, after
+       the power window check; last, the view checksums of 1.1, 2.0 and
+       2.1, with their lines shown. ``SIGNOFF_ARGS=--release`` runs
        the sign-off under the release bars
    * - ``make signoff-164``
      - For ``REV=164-base`` or ``164-final``: the released layout of the
@@ -94,6 +96,14 @@ Targets
        the checksums of doc/release.rst (``BUILD_ROOT=`` another build
        folder); release 2.0's grade views rebuilt from its commit and
        compared
+   * - ``make check-power-window``, ``make check-power-window-bad``
+     - Every configuration's power window against its workload run of the
+       current sources; the same check given a window one period late
+   * - ``make power-states``
+     - Each layout's power in configuration, idle with ``CTRL.enable`` clear,
+       idle enabled with no frame, and streaming, in
+       ``build/power/states/NAME/`` (``check-power-states-bad`` leaves half
+       the nets out of the activity)
    * - ``make checks``
      - The project's own checks with their bad-input cases
    * - ``make synth-units``
