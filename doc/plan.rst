@@ -1718,18 +1718,27 @@ of the twelve is accessed on 25% of the edges while streaming. The clock
 gates of the AHB-Lite registers stay shut while no register is written.
 
 What is left is the clock and the data that stream every cycle. In the ECO
-1 final the 87.53 mW split into 13.51 mW of clock network (15.4%), 34.37 mW
-of register internal power (39.3%), 27.12 mW of combinational power with
-the registers' output nets (31.0%) and 12.52 mW in the SRAMs (14.3%). The
+1 final sign-off's 87.53 mW split into 13.51 mW of clock network (15.4%),
+34.37 mW of register internal power (39.3%), 27.12 mW of combinational
+power with the registers' output nets (31.0%) and 12.52 mW in the SRAMs
+(14.3%). The analysis weighs each SRAM clock state by the product of the
+``A_MEN``, ``A_WEN`` and ``A_REN`` shares, as if they were independent,
+although ``A_REN`` is the inverse of ``A_WEN``. Counted edge by edge in the
+window (``scripts/sram_energy.py``), the SRAMs' clock edges draw 12.37 mW
+against the 10.94 mW that the weighting gives, so the SRAMs draw about
+1.43 mW more than sign-off's figure (grade 1.68 mW). The
 transforms draw 42.2 mW of it, the calibration stage 15.4 mW, the corner
 turn 12.0 mW (8.7 mW of it in the SRAMs), the premultiplier and the phase
 generator 6.8 and 6.2 mW. The clock gates pass 46% of the edges in the row
 transform and 41% in the column transform, weighted by their registers,
 because the output and twiddle stages take every edge. 900 flops are on
 free-running trees: the premultiplier's 265 (2.30 mW), the output stage's
-136 (1.03 mW), 129 of the AHB-Lite registers (0.60 mW), and about 100 in
-each transform. While idle, the clock network draws 4.98 mW and the
-free-running flops 5.23 mW of the ECO 1 final's 10.95 mW.
+136 (1.03 mW), 129 of the AHB-Lite registers (0.60 mW, 82 of them on
+``clk``), and about 100 in each transform; the grade final's premultiplier
+has 330. While idle, the clock network draws 4.98 mW (the script's own
+class of clock cells; its table of the analysis's groups shows no clock
+group, since no clock is defined) and the free-running flops 5.23 mW of the
+ECO 1 final's 10.95 mW.
 
 Candidates
 ~~~~~~~~~~
@@ -1749,29 +1758,36 @@ same way. No trial changes a released layout.
      - Cost
      - Needs
    * - SRAM edges without access: drive ``A_REN`` with ``enable & ~write``
-       and ``A_WEN`` with ``enable & write`` in ``sram_256x32`` (L3)
-     - SRAMs, 12.52 mW (14.3%); of it the edges without access, 0.46 mW
-     - 0.46, 0.46; 0.55, 0.55 mW, from the kit's 0.3024 pJ (``A_REN``
+       and ``A_WEN`` with ``enable & write`` in ``sram_256x32``
+     - SRAMs, 12.37 mW of clock edges counted (sign-off: 12.52 mW in all);
+       of it the edges without access, 0.46 mW
+     - 0.46, 0.46; 0.55, 0.55 mW counted: the kit's 0.3024 pJ (``A_REN``
        high) and 0.5036 pJ (``A_WEN`` high) a rising edge with ``A_MEN``
-       low, at the 75% of edges without access. Also 0.51 mW (1.x) and
-       0.60 mW (grade) while idle
-     - 24 two-input gates. ``A_REN`` and ``A_WEN`` then follow ``A_MEN``
-       through one more gate, about 0.1 ns at the slow corner, against
-       ``A_MEN``'s worst setup slack of 1.012 ns (ECO 1 final) and 0.486 ns
-       (grade final); hold at the fast corner only gains. Bench and
-       equivalence as for any RTL change; sign-off sets aside mutants that
-       change only an idle SRAM's pins
+       low, on the 75% of edges without access. While configuring 0.73 and
+       0.86 mW, while idle all of the SRAMs' 0.73 and 0.86 mW, since the
+       empty corner turn holds ``A_WEN`` high on eight SRAMs. Sign-off's
+       weighting would read the change as 7.94 and 9.33 mW
+     - 20 two-input gates (the calibration stage's write already implies
+       its enable). The new pins follow ``A_MEN`` through one gate, 0.02
+       to 0.06 ns: the worst setup becomes 0.953 ns (ECO 1 final) and stays
+       ``A_MEN``'s 0.486 ns (grade final). Hold loses up to 0.013 ns (ECO 1
+       final, fast corner, 0.166 ns left) and up to 0.35 ns where a pin had
+       0.643 ns (grade final); ``A_REN`` asks 0.411 ns of hold at the slow
+       corner against ``A_MEN``'s 0.376 ns. With ``A_MEN`` low the macro
+       does nothing and holds its output, in scan and reset too. Bench and
+       equivalence as for any RTL change
      - RTL
    * - Clock buffers: ``cts_buffers`` ``sg13g2_buf_4 sg13g2_buf_8`` and a
        ``sg13g2_buf_8`` root, in place of ``buf_8 buf_16`` and a ``buf_16``
        root (trial t5)
      - Clock network, 13.51 mW (15.4%): 417 leaf ``buf_8`` that pass every
        edge draw 7.3 mW and 63 trunk ``buf_16`` 2.59 mW
-     - About 2.9, 3.0; 4.9, 5.1 mW. The finals were trialled: 88.90 to
-       85.92 mW (1.x final) and 109.58 to 104.51 mW (grade final) at the
-       clock tree stage, nearly all of it clock network (14.36 to 11.36 mW
-       and 18.47 to 13.57 mW). The bases' figures are the finals' scaled
-       by their clock network power
+     - 3.2 ± 0.3, 3.3 ± 0.35; 4.5 ± 0.5, 4.6 ± 0.5 mW, the mean and half
+       range of two runs. The finals were trialled: 88.90 to 85.92 and
+       85.21 mW (1.x final) and 109.58 to 104.51 and 105.47 mW (grade
+       final) at the clock tree stage, nearly all of it clock network
+       (14.36 to 11.36 mW, 18.47 to 13.57 mW). The bases' figures are the
+       finals' scaled by their clock network power
      - Setup and hold still met at the clock tree stage (1.x final +0.731
        and +0.174 ns slow, grade final +0.144 and +0.192 ns). One 1.x SRAM
        clock pin lags the registers by 0.157 ns where the flow wants a
@@ -1781,21 +1797,25 @@ same way. No trial changes a released layout.
        rebuilt from the clock tree and signed off again, and ECO 1 and ECO
        2 need new plans on the new layouts
      - Flow
-   * - AHB-Lite registers' free-running flops: gate their ``hclk`` with a
-       transfer's ``hsel``, keeping the synchronizers on the free clock
-     - 129 flops, 0.60 mW of register internal power
-     - At most 0.5 mW in every layout (the flops' clock pins while the
-       host is quiet)
-     - A few clock gates on ``hclk``, whose 20 ns period leaves room.
-       The AHB-Lite runs, the crossing check and both resets alone must
-       pass again
+   * - Register file's free-running flops on ``clk``: clock gates on the
+       bridge's write strobe and on the frame events that update the
+       counters and status
+     - 82 flops on ``clk`` (``BIN_BASE``, ``BIN_STEP``, ``FRAME_COUNT``,
+       ``LAST_EXP``, status, the bridge's ``clk`` side), 0.50 mW (grade
+       final 0.58 mW). The 47 on ``hclk`` draw 0.10 mW
+     - About 0.45, 0.45; 0.52, 0.52 mW
+     - A few clock gates. The ``hclk`` side is not worth gating; a gate
+       there would need ``hsel | state != IDLE | ~settled`` as its enable,
+       since the slave must be clocked through a waited data phase after
+       ``hsel`` falls and while it settles after ``hresetn``. The AHB-Lite
+       runs, each reset alone and the crossing check must pass again
      - RTL
    * - Repair buffers on data nets: fewer, through placement of the paths
        that need them
-     - 5,946 buffers, 3.42 mW (grade final 6,224, 4.24 mW); at the clock
-       tree stage 4,567 buffers draw 3.08 mW, 3,077 of them ``buf_1`` from
-       the timing-driven global placement
-     - Not estimated: no trial. 3.08 mW is the bound
+     - Routed: 5,946 rebuffers (3.42 mW), 775 fanout buffers (0.83 mW),
+       530 hold buffers (0.27 mW), 145 slew and 74 capacitance buffers
+       (0.27 mW), 4.79 mW in all; grade final 5.66 mW
+     - Not estimated: no trial. 4.79 and 5.66 mW are the bounds
      - Setup and hold slack that the repair now buys; the limits on slew,
        capacitance and fanout (8) still need part of them
      - Flow
@@ -1810,9 +1830,10 @@ same way. No trial changes a released layout.
        from a gate that is shut until a metal-only change opens it
      - 0.70 mW of register internal power
      - 0.70 mW in the grade
-     - A later metal-only change must also rewire the gate's enable. The
-       islands were clocked from the start so that ECO 2 needed no clock
-       change
+     - The gate needs ``test_enable`` on ``scan_en``, because the spare
+       flops are on the scan chains. A later metal-only change must also
+       rewire the gate's enable. The islands were clocked from the start so
+       that ECO 2 needed no clock change
      - Flow (RTL for the gate's wrapper)
    * - Free-running datapath registers of the premultiplier and output
        stage: clock gates on their valid
@@ -1827,8 +1848,13 @@ same way. No trial changes a released layout.
      - None in the window; most of the 10.9 mW (1.x) and 14.7 mW (grade)
        while idle
      - Clock tree built below the gates, ``test_enable`` on each gate for
-       scan, the AHB-Lite bridge's ``clk`` side kept on the free clock,
-       and the latency of the first frame after a stop
+       scan, and the AHB-Lite bridge's ``clk`` side on the free clock. The
+       sample capture, its skid, ``smp_ready`` and the frame opening must
+       stay on the free clock and open the gates from the captured valid:
+       a gate opened by ``smp_valid`` itself would lose the first frame,
+       since that input arrives 4.67 ns after the clock and the gate would
+       have a few tenths of a nanosecond. The wake-up cycles count against
+       the 1,200-cycle first-beam bound
      - RTL and flow
 
 The register internal and combinational power of the streaming datapath,
@@ -1887,71 +1913,83 @@ slew (0.01107, 0.01071 and 0.01097 pJ at 19, 97 and 329 ps), so smaller
 leaf buffers cost the registers almost nothing (-0.11 mW of register
 internal power in t5).
 
-With every candidate in the table taken except the idle-only ones and the
-repair buffers, which have no trial, the streaming power in the window can
-fall by about:
+Sign-off's figure and the SRAMs' counted energy do not agree (SRAM edges
+candidate above), so the reach is given in two parts: sign-off's power
+outside the SRAMs (``power_mw`` less ``macro_power_mw``), which the clock,
+register file and spare candidates change, and the SRAMs' clock-edge
+energy counted in the window, which the SRAM candidate changes. Every
+candidate in the table is taken except the idle-only ones and the repair
+buffers, which have no trial.
 
 .. list-table::
    :header-rows: 1
 
    * - Layout
-     - Released, window
-     - SRAM edges
+     - Outside the SRAMs, released
      - Clock buffers
-     - AHB-Lite gates
+     - Register file
      - Spare flops
-     - Read merge
-     - Reachable
+     - Outside the SRAMs, reachable
+     - SRAM edges counted, released and reachable
    * - 139.264 MHz base (ECO 1 base)
-     - 84.41 mW
-     - 0.46
-     - 2.9
-     - 0.5
+     - 71.90 mW
+     - 3.2 ± 0.3
+     - 0.45
      - none
-     - below 0.1
-     - about 3.9 mW (4.6%), to about 80.5 mW
+     - about 68.3 mW (-5.1%)
+     - 12.37 to 11.90 mW
    * - 139.264 MHz final (ECO 1 final)
-     - 87.53 mW
-     - 0.46
-     - 3.0
-     - 0.5
+     - 75.01 mW
+     - 3.3 ± 0.35
+     - 0.45
      - none
-     - below 0.1
-     - about 4.0 mW (4.5%), to about 83.5 mW
+     - about 71.3 mW (-5.0%)
+     - 12.37 to 11.90 mW
    * - Grade base
-     - 104.08 mW
-     - 0.55
-     - 4.9
-     - 0.5
+     - 89.40 mW
+     - 4.5 ± 0.5
+     - 0.52
      - 0.70
-     - below 0.1
-     - about 6.7 mW (6.4%), to about 97.4 mW
+     - about 83.7 mW (-6.4%)
+     - 14.55 to 14.00 mW
    * - Grade final
-     - 108.21 mW
-     - 0.55
-     - 5.1
-     - 0.5
+     - 93.53 mW
+     - 4.6 ± 0.5
+     - 0.52
      - 0.70
-     - below 0.1
-     - about 6.9 mW (6.3%), to about 101.4 mW
+     - about 87.7 mW (-6.2%)
+     - 14.55 to 14.00 mW
 
-The clock buffer figure carries the layout noise of 0.4 to 1.0 mW, and the
-AHB-Lite figure is a bound. The repair buffers could add up to 3.08 mW
-more, unproven. Idle power is where the large saving lies: the idle clock
-stop with the datapath gates would take most of the 10.9 mW (1.x) and
-14.7 mW (grade) that the block now draws with no frame, but nothing in the
-window.
+With the SRAMs counted by their edges, the 139.264 MHz product could fall
+by about 4.1 mW (base) and 4.2 mW (final) with these candidates, 4.9% and
+4.8% of sign-off's figure, and the grade by about 6.3 and 6.4 mW; the read
+merge adds below 0.1 mW. The clock
+figure also carries the layout noise of 0.4 to 1.0 mW, and the register
+file's is an estimate from its flops' power. The repair buffers could add
+up to 4.79 mW (5.66 mW in the grade final) more, unproven. Idle power is
+where the large saving lies: the idle clock stop with the datapath gates
+and the SRAM change would take most of the 10.9 mW (1.x) and 14.7 mW
+(grade) that the block now draws with no frame, but nothing in the window.
 
 Target of the low-power spin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spin of the 139.264 MHz product takes its target from the reachable
-figures less the widest noise (0.7 mW): about 81.2 mW for the base and
-84.3 mW for the final in the window, about 3.8% below the released 84.41
-and 87.53 mW. The two
-revisions differ by 3.1 mW, so one bound cannot serve both: the limits hold
-a ``power_mw`` bound per revision (the final's in the locked limits and the
-base's tighter one in a per-revision include, or one level per revision),
-decided when they are locked. The bound is judged in the window, never over
-the whole run, and idle power is reported beside it rather than counted
-into it.
+The spin of the 139.264 MHz product sets its target in the measure that
+will judge it. Sign-off's weighting of the SRAM pins would show the SRAM
+change as 7.94 mW, seventeen times its counted 0.46 mW, and would let
+``power_mw`` meet a bound with no other work. The bound is therefore on
+sign-off's power outside the SRAMs, taken from the reachable figure less
+the clock trial's half range and the layout noise (0.7 mW): about 69.3 mW
+for the base and 72.3 mW for the final, against the released 71.90 and
+75.01 mW. The SRAMs are held by their counted energy, at most 11.9 mW in
+the window. Sign-off has no figure for the power outside the SRAMs, so the
+limits bound ``power_mw`` as measured on the spin's first signed-off
+layout with the SRAM change, and the project's own check bounds the
+difference and the counted SRAM energy. The two revisions differ by about
+3 mW, so one bound cannot serve both: the limits hold a ``power_mw`` bound
+per revision (the final's in the locked limits and the base's tighter one
+in a per-revision include, or one level per revision), decided when they
+are locked. The base's clock saving is scaled from the final's trials, so
+the spin repeats the clock trial on the base before the limits are locked.
+The bound is judged in the window, never over the whole run, and idle
+power is reported beside it rather than counted into it.

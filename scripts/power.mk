@@ -47,3 +47,12 @@ check-power-states-bad: power-window
 	  --def build/164-base/final/feldspar_bf.def --spef build/164-base/final/feldspar_bf.spef --drop-nets 2; then \
 	  echo "check-power-states-bad: FAIL, an activity without half the nets was accepted"; exit 1; \
 	else echo "check-power-states-bad: PASS, the activity without half the nets was refused"; fi
+
+# SRAM clock-edge energy from counts of each edge's pin state, in each state, for the ECO 1 and grade layouts
+SRAM_LAYOUTS := feldspar_bf_eco1.base feldspar_bf_eco1.final feldspar_bf_164.base feldspar_bf_164.final
+.PHONY: sram-energy
+sram-energy: power-window
+	@for layout in $(SRAM_LAYOUTS); do for state in stream config off; do \
+	  python3 scripts/sram_energy.py signoff/$${layout%%.*}.toml --rev $${layout##*.} --sim "$(SIM_BUILD)" \
+	    --threads $(THREADS) --out $(POWER_OUT) --state $$state | tail -n 1 || exit 1; \
+	done; done

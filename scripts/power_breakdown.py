@@ -290,7 +290,7 @@ def main():
     # Buffers and inverters that the placement, tree and repair steps added, by their name
     added_cells = {}
     for name, row in signoff.items():
-        match = re.match(r"^(rebuffer|load_slew|split|wire|max_cap|max_length|hold|input|output|clkbuf|clkload|place|delay)\d", name)
+        match = re.match(r"^(rebuffer|fanout|load_slew|split|wire|max_cap|max_length|hold|input|output|clkload|place|delay)\d", name)
         if match:
             count, mw = added_cells.get(match.group(1), (0, 0.0))
             added_cells[match.group(1)] = (count + 1, mw + float(row["total_w"]) * 1000.0)

@@ -15,18 +15,19 @@ read_spef $final_dir/${top}_$corner.spef
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# Worst slack into each pin, both checks, and the pins' own setup and hold from the library
-set delay [expr {$corner eq "slow" ? "max" : "min"}]
+# Worst setup and hold slack into each pin
 foreach inst [get_cells * -filter "ref_name == $macro_master"] {
   set name [get_full_name $inst]
-  set row [list $name]
-  foreach pin {A_MEN A_WEN A_REN A_ADDR[0] A_DIN[0]} {
-    set path [find_timing_paths -to [get_pins -of_objects $inst -filter "name == $pin"] -path_delay $delay]
-    if {[llength $path] == 0} {
-      lappend row "$pin none"
-      continue
+  foreach delay {max min} {
+    set row [list $name]
+    foreach pin {A_MEN A_WEN A_REN A_ADDR[0] A_DIN[0]} {
+      set path [find_timing_paths -to [get_pins -of_objects $inst -filter "name == $pin"] -path_delay $delay]
+      if {[llength $path] == 0} {
+        lappend row "$pin none"
+        continue
+      }
+      lappend row "$pin [format %.3f [get_property [lindex $path 0] slack]]"
     }
-    lappend row "$pin [format %.3f [get_property [lindex $path 0] slack]]"
+    puts "SLACK $corner $delay [join $row { }]"
   }
-  puts "SLACK $corner $delay [join $row { }]"
 }
