@@ -56,3 +56,14 @@ sram-energy: power-window
 	  python3 scripts/sram_energy.py signoff/$${layout%%.*}.toml --rev $${layout##*.} --sim "$(SIM_BUILD)" \
 	    --threads $(THREADS) --out $(POWER_OUT) --state $$state | tail -n 1 || exit 1; \
 	done; done
+
+# The count must refuse a Liberty that gives no energy for the state of an edge without access
+.PHONY: check-sram-energy-bad
+check-sram-energy-bad: power-window
+	@mkdir -p $(POWER_OUT)/sram-bad
+	@sed 's/when : "!A_MEN \& !A_WEN \& A_REN";/when : "!A_MEN \& !A_WEN \& A_REN \& A_DLY";/' \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib > $(POWER_OUT)/sram-bad/sram.lib
+	@if python3 scripts/sram_energy.py signoff/feldspar_bf_eco1.toml --rev base --sim "$(SIM_BUILD)" --out $(POWER_OUT) \
+	  --liberty $(POWER_OUT)/sram-bad/sram.lib; then \
+	  echo "check-sram-energy-bad: FAIL, a Liberty without an edge state was accepted"; exit 1; \
+	else echo "check-sram-energy-bad: PASS, the Liberty without an edge state was refused"; fi

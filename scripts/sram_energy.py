@@ -39,11 +39,11 @@ def fail(message):
     sys.exit(1)
 
 
-def edge_energies():
+def edge_energies(liberty):
     """The kit's rise energy of A_CLK in each state, in pJ."""
-    if not os.path.isfile(LIBERTY):
-        fail(f"{LIBERTY} is missing")
-    text = open(LIBERTY).read()
+    if not os.path.isfile(liberty):
+        fail(f"{liberty} is missing")
+    text = open(liberty).read()
     start = text.find("pin(A_CLK)")
     if start < 0:
         fail("the SRAM Liberty has no pin(A_CLK)")
@@ -98,10 +98,11 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--state", default="stream", choices=["stream", "config", "off", "on"])
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--liberty", default=LIBERTY, help="the SRAM's typical Liberty")
     args = parser.parse_args()
     if not args.sim.strip():
         fail("no simulator build command (--sim, SIM_BUILD in make)")
-    energies = edge_energies()
+    energies = edge_energies(args.liberty)
 
     power, name, design = power_window.load_config(args.config, {"rev": args.rev})
     description = json.load(open(design))
