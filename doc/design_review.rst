@@ -15,7 +15,7 @@ and gave G1 to G9 before the grade's RTL was laid out. The spare cells of
 the grade and ECO 2 were reviewed twice before the 2.1 layouts were signed
 off: one reader gave S1 to S5, and a second, given only the statement of
 work, the request for the change and the plan's sections on spare cells and
-ECO 2, worked ten cases through them and gave P1 to P10. Each row names the failing case, its severity, the fix, and the
+ECO 2, worked ten cases through them and gave P1 to P10. The power plan of release 2.3 was reviewed twice, which gave L1 to L14. Each row names the failing case, its severity, the fix, and the
 testbench run (``tb/README.rst``) or flow run (``runs/``) that covers it.
 
 First review
@@ -696,3 +696,161 @@ reviewer.
      - The build root is set before use, and ``make signoff`` prints the
        lines of the 1.1, 2.0 and 2.1 comparisons.
      - The release 2.2 run's log.
+
+Review of the power plan
+------------------------
+
+The section Power on the streaming workload of the plan was reviewed twice.
+A first reader of its draft, which set the target from the whole-run figure
+and took the transforms' delay lines as the first candidate, gave L1 to L4,
+and the section was written again from a measured breakdown. A second
+reader, given only the statement of work, the request for release 2.3 and
+the rewritten section, recomputed its estimates from the per-instance power
+and activity of the windowed runs, timed the SRAM candidate on both finals
+with the gates placed in memory, and worked the idle and test modes through
+the RTL. That reader gave L5 to L14, which the section now takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The reported power averaged the whole workload run, in which the host
+       configures the block for about two thirds of the time. At one
+       calibration read and one corner-turn write and read a cycle the SRAMs
+       alone draw about 12 mW while samples flow, against 4.60 mW in the
+       1.0 figure, so a spin that stopped clocks while ``CTRL.enable`` is
+       clear could meet a bound with its streaming power unchanged.
+     - high
+     - The power and IR checks take the steady state alone, from the first
+       beam of the first frame to the last sample of the last frame; the
+       configuration and idle states are measured apart.
+     - runs/2026-12-22-power-window.rst; ``make check-power-window`` and
+       its bad case in CI; release 2.3's run.
+   * - L2
+     - The draft's first candidate, delay lines written in place, is what
+       the transforms already do: each slot has its own clock gate, and in
+       the row transform's first stage one slot of 34 flops takes an edge in
+       a cycle.
+     - high
+     - The candidate is gone. The plan states the existing power structure,
+       and the candidates come from a measured breakdown by group and unit.
+     - The breakdown in runs/2026-12-22-power-window.rst (stage a's slots
+       pass 6.2% of the edges).
+   * - L3
+     - The wrapper ties ``A_REN`` to the inverse of ``write`` on an ungated
+       ``A_CLK``, so an SRAM without an access draws 0.3024 pJ an edge
+       with ``A_REN`` high.
+     - medium
+     - A candidate: ``A_REN`` and ``A_WEN`` only on an access, with its
+       counted saving and timing cost.
+     - ``make sram-energy``; the spin's sign-off if it is taken.
+   * - L4
+     - Both revisions share one configuration, so one power bound at the
+       final's target lets the base pass well below its own, and one at the
+       base's fails a final that meets its own.
+     - medium
+     - A ``power_mw`` bound per revision, decided when the spin's limits are
+       locked.
+     - The spin's locked limits, validated with its configuration.
+   * - L5
+     - The power analysis weighs each SRAM clock state by the product of the
+       ``A_MEN``, ``A_WEN`` and ``A_REN`` shares. With ``A_REN`` on an
+       access only, a calibration SRAM's read state falls from 0.25 to
+       0.0625 of the edges in that weighting: sign-off would read the
+       change as 7.94 mW (1.x) and 9.33 mW (grade) against 0.46 and 0.55 mW
+       counted. Its SRAM figure today is 1.43 mW low (1.x), because
+       ``A_REN`` is the inverse of ``A_WEN``.
+     - high
+     - The SRAMs' clock-edge energy is counted edge by edge in the window
+       (``scripts/sram_energy.py``), the plan quotes it beside sign-off's,
+       and the spin's target bounds the power outside the SRAMs.
+     - ``make sram-energy`` (12.37 mW counted against 10.94 mW weighted in
+       the 1.x window) and ``make check-sram-energy-bad``.
+   * - L6
+     - The SRAM candidate's idle saving took 0.3024 pJ for every SRAM, but
+       the empty corner turn holds ``A_WEN`` high on its eight SRAMs, at
+       0.5036 pJ an edge.
+     - medium
+     - Idle saving 0.73 mW (1.x) and 0.86 mW (grade), the SRAMs' whole idle
+       power.
+     - ``make sram-energy``, state ``off``.
+   * - L7
+     - The AHB-Lite candidate gated ``hclk``, but 82 of the 129 free-running
+       flops are on ``clk`` (0.50 mW), and the 47 on ``hclk`` draw 0.10 mW.
+       A gate on ``hsel`` would stop the slave in a waited read followed by
+       IDLE with ``hsel`` low, with ``hreadyout`` low for good, and after
+       ``hresetn`` before it settles.
+     - medium
+     - Gates on the ``clk`` side, on the bridge's write strobe and the frame
+       events (about 0.45 mW); an ``hclk`` gate would need ``hsel | state !=
+       IDLE | ~settled``.
+     - Not run: the spin's AHB-Lite runs with a waited read then IDLE, and
+       each reset alone.
+   * - L8
+     - The idle clock stop lost the first frame after a stop: with the
+       capture of ``smp_valid`` on the stopped tree, ``smp_ready`` stays high,
+       the first sample is taken and not captured, and the frame never
+       opens. Opening the gate from ``smp_valid`` leaves a few tenths of a
+       nanosecond, since the input arrives 4.67 ns after the clock.
+     - high
+     - The capture, its skid, ``smp_ready`` and the frame opening stay on the
+       free clock and open the gates from the captured valid; the wake-up
+       cycles count against the 1,200-cycle first-beam bound.
+     - Not run: the spin's bench cases with a frame one cycle after the gate
+       shuts, in both idle states, and a reset of each domain while stopped.
+   * - L9
+     - A gate that holds the spare flops' clock shut would stop scan shift
+       through the chains that they are on.
+     - medium
+     - The gate takes ``test_enable`` on ``scan_en``.
+     - Not run: the scan shift check on the spin's grade layouts.
+   * - L10
+     - "Hold only gains" is false for the SRAM candidate: with the gates
+       placed in memory, hold at an ``A_WEN`` pin falls by up to 0.013 ns
+       (ECO 1 final, fast corner) and 0.35 ns (grade final), and the
+       kit's ``A_REN`` hold is larger than ``A_MEN``'s. Four of the 24
+       gates are needless.
+     - low
+     - 20 gates, the hold cost stated; the slack script checks setup and
+       hold at both corners.
+     - ``scripts/sram_control_slack.tcl`` on both finals.
+   * - L11
+     - The clock trial's figures took the first of two runs on both finals,
+       although the reruns gave -3.69 and -4.11 mW against -2.99 and -5.07.
+     - low
+     - Mean and half range of the two runs; the target uses the lower end.
+     - The trials' table in the plan; a third run on each final before the
+       spin's limits are locked.
+   * - L12
+     - The repair share counted only the rebuffers (3.42 mW) and left out
+       775 fanout, 530 hold, 145 slew and 74 capacitance buffers.
+     - low
+     - Repair power by class from the routed figures: 4.79 mW (ECO 1
+       final) and 5.66 mW (grade final).
+     - ``scripts/power_breakdown.py``, its table of cells added in layout.
+   * - L13
+     - The target did not bind the work it was to drive: in sign-off's
+       weighting the SRAM change alone takes the final from 87.53 to about
+       79.6 mW, under the proposed bound, and the base's margin (0.3 mW) was
+       below the layout noise, with the noise borrowed from the final.
+     - high
+     - The bound is on sign-off's power outside the SRAMs, the SRAMs are held
+       by their counted energy, and the clock trial is repeated on the base
+       before the limits are locked.
+     - Not run: sign-off ``--only power`` on scratch builds of the
+       candidates, one revision at a time, when the spin starts.
+   * - L14
+     - The idle clock network figure (4.98 mW) looked like the analysis's
+       combinational group, whose clock group is empty with no clock
+       defined; the grade final's premultiplier has 330 free-running flops,
+       not 265.
+     - low
+     - The figure is the script's own class of clock cells, and the plan
+       says so; the grade's count is given.
+     - ``summary.json`` of ``make power-states``.
