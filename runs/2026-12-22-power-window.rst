@@ -351,9 +351,58 @@ corner-turn SRAM on 24.9 to 25.1%. The other edges draw the energy of
 ``A_MEN`` taken as independent of ``A_WEN``. The corner-turn SRAMs hold
 ``A_WEN`` high for 45% and 55% of the time.
 
+SRAMs counted edge by edge. The analysis weighs each SRAM clock state by
+the product of the pins' shares, as if ``A_MEN``, ``A_WEN`` and ``A_REN``
+were independent, although the wrapper drives ``A_REN`` with the inverse of
+``A_WEN``. ``make sram-energy`` (``scripts/sram_energy.py``, commit
+b1c646d) counts each SRAM's rising edges by pin state in the RTL run's
+window, with ``tests/power/sram_probe.sv`` bound into every wrapper, and
+takes the kit's typical energy of each state::
+
+    sram-energy: feldspar_bf_eco1-final stream: all twelve 12.367 mW counted, 10.938 mW independent; with the change 11.904 mW counted (-0.463), 3.002 mW independent (-7.935)
+    sram-energy: feldspar_bf_164-final stream: all twelve 14.547 mW counted, 12.865 mW independent; with the change 14.002 mW counted (-0.545), 3.532 mW independent (-9.334)
+
+.. list-table:: SRAM clock edges, mW
+   :header-rows: 1
+
+   * - State
+     - 1.x counted
+     - 1.x weighted
+     - Grade counted
+     - Grade weighted
+     - Saving of ``A_REN`` and ``A_WEN`` on an access, counted (1.x, grade)
+   * - Streaming (window)
+     - 12.37
+     - 10.94
+     - 14.55
+     - 12.87
+     - 0.46, 0.55
+   * - Configuration
+     - 0.92
+     - 0.88
+     - 1.08
+     - 1.03
+     - 0.73, 0.86
+   * - Idle, enable clear
+     - 0.73
+     - 0.73
+     - 0.86
+     - 0.86
+     - 0.73, 0.86
+
+Sign-off's SRAM figure is therefore about 1.43 mW (1.x) and 1.68 mW
+(grade) low while streaming; the data and address pins' own power, which
+the count leaves out, is about 1.6 mW of sign-off's 12.52 mW. In the
+window each corner-turn SRAM is read on 11 to 14% and written on 11 to 14%
+of the edges. In the idle states the empty corner turn holds ``A_WEN`` high
+on its eight SRAMs. ``make check-sram-energy-bad`` gives the count a
+Liberty whose idle read state names another pin, which it refuses.
+
 Cells added in layout. The ECO 1 final has 5,946 repair buffers (3.42 mW),
-530 hold buffers (0.27 mW) and 145 slew buffers (0.24 mW); the grade final
-6,224 (4.24 mW), 717 (0.40 mW) and 137 (0.40 mW). The corner turn's read
+775 fanout buffers (0.83 mW), 530 hold buffers (0.27 mW) and 145 slew and
+74 capacitance buffers (0.27 mW), 4.79 mW in all; the grade final 6,224
+(4.24 mW), 575 (0.62 mW), 717 (0.40 mW) and 137 slew buffers (0.40 mW),
+5.66 mW in all. The corner turn's read
 merge is cheap in power: the 256 bank output flops' nets switch 0.05 mW in
 the ECO 1 final and 0.12 mW in the grade final.
 
