@@ -374,7 +374,11 @@ Both are in ``runs/2026-12-22-power-window.rst``. Releases up to 2.2 gave
 the average over the whole workload run (33 to 43 mW), two thirds of which
 is configuration; do not budget from those. Activity is zero-delay, so glitch
 power is not included; add your usual margin for it and for the slow and
-fast corners, which were not measured.
+fast corners, which were not measured. The analysis also weighs the SRAMs'
+pins as if they were independent, which puts their streaming power low:
+counted edge by edge (``make sram-energy``), the SRAMs draw 1.4 mW more in
+the 139.264 MHz layouts and 1.7 mW more in the grade, so budget 85.8,
+88.9, 105.8 and 109.9 mW while streaming.
 
 The block has no metal fill, and the kit's density rules were not run on
 it. Insert metal and active fill over the whole chip, the block's outline
