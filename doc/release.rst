@@ -1,3 +1,192 @@
+Release 2.3
+===========
+
+Release 2.3 hands over the same eight layouts as releases 2.1 and 2.2 and
+corrects their power figures. Every power figure up to 2.2 was the average
+over the whole ``workload`` run, two thirds of which is the host
+configuring the block with ``CTRL.enable`` clear. The power and IR checks
+of every configuration now take the run's steady state alone, from the
+``clk`` edge that takes the first beam of the first frame to the one that
+takes the last sample of the last frame (``power.from_ns`` and
+``power.to_ns``). No layout changed: the routed DEFs and the views are those
+of releases 1.1 and 2.1. The release commit is 0b4cbf6.
+
+Sign-off runs
+-------------
+
+``make signoff SIGNOFF_ARGS="--release -j 2"`` ran once in a clean clone of
+0b4cbf6 with an empty build folder and ended after 98 minutes with exit
+status 0 (``runs/2026-12-22-release-2.3.rst``). After the shared builds it
+checked the window of every configuration against its workload run (8 of 8
+equal), then ran the four 1.x runs side by side and the four grade and
+ECO 2 runs, beside the rebuild of release 2.0's grade views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Sign-off verdict
+     - Own checks
+   * - Base, final
+     - SIGNOFF PASS, 30 passed each
+     - 0 of 4 and 0 of 5 failed
+   * - Base ECO 1, final ECO 1
+     - SIGNOFF PASS, 31 passed each
+     - 0 of 4 and 0 of 5 failed
+   * - Grade base, grade final
+     - SIGNOFF PASS, 31 passed each
+     - 0 of 6 and 0 of 7 failed
+   * - ECO 2 base, ECO 2 final
+     - SIGNOFF PASS, 31 passed each; the reference proof EQUIVALENT in both
+     - 0 of 6 and 0 of 7 failed
+
+The run printed its checksum comparisons: the four 1.x builds equal release
+1.1 (48 of 48 files), the grade and ECO 2 builds equal release 2.1 (48 of
+48), and release 2.0's grade views rebuilt from 2546c45 equal release 2.0
+(24 of 24). The views of 2.3 are therefore those of 2.1 and 1.1. Every
+routed DEF equals the 2.2 release build's.
+
+No layout changed and the window changes only the power and IR checks, so
+the layouts had no new whole development run before this one. Their power
+and IR checks ran with the window first (``--only power,ir --record`` at
+47692bf), and gave the figures below to the last digit. CI passed on a
+clean clone of 6be7265 in 818 s, beside the release run.
+
+Targets and results
+-------------------
+
+All figures come from the release run. Throughput is 1,024 cycles per frame
+and DRC, LVS and antennas are clean in every layout. The power is the
+streaming power in the window, and the drop is taken at it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Setup, hold (ns)
+     - First-beam latency (cycles)
+     - Static IR drop, worst rail
+     - Streaming power, typical (mW)
+     - Mutants, all
+   * - Base, final (7.1806 ns)
+     - +0.323, +0.071; +0.441, +0.097
+     - 1,126; 1,126
+     - 0.160%; 0.214%
+     - 84.40; 87.51
+     - 30/30; 30/30
+   * - Base ECO 1, final ECO 1
+     - +0.322, +0.063; +0.441, +0.097
+     - 1,126; 1,126
+     - 0.160%; 0.214%
+     - 84.41; 87.53
+     - 30/30; 30/30
+   * - Grade base, grade final (6.1035 ns)
+     - +0.396, +0.043; +0.078, +0.060
+     - 1,132; 1,132
+     - 0.157%; 0.170%
+     - 104.08; 108.21
+     - 30/30; 29/30
+   * - ECO 2 base, ECO 2 final
+     - +0.396, +0.044; +0.078, +0.060
+     - 1,132; 1,132
+     - 0.157%; 0.170%
+     - 104.08; 108.21
+     - 30/30; 30/30
+
+Every control draw is 20 of 20. The synthesized cell counts are 2.2's.
+
+How the power was measured
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - 1.0 to 2.2: whole run
+     - 2.3: streaming, in the window
+     - Configuration
+     - Idle
+   * - Base, final
+     - 33.03, 34.07 mW (2.2; 33.07 and 34.12 mW in 1.0 and 1.1)
+     - 84.40, 87.51 mW
+     - 11.89, 12.05 mW
+     - 10.84, 10.93 mW
+   * - Base ECO 1, final ECO 1
+     - 33.04, 34.09 mW (1.1 and 2.2)
+     - 84.41, 87.53 mW
+     - 11.90, 12.06 mW
+     - 10.85, 10.95 mW
+   * - Grade base, grade final
+     - 41.29, 42.59 mW (2.1, 2.2; 40.23, 41.44 mW in 2.0)
+     - 104.08, 108.21 mW
+     - 15.85, 15.96 mW
+     - 14.58, 14.67 mW
+   * - ECO 2 base, ECO 2 final
+     - 41.30, 42.59 mW (2.1, 2.2)
+     - 104.08, 108.21 mW
+     - 15.85, 15.96 mW
+     - 14.59, 14.67 mW
+
+Releases 1.0 to 2.2 report sign-off's ``power_mw`` with no window: the
+activity of the whole run, from reset through the configuration and the
+ten frames to the last register reads, at the typical corner. Their static
+drop was taken at that power: 0.09% to 0.12% in 2.2. Release 2.3's figures
+are sign-off's ``power_mw`` in the window, about 9,110 ``clk`` cycles of
+full-rate streaming, and the drop at that power, 0.157% to 0.214%. The
+configuration and idle figures come from ``make power-states``, with the
+same analysis, and are not a sign-off figure. The 2.0 grade differs from
+2.1 by its layout, which gained spare cells in 2.1. The measurements are in
+``runs/2026-12-22-power-window.rst``.
+
+Changes since 2.2
+-----------------
+
+* Every configuration's ``[power]`` table holds the window: 186,346.130 to
+  251,777.470 ns at 7.1806 ns, and 160,935.012 to 216,524.140 ns at
+  6.1035 ns. ``scripts/power_window.py`` derives them from the bench's run
+  with a port probe bound beside the block, and ``make
+  check-power-window`` compares them with the run of the current sources.
+  ``make signoff`` and CI run that check; its bad case sees a window one
+  period late refused.
+* ``make power-states`` measures configuration, idle and streaming power of
+  each layout (``scripts/power_states.py``), and
+  ``scripts/power_breakdown.py`` splits the streaming power by group and
+  unit.
+* The integration notes give the supply budget per layout and state; the
+  README gives the streaming power.
+* The plan has the recovery plan for a low-power spin (doc/plan.rst, Power
+  on the streaming workload), reviewed afresh (doc/design_review.rst).
+
+Open items
+----------
+
+* Sign-off's power analysis weighs the SRAMs' pins as if they were
+  independent, which puts their streaming power 1.43 mW (139.264 MHz) and
+  1.68 mW (grade) below their count edge by edge. The count stands beside
+  it (``make sram-energy``), and the integration notes budget with it.
+* The configuration and idle figures are the project's, not sign-off's:
+  ``make power-states`` agrees with sign-off within 0.25% in the window,
+  and leaves 0.4% to 0.7% of the pins, the SRAMs' data outputs and the
+  registers they load, without activity.
+* Only the typical corner and the locked bench's workload were measured;
+  glitch power is left out.
+* The recovery plan's candidates are not built: the spin takes them, and
+  the review's items L7 to L9, L11 and L13 wait for its runs.
+* The grade final's survivor, the phase factor's ``product_valid`` without
+  reset, changes nothing at the ports and is listed, as in 2.0 to 2.2.
+* The final's chain noise at full precision is 5.93 dB below the input's,
+  0.07 dB short of the 6 dB budget (``model/README.rst``).
+* ``make check-views`` fails at the typical corner on the grade base and the
+  ECO 2 base: the timing model asks 11.6 ps more setup on ``haddr[2]``
+  than the block.
+* The view check compares neither minimum period nor slew limits.
+* Sign-off's ``rtl`` check rests part of its points on random cycles rather
+  than a proof.
+* The bench's known misses are listed in ``tb/README.rst``; the ECO 2
+  bench's limits and the grade's ports-only extra bench stand as in 2.2.
+* No metal fill and no density run; both are left to the chip.
+* The items for the next grade respin stand as in 2.2.
+
 Release 2.2
 ===========
 

@@ -48,3 +48,11 @@ run,revision,commit,stage,wns_ns,tns_ns,hold_ns,placement_overflow,route_overflo
 2026-12-21-release-2.2,164-final-eco2,0025d1a,sign-off,0.078,0.000,0.060,not recorded,not recorded,0 drc markers,961550
 2026-12-21-release-2.2,164-base-eco2,5ba555b,sign-off,0.396,0.000,0.044,not recorded,not recorded,0 drc markers,927663
 2026-12-21-release-2.2,164-final-eco2,5ba555b,sign-off,0.078,0.000,0.060,not recorded,not recorded,0 drc markers,961550
+2026-12-22-release-2.3,base,0b4cbf6,sign-off,0.323,0.000,0.071,not recorded,not recorded,0 drc markers,883700
+2026-12-22-release-2.3,final,0b4cbf6,sign-off,0.441,0.000,0.097,not recorded,not recorded,0 drc markers,920547
+2026-12-22-release-2.3,base-eco1,0b4cbf6,sign-off,0.322,0.000,0.063,not recorded,not recorded,0 drc markers,883832
+2026-12-22-release-2.3,final-eco1,0b4cbf6,sign-off,0.441,0.000,0.097,not recorded,not recorded,0 drc markers,920690
+2026-12-22-release-2.3,164-base,0b4cbf6,sign-off,0.396,0.000,0.043,not recorded,not recorded,0 drc markers,927663
+2026-12-22-release-2.3,164-final,0b4cbf6,sign-off,0.078,0.000,0.060,not recorded,not recorded,0 drc markers,961550
+2026-12-22-release-2.3,164-base-eco2,0b4cbf6,sign-off,0.396,0.000,0.044,not recorded,not recorded,0 drc markers,927663
+2026-12-22-release-2.3,164-final-eco2,0b4cbf6,sign-off,0.078,0.000,0.060,not recorded,not recorded,0 drc markers,961550
