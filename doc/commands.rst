@@ -104,8 +104,13 @@ Targets
    * - ``make power-states``
      - Each layout's power in configuration, idle with ``CTRL.enable`` clear,
        idle enabled with no frame, and streaming, in
-       ``build/power/states/NAME/`` (``check-power-states-bad`` leaves half
-       the nets out of the activity)
+       ``build/power/states/NAME/``, with the parasitics of the layout's
+       sign-off run (``POWER_SIGNOFF``, ``build/signoff`` unless given);
+       ``check-power-states-bad`` leaves half the nets out of the activity
+   * - ``make sram-energy``
+     - The SRAMs' clock-edge energy of the ECO 1 and grade layouts, counted
+       by pin state, beside the analysis's weighting, streaming, configuring
+       and idle (``check-sram-energy-bad`` is its bad-input case)
    * - ``make checks``
      - The project's own checks with their bad-input cases
    * - ``make synth-units``

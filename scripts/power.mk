@@ -33,8 +33,12 @@ check-power-window-bad: eco1-src grade-src
 	else echo "check-power-window-bad: PASS, the late window was refused"; fi
 
 # Power of each layout by state (configuration, idle with CTRL.enable clear, idle enabled with no frame,
-# streaming in the window), with sign-off's tool and corner and activity from the routed netlist's runs
-POWER_STATES = python3 scripts/power_states.py --sim "$(SIM_BUILD)" --threads $(THREADS) --jobs $(POWER_JOBS) --out $(POWER_OUT)
+# streaming in the window), with sign-off's tool, corner and extraction, and activity from the routed netlist's
+# runs; each layout's sign-off must have run first
+POWER_STATES = python3 scripts/power_states.py --sim "$(SIM_BUILD)" --threads $(THREADS) --jobs $(POWER_JOBS) --out $(POWER_OUT) \
+  --signoff-root $(POWER_SIGNOFF)
+# Sign-off's output folders, whose typical extraction each layout's power takes
+POWER_SIGNOFF ?= $(BUILD_ROOT)/signoff
 POWER_JOBS ?= 4
 .PHONY: power-states check-power-states-bad
 power-states: $(addprefix power-states-,$(subst :,.,$(POWER_LAYOUTS)))

@@ -2,8 +2,9 @@
 """Power of a routed layout by state: configuration, the two idle states and streaming.
 
 Sign-off measures the streaming power in the configuration's window. The other states are measured here
-with the same tool (OpenROAD's power analysis), the same typical corner and Liberty, the layout's own
-nominal extraction, and activity from the same source: a zero-delay simulation of the routed netlist.
+with the same tool (OpenROAD's power analysis), the same typical corner and Liberty, sign-off's own
+typical extraction of the layout (from its output folder), and activity from the same source: a
+zero-delay simulation of the routed netlist.
 
     config   the locked bench's workload run from the release of both resets to the write that sets
              CTRL.enable: the host writes the calibration table, the zones and the other registers
@@ -189,6 +190,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--limit", type=int, default=1800)
     parser.add_argument("--idle-cycles", type=int, default=4000)
+    parser.add_argument("--signoff-root", default="build/signoff",
+                        help="sign-off's output folders, whose typical extraction the layout's power takes")
     parser.add_argument("--def", dest="def_path", default="",
                         help="another layout of the configuration (a trial's stage); the default is files.def")
     parser.add_argument("--spef", default="", help="with --def: its parasitics; none estimates them from placement")
@@ -223,7 +226,10 @@ def main():
         def_path = top_config["files"]["def"].replace("$rev", args.rev)
         final_dir = os.path.dirname(def_path)
         netlist = os.path.join(final_dir, "feldspar_bf.v")
-        spef = os.path.join(final_dir, "feldspar_bf.spef")
+        # Sign-off's own typical extraction of the same layout
+        spef = os.path.join(args.signoff_root, name, "parasitics", "typ_1p20V_25C.spef")
+        if not os.path.isfile(spef):
+            fail(f"{spef} is missing: run the layout's sign-off first (or give --signoff-root)")
         label = name
     for path in [def_path, sdc] + [path for path in (netlist, spef) if path]:
         if not os.path.isfile(path):
