@@ -347,29 +347,30 @@ power is that of its free-running clock network and registers. Stop
      - Idle, enabled, no frame
    * - Base, ECO 1 base (7.1806 ns)
      - 84.4 mW
-     - 11.9 mW
+     - 11.8 mW
      - 10.8 mW
      - 10.8 mW
    * - Final, ECO 1 final (7.1806 ns)
      - 87.5 mW
-     - 12.1 mW
+     - 12.0 mW
      - 10.9 mW
      - 10.9 mW
    * - Grade base, ECO 2 base (6.1035 ns)
      - 104.1 mW
+     - 15.8 mW
+     - 14.5 mW
+     - 14.5 mW
+   * - Grade final, ECO 2 final (6.1035 ns)
+     - 108.2 mW
      - 15.9 mW
      - 14.6 mW
      - 14.6 mW
-   * - Grade final, ECO 2 final (6.1035 ns)
-     - 108.2 mW
-     - 16.0 mW
-     - 14.7 mW
-     - 14.7 mW
 
 The streaming figures are sign-off's, in the window from the first beam of
 the first frame to the last sample of the last frame of the locked bench's
 workload run. The other states come from ``make power-states``, which uses
-the same analysis and agrees with sign-off within 0.25% while streaming.
+the same analysis and extraction and reads within 0.5% of sign-off while
+streaming.
 Both are in ``runs/2026-12-22-power-window.rst``. Releases up to 2.2 gave
 the average over the whole workload run (33 to 43 mW), two thirds of which
 is configuration; do not budget from those. Activity is zero-delay, so glitch

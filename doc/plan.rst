@@ -1696,15 +1696,15 @@ with the configurations. The figures below are from
      - 104.08 mW
      - 108.21 mW
    * - Configuration
-     - 11.90 mW
-     - 12.06 mW
-     - 15.85 mW
-     - 15.96 mW
+     - 11.85 mW
+     - 12.01 mW
+     - 15.78 mW
+     - 15.89 mW
    * - Idle, ``CTRL.enable`` clear or set
-     - 10.85 mW
-     - 10.95 mW
-     - 14.58 mW
-     - 14.67 mW
+     - 10.80 mW
+     - 10.90 mW
+     - 14.52 mW
+     - 14.60 mW
 
 Power structure
 ~~~~~~~~~~~~~~~
@@ -1735,10 +1735,10 @@ because the output and twiddle stages take every edge. 900 flops are on
 free-running trees: the premultiplier's 265 (2.30 mW), the output stage's
 136 (1.03 mW), 129 of the AHB-Lite registers (0.60 mW, 82 of them on
 ``clk``), and about 100 in each transform; the grade final's premultiplier
-has 330. While idle, the clock network draws 4.98 mW (the script's own
+has 330. While idle, the clock network draws 4.93 mW (the script's own
 class of clock cells; its table of the analysis's groups shows no clock
 group, since no clock is defined) and the free-running flops 5.23 mW of the
-ECO 1 final's 10.95 mW.
+ECO 1 final's 10.90 mW.
 
 Candidates
 ~~~~~~~~~~
@@ -1844,8 +1844,8 @@ same way. No trial changes a released layout.
      - RTL
    * - Idle clock stop: a gate on each unit's tree root, shut while no
        frame is open and the pipeline has drained
-     - Idle: clock network 4.98 mW and free-running flops 5.23 mW
-     - None in the window; most of the 10.9 mW (1.x) and 14.7 mW (grade)
+     - Idle: clock network 4.93 mW and free-running flops 5.23 mW
+     - None in the window; most of the 10.9 mW (1.x) and 14.6 mW (grade)
        while idle
      - Clock tree built below the gates, ``test_enable`` on each gate for
        scan, and the AHB-Lite bridge's ``clk`` side on the free clock. The
@@ -1968,7 +1968,7 @@ figure also carries the layout noise of 0.4 to 1.0 mW, and the register
 file's is an estimate from its flops' power. The repair buffers could add
 up to 4.79 mW (5.66 mW in the grade final) more, unproven. Idle power is
 where the large saving lies: the idle clock stop with the datapath gates
-and the SRAM change would take most of the 10.9 mW (1.x) and 14.7 mW
+and the SRAM change would take most of the 10.9 mW (1.x) and 14.6 mW
 (grade) that the block now draws with no frame, but nothing in the window.
 
 Target of the low-power spin

@@ -109,23 +109,23 @@ How the power was measured
    * - Base, final
      - 33.03, 34.07 mW (2.2; 33.07 and 34.12 mW in 1.0 and 1.1)
      - 84.40, 87.51 mW
-     - 11.89, 12.05 mW
-     - 10.84, 10.93 mW
+     - 11.84, 12.00 mW
+     - 10.79, 10.89 mW
    * - Base ECO 1, final ECO 1
      - 33.04, 34.09 mW (1.1 and 2.2)
      - 84.41, 87.53 mW
-     - 11.90, 12.06 mW
-     - 10.85, 10.95 mW
+     - 11.85, 12.01 mW
+     - 10.80, 10.90 mW
    * - Grade base, grade final
      - 41.29, 42.59 mW (2.1, 2.2; 40.23, 41.44 mW in 2.0)
      - 104.08, 108.21 mW
-     - 15.85, 15.96 mW
-     - 14.58, 14.67 mW
+     - 15.78, 15.89 mW
+     - 14.52, 14.60 mW
    * - ECO 2 base, ECO 2 final
      - 41.30, 42.59 mW (2.1, 2.2)
      - 104.08, 108.21 mW
-     - 15.85, 15.96 mW
-     - 14.59, 14.67 mW
+     - 15.78, 15.89 mW
+     - 14.52, 14.60 mW
 
 Releases 1.0 to 2.2 report sign-off's ``power_mw`` with no window: the
 activity of the whole run, from reset through the configuration and the
@@ -165,7 +165,7 @@ Open items
   1.68 mW (grade) below their count edge by edge. The count stands beside
   it (``make sram-energy``), and the integration notes budget with it.
 * The configuration and idle figures are the project's, not sign-off's:
-  ``make power-states`` agrees with sign-off within 0.25% in the window,
+  ``make power-states`` reads within 0.5% of sign-off in the window,
   and leaves 0.4% to 0.7% of the pins, the SRAMs' data outputs and the
   registers they load, without activity.
 * Only the typical corner and the locked bench's workload were measured;

@@ -133,11 +133,12 @@ of the row transform (``clkbuf_leaf_8__00433_``).
 Power by state
 --------------
 
-``scripts/power_states.py`` (commit ae9fef1, ``make power-states``)
-measures the other states with sign-off's tool (OpenROAD's power
-analysis), the typical corner and Liberty, drivers and loads only and no
-clock, the layout's own nominal extraction, and activity from zero-delay
-runs of the routed netlist. A window's activity is the difference of two
+``scripts/power_states.py`` (commit 25c1f54, ``make power-states
+POWER_SIGNOFF=`` the release 2.3 run's sign-off folders) measures the other
+states with sign-off's tool (OpenROAD's power analysis), the typical corner
+and Liberty, drivers and loads only and no clock, sign-off's own typical
+extraction of each layout, and activity from zero-delay runs of the routed
+netlist. A window's activity is the difference of two
 traced runs stopped at its edges. ``config`` is the locked bench's
 workload run from the release of both resets to the write that sets
 ``CTRL.enable``. ``off`` and ``on`` come from ``tests/power/idle_tb.sv``,
@@ -155,65 +156,67 @@ window and shows how far the script agrees with it.
      - Streaming (script)
      - Streaming (sign-off)
    * - Base
-     - 11.89 mW
-     - 10.84 mW
-     - 10.84 mW
-     - 84.51 mW
+     - 11.84 mW
+     - 10.79 mW
+     - 10.79 mW
+     - 84.11 mW
      - 84.40 mW
    * - Final
-     - 12.05 mW
-     - 10.93 mW
-     - 10.93 mW
-     - 87.55 mW
+     - 12.00 mW
+     - 10.89 mW
+     - 10.89 mW
+     - 87.11 mW
      - 87.51 mW
    * - ECO 1 base
-     - 11.90 mW
-     - 10.85 mW
-     - 10.85 mW
-     - 84.52 mW
+     - 11.85 mW
+     - 10.80 mW
+     - 10.80 mW
+     - 84.12 mW
      - 84.41 mW
    * - ECO 1 final
-     - 12.06 mW
-     - 10.95 mW
-     - 10.95 mW
-     - 87.57 mW
+     - 12.01 mW
+     - 10.90 mW
+     - 10.90 mW
+     - 87.13 mW
      - 87.53 mW
    * - Grade base
-     - 15.85 mW
-     - 14.58 mW
-     - 14.58 mW
-     - 104.34 mW
+     - 15.78 mW
+     - 14.52 mW
+     - 14.52 mW
+     - 103.81 mW
      - 104.08 mW
    * - Grade final
-     - 15.96 mW
-     - 14.67 mW
-     - 14.67 mW
-     - 108.41 mW
+     - 15.89 mW
+     - 14.60 mW
+     - 14.60 mW
+     - 107.88 mW
      - 108.21 mW
    * - ECO 2 base
-     - 15.85 mW
-     - 14.59 mW
-     - 14.59 mW
-     - 104.34 mW
+     - 15.78 mW
+     - 14.52 mW
+     - 14.52 mW
+     - 103.82 mW
      - 104.08 mW
    * - ECO 2 final
-     - 15.96 mW
-     - 14.67 mW
-     - 14.67 mW
-     - 108.42 mW
+     - 15.89 mW
+     - 14.60 mW
+     - 14.60 mW
+     - 107.88 mW
      - 108.21 mW
 
-The script reads 0.05% to 0.25% above sign-off in the window. The two idle
+The script reads 0.25% to 0.46% below sign-off in the window, mostly
+because it leaves the SRAMs' data outputs and the registers they load
+without activity (below). The two idle
 states are equal to within 1 uW: setting ``CTRL.enable`` opens no clock gate
 and toggles nothing until a sample arrives. Idle power is the free-running
-clock: in the base's ``off`` state 4.87 mW in the clock network, 5.22 mW
+clock: in the base's ``off`` state 4.83 mW in the clock network, 5.22 mW
 of register internal power and 0.73 mW in the SRAMs (their clock pins and
 the read energy of an idle edge), with no logic switching.
 
 The three phases account for the old figure. In the base, the
-configuration's 11.89 mW over 178.0 us and the window's 84.40 mW over
-65.4 us give 2,117 and 5,522 nJ of the run's 8,672 nJ (33.03 mW over
-262.56 us). The remaining 1,033 nJ fall in the 19.1 us of reset, filling
+configuration's 11.84 mW over 178.0 us and the window's 84.40 mW over
+65.4 us give 2,108 and 5,522 nJ of the run's 8,672 nJ (33.03 mW over
+262.56 us). The remaining 1,042 nJ fall in the 19.1 us of reset, filling
 and draining around the two.
 
 Breakdown of the streaming power
@@ -429,8 +432,10 @@ What the activity rests on
   analysis does not take from a net's activity. Its threshold is 99%.
   ``make check-power-states-bad`` leaves every second net out of the
   activity, which the script refuses (97,900 of 194,258 pins unannotated).
-* The script uses the layout's nominal extraction from the flow, and
-  sign-off its own. Both agree within 0.25% in the window.
+* The script takes sign-off's own typical extraction of each layout. With
+  the flow's nominal extraction, which has 3.7% more wire capacitance in
+  the base (362.7 against 349.9 pF), it read 0.05% to 0.25% above sign-off
+  in the window (commit ae9fef1).
 * The idle bench writes no configuration, so the calibration table and the
   zones hold their reset or unknown contents; no idle cycle reads them.
 * No workload other than the locked bench's was measured in the window,
