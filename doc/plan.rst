@@ -1721,15 +1721,15 @@ What is left is the clock and the data that stream every cycle. In the ECO
 1 final sign-off's 87.53 mW split into 13.51 mW of clock network (15.4%),
 34.37 mW of register internal power (39.3%), 27.12 mW of combinational
 power with the registers' output nets (31.0%) and 12.52 mW in the SRAMs
-(14.3%). The analysis weighs each SRAM clock state by the product of the
-``A_MEN``, ``A_WEN`` and ``A_REN`` shares, as if they were independent,
-although ``A_REN`` is the inverse of ``A_WEN``. Counted edge by edge in the
-window (``scripts/sram_energy.py``), the SRAMs' clock edges draw 12.37 mW
-against the 10.94 mW that the weighting gives, so the SRAMs draw about
-1.43 mW more than sign-off's figure (grade 1.68 mW). The
-transforms draw 42.2 mW of it, the calibration stage 15.4 mW, the corner
-turn 12.0 mW (8.7 mW of it in the SRAMs), the premultiplier and the phase
-generator 6.8 and 6.2 mW. The clock gates pass 46% of the edges in the row
+(14.3%). The transforms draw 42.2 mW of it, the calibration stage
+15.4 mW, the corner turn 12.0 mW (8.7 mW of it in the SRAMs), the
+premultiplier and the phase generator 6.8 and 6.2 mW. The analysis weighs
+each SRAM clock state by the product of the ``A_MEN``, ``A_WEN`` and
+``A_REN`` shares, as if they were independent, although ``A_REN`` is the
+inverse of ``A_WEN``. Counted edge by edge in the window
+(``scripts/sram_energy.py``), the SRAMs' clock edges draw 12.37 mW against
+the 10.94 mW that the weighting gives, so the SRAMs draw about 1.43 mW more
+than sign-off's figure (grade 1.68 mW). The clock gates pass 46% of the edges in the row
 transform and 41% in the column transform, weighted by their registers,
 because the output and twiddle stages take every edge. 900 flops are on
 free-running trees: the premultiplier's 265 (2.30 mW), the output stage's
