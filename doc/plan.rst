@@ -1793,9 +1793,9 @@ same way. No trial changes a released layout.
        clock pin lags the registers by 0.157 ns where the flow wants a
        lead, the grade's largest register slew reaches 0.200 ns against the
        tree's 0.2 ns, and the grade's skew 173.8 ps against the tree's
-       0.15 ns. The clock buffers take 11,879 um² less area (1.x final). Every layout is
-       rebuilt from the clock tree and signed off again, and ECO 1 and ECO
-       2 need new plans on the new layouts
+       0.15 ns. The clock buffers take 11,879 um2 less area (1.x final).
+       Every layout is rebuilt from the clock tree and signed off again,
+       and ECO 1 and ECO 2 need new plans on the new layouts
      - Flow
    * - Register file's free-running flops on ``clk``: clock gates on the
        bridge's write strobe and on the frame events that update the
