@@ -26,9 +26,10 @@ bench). Before the branches, every configuration's power window is
 checked against its workload run, with the bad-input case. Each released revision runs sign-off of its sources and of its
 ECO 1 sources (lock, design and bench); their layouts are held by the
 release run. On a clean checkout it took 7 minutes 26 seconds (commit
-63ae99f, ``make ci THREADS=8``, with no other run on the machine), and
-13 minutes 38 seconds with the power window check (commit 6be7265,
-``.ci/run``, beside a release run).
+63ae99f, ``make ci THREADS=8``, with no other run on the machine). With
+the power window check it took 10 minutes 12 seconds (commit f61101e,
+``.ci/run``, alone) and 13 minutes 38 seconds beside a release run (commit
+6be7265).
 
 Targets
 -------

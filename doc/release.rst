@@ -50,7 +50,8 @@ No layout changed and the window changes only the power and IR checks, so
 the layouts had no new whole development run before this one. Their power
 and IR checks ran with the window first (``--only power,ir --record`` at
 47692bf), and gave the figures below to the last digit. CI passed on a
-clean clone of 6be7265 in 818 s, beside the release run.
+clean clone of 6be7265 in 818 s, beside the release run, and of f61101e in
+612 s alone.
 
 Targets and results
 -------------------
