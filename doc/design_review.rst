@@ -843,8 +843,10 @@ the RTL. That reader gave L5 to L14, which the section now takes.
      - The bound is on sign-off's power outside the SRAMs, the SRAMs are held
        by their counted energy, and the clock trial is repeated on the base
        before the limits are locked.
-     - Not run: sign-off ``--only power`` on scratch builds of the
-       candidates, one revision at a time, when the spin starts.
+     - The clock trial on the 1.x base, once (-4.30 mW at the clock tree
+       stage, runs/2026-12-22-power-window.rst). Not run: sign-off ``--only
+       power`` on scratch builds of the candidates, one revision at a time,
+       when the spin starts.
    * - L14
      - The idle clock network figure (4.98 mW) looked like the analysis's
        combinational group, whose clock group is empty with no clock

@@ -1782,16 +1782,18 @@ same way. No trial changes a released layout.
        root (trial t5)
      - Clock network, 13.51 mW (15.4%): 417 leaf ``buf_8`` that pass every
        edge draw 7.3 mW and 63 trunk ``buf_16`` 2.59 mW
-     - 3.2 ± 0.3, 3.3 ± 0.35; 4.5 ± 0.5, 4.6 ± 0.5 mW, the mean and half
-       range of two runs. The finals were trialled: 88.90 to 85.92 and
-       85.21 mW (1.x final) and 109.58 to 104.51 and 105.47 mW (grade
-       final) at the clock tree stage, nearly all of it clock network
-       (14.36 to 11.36 mW, 18.47 to 13.57 mW). The bases' figures are the
-       finals' scaled by their clock network power
+     - 4.3, 3.3 ± 0.35; 4.5 ± 0.5, 4.6 ± 0.5 mW: for the finals the mean
+       and half range of two runs, for the 1.x base one run, for the grade
+       base the grade final's scaled by its clock network power. At the
+       clock tree stage: 88.90 to 85.92 and 85.21 mW (1.x final), 85.65 to
+       81.34 mW (1.x base), 109.58 to 104.51 and 105.47 mW (grade final),
+       nearly all of it clock network (14.36 to 11.36 mW, 13.96 to
+       10.11 mW, 18.47 to 13.57 mW)
      - Setup and hold still met at the clock tree stage (1.x final +0.731
-       and +0.174 ns slow, grade final +0.144 and +0.192 ns). One 1.x SRAM
-       clock pin lags the registers by 0.157 ns where the flow wants a
-       lead, the grade's largest register slew reaches 0.200 ns against the
+       and +0.174 ns slow, 1.x base +0.470 and +0.131 ns against +0.618 and
+       +0.162 ns released, grade final +0.144 and +0.192 ns). SRAM clock
+       pins lag the registers by up to 0.157 ns (1.x final) and 0.199 ns
+       (1.x base) where the flow wants a lead, the grade's largest register slew reaches 0.200 ns against the
        tree's 0.2 ns, and the grade's skew 173.8 ps against the tree's
        0.15 ns. The clock buffers take 11,879 um2 less area (1.x final).
        Every layout is rebuilt from the clock tree and signed off again,
@@ -1866,8 +1868,9 @@ a change of the architecture.
 What each product can reach
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Trials at the clock tree stage of the released finals, each with one
-change to the flow and measured in the window with placement parasitics,
+Trials at the clock tree stage of the released finals (and of the 1.x base
+for t5), each with one change to the flow and measured in the window with
+placement parasitics,
 repeat exactly; the released build measured twice gives the same figures.
 The layout's own noise, seen by rerunning each trial with a small
 disturbance (the clock gates moved before the tree), is about 0.4 mW on the
@@ -1905,7 +1908,8 @@ disturbance (the clock gates moved before the tree), is about 0.4 mW on the
    * - t5: ``buf_4`` and ``buf_8``, root ``buf_8``
      - 85.92 mW (-2.99)
      - 11.36 mW
-     - Real: -3.69 mW in its rerun, -5.07 and -4.11 mW on the grade final
+     - Real: -3.69 mW in its rerun, -4.30 mW on the 1.x base (85.65 to
+       81.34 mW), -5.07 and -4.11 mW on the grade final
 
 The sink clustering was not trialled, since the library's fanout limit of
 8 caps it at its present 8. The flops' clock-pin energy is nearly flat with
@@ -1933,10 +1937,10 @@ buffers, which have no trial.
      - SRAM edges counted, released and reachable
    * - 139.264 MHz base (ECO 1 base)
      - 71.90 mW
-     - 3.2 ± 0.3
+     - 4.3 (one run)
      - 0.45
      - none
-     - about 68.3 mW (-5.1%)
+     - about 67.2 mW (-6.6%)
      - 12.37 to 11.90 mW
    * - 139.264 MHz final (ECO 1 final)
      - 75.01 mW
@@ -1961,7 +1965,7 @@ buffers, which have no trial.
      - 14.55 to 14.00 mW
 
 With the SRAMs counted by their edges, the 139.264 MHz product could fall
-by about 4.1 mW (base) and 4.2 mW (final) with these candidates, 4.9% and
+by about 5.2 mW (base) and 4.2 mW (final) with these candidates, 6.2% and
 4.8% of sign-off's figure, and the grade by about 6.3 and 6.4 mW; the read
 merge adds below 0.1 mW. The clock
 figure also carries the layout noise of 0.4 to 1.0 mW, and the register
@@ -1979,7 +1983,7 @@ will judge it. Sign-off's weighting of the SRAM pins would show the SRAM
 change as 7.94 mW, seventeen times its counted 0.46 mW, and would let
 ``power_mw`` meet a bound with no other work. The bound is therefore on
 sign-off's power outside the SRAMs, taken from the reachable figure less
-the clock trial's half range and the layout noise (0.7 mW): about 69.3 mW
+the clock trial's half range and the layout noise (0.7 mW): about 67.9 mW
 for the base and 72.3 mW for the final, against the released 71.90 and
 75.01 mW. The SRAMs are held by their counted energy, at most 11.9 mW in
 the window. Sign-off has no figure for the power outside the SRAMs, so the
@@ -1989,7 +1993,8 @@ difference and the counted SRAM energy. The two revisions differ by about
 3 mW, so one bound cannot serve both: the limits hold a ``power_mw`` bound
 per revision (the final's in the locked limits and the base's tighter one
 in a per-revision include, or one level per revision), decided when they
-are locked. The base's clock saving is scaled from the final's trials, so
-the spin repeats the clock trial on the base before the limits are locked.
+are locked. The base's clock saving rests on one run (-4.30 mW, against the
+final's -2.99 and -3.69 mW), so the spin runs it once more on the base
+before the limits are locked.
 The bound is judged in the window, never over the whole run, and idle
 power is reported beside it rather than counted into it.

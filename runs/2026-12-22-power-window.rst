@@ -440,3 +440,46 @@ What the activity rests on
   zones hold their reset or unknown contents; no idle cycle reads them.
 * No workload other than the locked bench's was measured in the window,
   and no corner other than the typical one.
+
+Clock buffer trial on the base
+------------------------------
+
+The recovery plan's clock candidate was first trialled on both finals
+(doc/plan.rst, What each product can reach). One run on the 1.x base
+followed, in a scratch worktree of commit f17b264 with a copy of the
+released base build: ``flow/settings.tcl`` with ``cts_buffers
+{sg13g2_buf_4 sg13g2_buf_8}`` and ``cts_root_buffer sg13g2_buf_8``, then
+``make cts REV=base THREADS=4``. The stages before the clock tree reran and
+wrote a placement identical to the released one. Both clock tree databases
+were measured in the window with placement parasitics (``power_states.py
+--states stream --def build/base/cts.def``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Power
+     - Clock network
+     - Register internal
+     - Combinational
+     - Setup, hold at the clock tree stage (slow)
+     - SRAM clock pins against the registers' mean (slow)
+   * - Released base
+     - 85.65 mW
+     - 13.96 mW
+     - 32.92 mW
+     - 26.29 mW
+     - +0.618, +0.162 ns
+     - -0.267 to +0.020 ns
+   * - ``buf_4`` and ``buf_8``, root ``buf_8``
+     - 81.34 mW (-4.30)
+     - 10.11 mW
+     - 32.77 mW
+     - 25.99 mW
+     - +0.470, +0.131 ns
+     - -0.327 to +0.199 ns
+
+Hold at the fast corner stays at +0.101 ns. The saving is larger than the
+final's (-2.99 and -3.69 mW) by more than the layout noise, and one SRAM
+clock pin now lags the registers by 0.199 ns where the flow wants a lead.
+Nothing was routed or signed off, and the trial lands nowhere.
