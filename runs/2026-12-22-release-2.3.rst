@@ -11,7 +11,7 @@ Run
 ``make signoff SIGNOFF_ARGS="--release -j 2"`` ran once in a clean clone of
 commit 0b4cbf6 with an empty build folder (``/var/cache/feldspar-rel23``
 behind ``build``), from 01:33 to 03:10, 5,867 s in all. Two threads a run
-instead of 2.2's three left room for a helper's scratch builds and the CI
+instead of 2.2's three left room for scratch builds of the clock trials and the CI
 run on the machine, so the run took 98 minutes against 2.2's 58.
 
 * 01:33 to 01:36: the shared builds, then the power window of every
