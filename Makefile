@@ -6,7 +6,8 @@ REV ?= base
 BUILD := build/$(REV)
 THREADS ?= 4
 ZONES ?= rtl
-RTL := $(sort $(wildcard rtl/*.sv))
+# The low-power spin synthesizes its patched copy of the 1.1 sources (lp/lp.mk), which exists only once made
+RTL = $(sort $(wildcard $(if $(filter lp,$(GRADE)),build/lp/src/rtl,rtl)/*.sv))
 
 # Macros that select the revision, from its design description
 REV_DESIGN := designs/$(REV).json
@@ -15,10 +16,11 @@ ifeq ($(wildcard $(REV_DESIGN)),)
 $(error no design description $(REV_DESIGN) for revision $(REV))
 endif
 
-# A speed grade, named by its revision (164-base, 164-final), brings its own constraints and flow settings
-GRADE := $(if $(filter 164-%,$(REV)),164)
-FUNC_SDC := constraints/func$(if $(GRADE),_$(GRADE)).sdc
-SHIFT_SDC := constraints/shift$(if $(GRADE),_$(GRADE)).sdc
+# A speed grade (164-base, 164-final) brings its own constraints and flow settings; the low-power spin (lp-base,
+# lp-final) brings its own flow settings and keeps the 1.x constraints. Both sit in the released slot with spare cells.
+GRADE := $(if $(filter 164-%,$(REV)),164,$(if $(filter lp-%,$(REV)),lp))
+FUNC_SDC := constraints/func$(if $(filter 164,$(GRADE)),_$(GRADE)).sdc
+SHIFT_SDC := constraints/shift$(if $(filter 164,$(GRADE)),_$(GRADE)).sdc
 GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)
 
 include tools/tools.mk
@@ -54,7 +56,7 @@ endef
 
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FUNC_SDC) $(GRADE_SETTINGS) tools/tools.mk tools/layout_hooks.tcl
 
-$(BUILD)/synth.stamp: $(RTL) tools/synth.tcl $(FUNC_SDC) FORCE
+$(BUILD)/synth.stamp: $(RTL) $(if $(filter lp,$(GRADE)),build/lp/src/patched.stamp) tools/synth.tcl $(FUNC_SDC) FORCE
 	$(call stage,$(RTL) tools/synth.tcl $(FUNC_SDC) tools/tools.mk <(echo $(ZONES) $(REV_DEFINES)),$(SYNTH_NETLIST),mkdir -p $(BUILD)/synth && $(SYNTH_RUN) $(BUILD)/synth $(THREADS) $(ZONES) flat $(RTL))
 	@$(SYNTH_SUMMARY) $(BUILD)/synth.log || true
 
@@ -162,9 +164,10 @@ SIGNOFF_ARGS ?=
 RELEASE_DIR := build/release
 RELEASE_JOBS ?= 4
 RELEASE_2_0 := 2546c45
-SIGNOFF_LAYOUTS := eco1-base eco1-final base final 164-base 164-final eco2-base eco2-final
+SIGNOFF_LAYOUTS := eco1-base eco1-final base final 164-base 164-final eco2-base eco2-final lp-base lp-final
 layout_goal = $(strip $(if $(filter eco1-%,$(1)),REV=$(1:eco1-%=%) signoff-eco1,\
-  $(if $(filter eco2-%,$(1)),REV=164-$(1:eco2-%=%) signoff-eco2,REV=$(1) signoff-revision)))
+  $(if $(filter eco2-%,$(1)),REV=164-$(1:eco2-%=%) signoff-eco2,\
+  $(if $(filter lp-%,$(1)),REV=$(1) signoff-lp,REV=$(1) signoff-revision))))
 
 # Run make goals side by side, each given as REV:target, and fail if any fails
 define side_by_side
@@ -202,8 +205,8 @@ signoff:
 
 signoff-builds:
 	$(call side_by_side,base:views final:views)
-	$(MAKE) --no-print-directory eco1-src grade-src eco2-src
-	$(call side_by_side,base:views-eco1 final:views-eco1 base:eco1-synth final:eco1-synth 164-base:views 164-final:views)
+	$(MAKE) --no-print-directory eco1-src grade-src eco2-src lp-src
+	$(call side_by_side,base:views-eco1 final:views-eco1 base:eco1-synth final:eco1-synth 164-base:views 164-final:views lp-base:views lp-final:views)
 	$(call side_by_side,164-base:views-eco2 164-final:views-eco2 164-base:eco2-reference 164-final:eco2-reference)
 
 signoff-layouts: $(addprefix signoff-layout-,$(SIGNOFF_LAYOUTS))
@@ -270,6 +273,9 @@ clean-flow:
 
 # ECO 1 on the released layouts
 include eco/eco1.mk
+
+# The low-power spin
+include lp/lp.mk
 
 # The 163.84 MHz grade
 include scripts/grade164.mk

@@ -5,9 +5,12 @@ proc pin_centre {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Whether the net hangs on the port's tree through buffers alone, with no clock gate between
+# Whether the net hangs on the port's tree through buffers alone, with no clock gate between, or on the settings' SRAM clock root
 proc on_port_tree {net port} {
   for {set depth 0} {$depth < 64} {incr depth} {
+    if {[info exists ::sram_clock_root] && [$net getName] eq $::sram_clock_root} {
+      return 1
+    }
     foreach bterm [$net getBTerms] {
       return [expr {[$bterm getName] eq $port}]
     }

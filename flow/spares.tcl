@@ -373,6 +373,103 @@ dict for {region box} [region_boxes $block $macro_master $halo_dbu] {
   }
 }
 
+# Gate the spare flops' clock, one gate for each region and clock, where the settings ask for it
+# The gate stands in a small island of its own nearest the middle of its flops' islands, with the tie-low cell on its
+# enable and a tie-high cell beside it for the metal-only change that opens it.
+set gates {}
+if {[info exists spare_clock_gate]} {
+  set gate_width 0
+  foreach part $spare_clock_gate {
+    set width 0
+    foreach {kind master_name} $part {
+      incr width [[$db findMaster $master_name] getWidth]
+    }
+    set gate_width [expr {max($gate_width, $width)}]
+  }
+  set gate_height [expr {[llength $spare_clock_gate] * $row_height}]
+  set groups {}
+  foreach row $table {
+    lassign $row name region domain x y zone
+    dict lappend groups [list $region $domain] $row
+  }
+  set region_box [region_boxes $block $macro_master $halo_dbu]
+  dict for {key members} $groups {
+    lassign $key region domain
+
+    # Find the middle of the group's islands and the band of the island nearest it
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach row $members {
+      set sum_x [expr {$sum_x + [lindex $row 3] * $dbu + $island_width / 2.0}]
+      set sum_y [expr {$sum_y + [lindex $row 4] * $dbu + $island_height / 2.0}]
+    }
+    set cx [expr {round($sum_x / [llength $members])}]
+    set cy [expr {round($sum_y / [llength $members])}]
+    set nearest ""
+    foreach row $members {
+      set ix [expr {round([lindex $row 3] * $dbu)}]
+      set iy [expr {round([lindex $row 4] * $dbu)}]
+      set distance [expr {abs($ix - $cx) + abs($iy - $cy)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $ix $iy]
+      }
+    }
+    lassign $nearest distance ix iy
+    set band ""
+    foreach candidate [region_bands $rows $row_ys [dict get $region_box $region] $keepouts] {
+      lassign $candidate bx0 by0 bx1 by1
+      if {$ix >= $bx0 && $ix < $bx1 && $iy >= $by0 && $iy < $by1} {
+        set band $candidate
+      }
+    }
+    if {$band eq ""} {
+      error "no band holds the spare island at ([expr {$ix / double($dbu)}], [expr {$iy / double($dbu)}]) in the $region region"
+    }
+    set reach [expr {round([dict get $spare_pitch $region] * $dbu)}]
+    set spot [island_place $rows $row_ys $row_height $gate_width $gate_height $band $cx $cy $obstacles $islands $reach]
+    if {$spot eq ""} {
+      set spot [island_place $rows $row_ys $row_height $gate_width $gate_height $band $ix $iy $obstacles $islands $reach]
+    }
+    if {$spot eq ""} {
+      error "no place for the spare clock gate of the $region region's $domain flops"
+    }
+    lassign $spot distance x y
+    lappend islands [list $x $y [expr {$x + $gate_width}] [expr {$y + $gate_height}]]
+
+    # Build the gate's island, then hang the group's flops on the gated clock
+    set name "spare_gate_${region}_$domain"
+    set made [build_island $block $db $name $x $y $row_height $spare_clock_gate $rows $domain $clock_nets $reset_nets $scan_enable_net]
+    set gated [odb::dbNet_create $block "gated_${name}_clk"]
+    $gated setSigType CLOCK
+    foreach inst $made {
+      set master_name [[$inst getMaster] getName]
+      if {[$inst findITerm GCLK] ne "NULL"} {
+        [$inst findITerm GCLK] connect $gated
+      }
+      if {[string match *tiehi* $master_name]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set net [$iterm getNet]
+            $iterm disconnect
+            odb::dbNet_destroy $net
+          }
+        }
+      }
+    }
+    set flops 0
+    foreach row $members {
+      set flop [$block findInst "[lindex $row 0]_flop"]
+      if {$flop eq "NULL"} {
+        error "no spare flop [lindex $row 0]_flop"
+      }
+      [$flop findITerm CLK] connect $gated
+      incr flops
+    }
+    lappend gates [list $name $region $domain [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $flops]
+    puts [format "Spare clock gate %s at (%.1f, %.1f) um: %d flops" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $flops]
+  }
+}
+
 # Keep the spare gates and ties out of repair, resizing and buffer removal; the flops stay open to the clock tree,
 # the reset buffering and the scan chains, which must reach them
 set area 0
@@ -406,5 +503,15 @@ foreach row $table {
   dict incr domains [lindex $row 2]
 }
 puts [format "Spare islands: %d (%s), %.0f um2 of cells" $number [join [lmap {k v} $domains {list $k $v}] ", "] [expr {$area / $dbu / $dbu}]]
+if {[llength $gates] > 0} {
+  set report [open $build_dir/spare_gates.tsv w]
+  puts $report "gate\tregion\tclock\tx_um\ty_um\tflops"
+  foreach row $gates {
+    lassign $row name region domain x y flops
+    puts $report [join [list $name $region $domain [format %.2f $x] [format %.2f $y] $flops] "\t"]
+  }
+  close $report
+  puts "Spare clock gates: [llength $gates]"
+}
 
 save_stage spares

@@ -23,6 +23,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spares", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--gated", action="store_true", help="every spare flop must take its clock through a gate held shut")
     args = parser.parse_args()
 
     library = read_liberty(args.liberty)
@@ -68,6 +69,23 @@ def main():
         pins = netlist.cell(name)[2]
         domain = island["clock"]
         found = {"CLK": root(pins["CLK"]), "RESET_B": root(pins["RESET_B"])}
+
+        # A gated flop: the gate's clock, its scan enable and its enable on a tie-low cell
+        gate = netlist.driver.get(found["CLK"])
+        gate_cell, gate_name, gate_pins = netlist.instances[gate[0]] if gate else ("port", "", {})
+        if gate_cell.startswith("sg13g2_slgcp_"):
+            if not gate_name.startswith("spare_gate_"):
+                faults += 1
+                print(f"spares: {name} is clocked through {gate_name}, not a spare clock gate")
+            if root(gate_pins["SCE"]) != "scan_en":
+                faults += 1
+                print(f"spares: {gate_name} SCE comes from {root(gate_pins['SCE'])}, not scan_en")
+            if not driver_cell(gate_pins["GATE"]).startswith("sg13g2_tielo"):
+                print(f"spares: {gate_name} GATE is on {gate_pins['GATE']} ({driver_cell(gate_pins['GATE'])}), opened by a change")
+            found["CLK"] = root(gate_pins["CLK"])
+        elif args.gated:
+            faults += 1
+            print(f"spares: {name} CLK comes from {found['CLK']} ({driver_cell(found['CLK'])}), not through a spare clock gate")
         for pin, net in expected[domain].items():
             if found[pin] != net:
                 faults += 1

@@ -11,7 +11,7 @@ CELL_VERILOG := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2
 SRAM_VERILOG := +define+FUNCTIONAL $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 CLOCK_GATE_MODEL := tb/models/sg13g2_slgcp_1.v
-CHECK_RTL := $(sort $(wildcard rtl/*.sv))
+CHECK_RTL = $(RTL)
 
 # The routed netlist once the flow writes it, the stitched one until then
 FINAL_NETLIST ?= $(firstword $(wildcard $(FINAL_DIR)/feldspar_bf.v) $(FLOW_DIR)/scan_stitch.v)
@@ -198,10 +198,11 @@ check-dropin:
 check-dropin-bad:
 	$(MAKE) --no-print-directory check-match-bad MATCH_BASE_DEF=$(DROPIN_RELEASED_DEF) MATCH_FINAL_DEF=$(DROPIN_DEF)
 
-# Spare flops of the grade: clock, reset, scan enable and chain place of each, from the routed netlist
+# Spare flops of the grade and the low-power spin: clock (through its shut gate in the spin), reset, scan enable and chain place of each, from the routed netlist
 SPARES_TSV ?= $(FLOW_DIR)/spares.tsv
 SPARES_NETLIST ?= $(FINAL_NETLIST)
-SPARES_RUN = python3 scripts/check_spares.py --liberty $(CELL_LIBERTY) --spares $(SPARES_TSV) --chains $(SCAN_CHAINS)
+SPARES_RUN = python3 scripts/check_spares.py --liberty $(CELL_LIBERTY) --spares $(SPARES_TSV) --chains $(SCAN_CHAINS) \
+  $(if $(filter lp,$(GRADE)),--gated)
 .PHONY: check-spares check-spares-bad
 check-spares:
 	@echo "spares: netlist $(SPARES_NETLIST), islands from $(SPARES_TSV)"

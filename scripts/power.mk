@@ -3,7 +3,8 @@
 POWER_OUT := $(BUILD_ROOT)/power
 # Each layout: its configuration and revision
 POWER_LAYOUTS := feldspar_bf:base feldspar_bf:final feldspar_bf_eco1:base feldspar_bf_eco1:final \
-  feldspar_bf_164:base feldspar_bf_164:final feldspar_bf_eco2:base feldspar_bf_eco2:final
+  feldspar_bf_164:base feldspar_bf_164:final feldspar_bf_eco2:base feldspar_bf_eco2:final \
+  feldspar_bf_lp:base feldspar_bf_lp:final
 POWER_WINDOW = python3 scripts/power_window.py --sim "$(SIM_BUILD)" --threads $(THREADS) --out $(POWER_OUT)/window
 # The bad input: the grade's configuration with to_ns one clk period late
 POWER_BAD := $(POWER_OUT)/window-bad/feldspar_bf_164.toml
@@ -11,13 +12,13 @@ POWER_BAD := $(POWER_OUT)/window-bad/feldspar_bf_164.toml
 .PHONY: power-window check-power-window check-power-window-bad
 
 # Derive the window of every layout from its workload run and print it
-power-window: eco1-src grade-src eco2-src
+power-window: eco1-src grade-src eco2-src lp-src
 	@for layout in $(POWER_LAYOUTS); do \
 	  $(POWER_WINDOW) signoff/$${layout%%:*}.toml --rev $${layout##*:} || exit 1; \
 	done
 
 # Every configuration's power.from_ns and power.to_ns must equal its run's window
-check-power-window: eco1-src grade-src eco2-src
+check-power-window: eco1-src grade-src eco2-src lp-src
 	@failed=0; for layout in $(POWER_LAYOUTS); do \
 	  $(POWER_WINDOW) signoff/$${layout%%:*}.toml --rev $${layout##*:} --check | grep -E "PASS|FAIL" || failed=$$((failed + 1)); \
 	done; \
@@ -53,7 +54,8 @@ check-power-states-bad: power-window
 	else echo "check-power-states-bad: PASS, the activity without half the nets was refused"; fi
 
 # SRAM clock-edge energy from counts of each edge's pin state, in each state, for the ECO 1 and grade layouts
-SRAM_LAYOUTS := feldspar_bf_eco1.base feldspar_bf_eco1.final feldspar_bf_164.base feldspar_bf_164.final
+SRAM_LAYOUTS := feldspar_bf_eco1.base feldspar_bf_eco1.final feldspar_bf_164.base feldspar_bf_164.final \
+  feldspar_bf_lp.base feldspar_bf_lp.final
 .PHONY: sram-energy
 sram-energy: power-window
 	@for layout in $(SRAM_LAYOUTS); do for state in stream config off; do \

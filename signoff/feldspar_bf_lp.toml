@@ -1,0 +1,36 @@
+# Feldspar-BF low-power spin sign-off configuration
+
+include = ["signoff/feldspar_bf_lp.limits.toml", "signoff/feldspar_bf_lp-$rev.limits.toml", "signoff/feldspar_bf.shared.toml"]
+name = "feldspar_bf_lp-$rev"
+design = "designs/lp-$rev.json"
+
+[vars]
+rev = "base"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Activity for power from the sustained workload run, in its steady state: from the clk edge that takes
+# the first beam of the first frame to the one that takes the last sample of the last frame, at the
+# 7.1806 ns period (9,113 clk cycles), where every unit works. scripts/power_window.py derives the pair
+# from the run of the spin's sources, and make check-power-window compares it with the run of the current sources
+[power]
+workload = "+test=workload +cases=build/eco1/src/tests/cases"
+from_ns = 186346.130
+to_ns = 251777.470
+
+[files]
+synth = "build/lp-$rev/synth/synth.v"
+def = "build/lp-$rev/final/feldspar_bf.def"
+gds = "build/lp-$rev/final/feldspar_bf.gds"
+
+# The slot of the released layout of the same revision
+[frozen]
+start = "build/$rev/final/feldspar_bf.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the spin drops into the released revision's slot, so the chip top changes nothing: the same ports, pin shapes and places, pin order and die outline"
