@@ -1978,23 +1978,239 @@ and the SRAM change would take most of the 10.9 mW (1.x) and 14.6 mW
 Target of the low-power spin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spin of the 139.264 MHz product sets its target in the measure that
-will judge it. Sign-off's weighting of the SRAM pins would show the SRAM
-change as 7.94 mW, seventeen times its counted 0.46 mW, and would let
-``power_mw`` meet a bound with no other work. The bound is therefore on
-sign-off's power outside the SRAMs, taken from the reachable figure less
-the clock trial's half range and the layout noise (0.7 mW): about 67.9 mW
-for the base and 72.3 mW for the final, against the released 71.90 and
-75.01 mW. The SRAMs are held by their counted energy, at most 11.9 mW in
-the window. Sign-off has no figure for the power outside the SRAMs, so the
-limits bound ``power_mw`` as measured on the spin's first signed-off
-layout with the SRAM change, and the project's own check bounds the
-difference and the counted SRAM energy. The two revisions differ by about
-3 mW, so one bound cannot serve both: the limits hold a ``power_mw`` bound
-per revision (the final's in the locked limits and the base's tighter one
-in a per-revision include, or one level per revision), decided when they
-are locked. The base's clock saving rests on one run (-4.30 mW, against the
-final's -2.99 and -3.69 mW), so the spin runs it once more on the base
-before the limits are locked.
-The bound is judged in the window, never over the whole run, and idle
-power is reported beside it rather than counted into it.
+The spin sets its target in the measure that will judge it. Sign-off's
+weighting of the SRAM pins would show the SRAM change as 7.94 mW,
+seventeen times its counted 0.46 mW, and would let ``power_mw`` meet a
+bound with no other work. The bound is therefore on sign-off's power
+outside the SRAMs, one per revision, with the SRAMs held by their counted
+energy. Section Low-power spin of the 139.264 MHz product gives the
+bounds and their derivation. The bound is judged in the window, never over
+the whole run, and idle power is bounded apart.
+
+Low-power spin of the 139.264 MHz product
+-----------------------------------------
+
+The spin is a lower-power part for the same slot and clock as the
+139.264 MHz product, in both revisions, with release 1.1's function. Its
+level is ``feldspar_bf_lp`` (runs ``feldspar_bf_lp-base`` and
+``feldspar_bf_lp-final``). Clocks, modes, ports, budgets, outline, cell
+ceiling, IR limit and layers are the 1.x ones. The ports, pin shapes, pin
+order and die outline are frozen against the released 1.x layout of the
+same revision, and the twelve SRAMs stand at their released places and
+orientations, so the chip top changes nothing.
+
+The spin's RTL is the released RTL with ECO 1 applied (``eco/eco1``) and
+the spin's own patch (``lp/rtl.patch``) on top, in a copy made by ``make
+lp-src`` under ``build/lp/src``. The released sources, netlists and
+layouts do not change. The locked 1.1 testbench runs unchanged on the
+spin's RTL and netlists, with its cases and workload.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Change
+     - Design
+     - Where
+   * - SRAM strobes
+     - ``A_WEN`` is ``enable & write`` and ``A_REN`` is ``enable & ~write``
+       in ``sram_256x32``, so an SRAM without an access has ``A_MEN``,
+       ``A_WEN`` and ``A_REN`` low and draws no read or write energy on
+       its clock edge
+     - RTL, one wrapper for all twelve
+   * - Clock tree buffers
+     - ``sg13g2_buf_4`` and ``sg13g2_buf_8`` with a ``sg13g2_buf_8`` root,
+       in place of ``buf_8``, ``buf_16`` and a ``buf_16`` root. The aims
+       stay: skew 0.15 ns, slew 0.2 ns, SRAM clock lead 0 to 0.4 ns
+     - ``flow/grade_lp.tcl``
+   * - Register file gates
+     - ``CTRL``, ``BIN_BASE`` and ``BIN_STEP`` take their clock through a
+       gate opened by the bridge's write strobe, ``FRAME_COUNT`` and
+       ``LAST_EXP`` through one opened by the frame-done event, and the
+       ``STATUS`` bits through one opened when a bit can change
+     - RTL, ``register_file``
+   * - Idle clock stop
+     - One gate, ``u_idle_gate``, on the datapath's clock trunk; its
+       output ``datapath_clk`` clocks every unit but the free-clock logic
+       listed below
+     - RTL (top and calibration input stage), tree in layout
+   * - Spare cells
+     - 96 islands as in the grade, placed by query in every region and in
+       the SRAM column. The spare flops of each region and clock take their
+       clock through one gate held shut by a tie-low cell
+     - ``flow/spares.tcl``, ``flow/grade_lp.tcl``
+   * - Repair buffers
+     - One trial at placement and the clock tree with the corner turn's
+       read merge in a region beside the SRAM column's output pins, taken
+       if setup and hold still hold
+     - Flow trial
+
+Idle clock stop
+~~~~~~~~~~~~~~~
+
+The free clock keeps the logic that must see the next frame or host access
+before the datapath wakes:
+
+* the sample pin capture, its skid buffer, ``smp_ready`` and the frame
+  opening (the frame state and the count of samples the open frame
+  expects);
+* the AHB-Lite bridge's ``clk`` side, the register file and the zone
+  table, which have their own gates;
+* the reset synchronizer and the gate's enable logic.
+
+Everything else is on ``datapath_clk``: the rest of the calibration input
+stage with its four SRAMs and its host access path, the phase generator,
+the premultiplier, both transforms, the corner turn with its eight SRAMs
+and the beam output stage. The premultiplier's and the output stage's
+free-running registers and each transform's output and twiddle stages are
+among them.
+
+The gate's enable is the OR of these terms, each from a register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Why the gate must be open
+   * - A captured transfer (``smp_valid & smp_ready`` at the last edge)
+     - The datapath takes the sample at the next edge
+   * - A frame open, or a sample waiting in the skid buffer
+     - Samples of the frame still come
+   * - Any unit busy (the terms of ``STATUS.busy``)
+     - The pipeline has not drained
+   * - ``beam_valid``
+     - A beam waits at the output for ``beam_ready``
+   * - A host access to the calibration table (``host_cal_request``)
+     - The access reads or writes a gated SRAM
+
+The captured ``smp_valid`` alone never opens the gate. With
+``CTRL.enable`` clear the front-end may hold ``smp_valid`` high with a
+sample waiting while ``smp_ready`` stays low, and a gate opened by it
+would stay open for good.
+
+The enable is a few gates deep from registers, so the gate passes the
+edge after the one that captures the first transfer. The datapath sees
+that sample at the same edge as in 1.1, and the wake-up costs no cycle:
+the first beam still follows its first sample within 1,200 cycles and a
+frame still takes 1,024 cycles. Every register behind the gate either
+holds when the enable is low (its valid bits are clear and its own gates
+are shut) or holds data that no later valid output reads, so the ports
+see exactly the 1.1 sequence. Assertions in the RTL check that no valid
+bit behind the gate is set while it is shut.
+
+For scan, the gate's ``test_enable`` is ``scan_en``, as for every other
+gate, so shift clocks every chain. In capture the gate follows its enable
+like the units' own gates.
+
+The tree is built below the gate. The tree builder treats the gate's
+output as a clock net of its own and balances it against the free-clock
+registers. The SRAM clock pins hang on the tree below ``datapath_clk``
+(``sram_clock_root`` in ``flow/grade_lp.tcl``) with the 1.x lead of 0 to
+0.4 ns. The gate is placed by the placer near the middle of its loads,
+and the insertion delay through it must stay within the specification's
+3.0 ns.
+
+Spare cells
+~~~~~~~~~~~
+
+The spin has the grade's 96 islands with the same mix and pitches (west
+180 um, SRAM column 120 um, east 190 um, bus zone 120 um with alternating
+``clk`` and ``hclk`` islands). In the grade the spare flops took every
+clock edge (0.70 mW). Here the flops of each region and clock hang on one
+``sg13g2_slgcp_1`` (``spare_gate_REGION_CLOCK``), placed in a small island
+of its own nearest the middle of its flops' islands. Its ``GATE`` pin is
+on a tie-low cell beside it, and a tie-high cell stands next to it. A
+metal-only change that uses a spare flop moves ``GATE`` from the tie-low
+to the tie-high cell, and must then time the gated tree. The gate's
+``SCE`` is ``scan_en``, so scan shift runs through the spare flops. The
+tree builder buffers each gated net like any other, and those buffers do
+not toggle while the gate is shut. ``scripts/check_spares.py --gated``
+checks each spare flop's gate, its clock, scan enable and tie.
+
+Repair buffers
+~~~~~~~~~~~~~~
+
+Of the ECO 1 final's 4.79 mW of repair buffers, the rebuffers (3.42 mW)
+are the largest share. The trial places the corner turn's read merge in a
+region beside the SRAM column's output pins before global placement, so
+that the long merge nets need fewer rebuffers, and compares power, setup
+and hold at the clock tree stage with the spin's layout without it. It is
+taken only if setup and hold hold at both corners.
+
+Idle power
+~~~~~~~~~~
+
+While idle the released layouts draw 10.80 mW (base) and 10.90 mW
+(final): 4.9 mW in the clock network, 5.2 mW in the free-running flops,
+0.73 mW in the SRAMs' clock edges and the rest in logic and leakage. With
+the gate shut only the free-clock logic takes edges. The estimate per
+state follows from the flops left on the free clock (about 150, at
+0.011 pJ an edge) and the part of the tree that feeds them and the gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Released (ECO 1 base, final)
+     - Spin, estimate
+   * - ``CTRL.enable`` clear
+     - 10.80, 10.90 mW
+     - below 1 mW
+   * - ``CTRL.enable`` clear, a sample held at the port
+     - not measured
+     - below 1 mW (the held pins do not toggle)
+   * - Enabled, no frame
+     - 10.80, 10.90 mW
+     - below 1 mW
+   * - Configuration
+     - 11.85, 12.01 mW
+     - about 1 to 2 mW (the gate opens only for calibration accesses)
+
+Targets
+~~~~~~~
+
+The streaming bound is on sign-off's power outside the SRAMs
+(``power_mw - macro_power_mw``) in the window, because the analysis
+weighs the SRAM clock states as if ``A_MEN``, ``A_WEN`` and ``A_REN`` were
+independent and would read the SRAM change as 7.9 mW instead of the
+0.46 mW counted edge by edge. Each revision's bound is the reachable
+figure plus the clock trial's half range and 0.7 mW of layout noise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Released (ECO 1)
+     - Clock buffers
+     - Register file
+     - Reachable
+     - Half range, noise
+     - Bound
+   * - Base
+     - 71.90 mW
+     - -4.30 mW
+     - -0.45 mW
+     - 67.15 mW
+     - +0.35, +0.7 mW
+     - 68.2 mW
+   * - Final
+     - 75.01 mW
+     - -3.30 mW
+     - -0.45 mW
+     - 71.26 mW
+     - +0.35, +0.7 mW
+     - 72.3 mW
+
+The base has one clock trial, so it takes the final's half range. The
+SRAMs are held by their clock-edge energy counted in the window (``make
+sram-energy``) at most 11.95 mW, against 12.37 mW released and 11.904 mW
+expected with the SRAM strobes. The streaming power given to the top is
+``power_mw`` plus the counted less the weighted SRAM clock-edge energy, and
+the IR check takes that difference through ``[power] macro_mw``. Idle
+power is at most 3.0 mW in each of the three idle states, measured by
+``make power-states`` with sign-off's extraction, and the configuration
+phase is reported beside it. Every 1.x target holds at both corners with
+OCV, with the clock insertion delay at most 3.0 ns through the new gates.
