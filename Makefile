@@ -274,8 +274,9 @@ clean-flow:
 # ECO 1 on the released layouts
 include eco/eco1.mk
 
-# The low-power spin
+# The low-power spin and its own bench
 include lp/lp.mk
+include tests/lp/lp.mk
 
 # The 163.84 MHz grade
 include scripts/grade164.mk

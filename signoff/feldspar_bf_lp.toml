@@ -34,3 +34,14 @@ gds = "build/lp-$rev/final/feldspar_bf.gds"
 start = "build/$rev/final/feldspar_bf.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the spin drops into the released revision's slot, so the chip top changes nothing: the same ports, pin shapes and places, pin order and die outline"
+
+# The spin's own bench in its ports-only form: frames in the first cycle after the idle gate shuts, a sample held
+# while disabled, each reset alone while stopped, waited reads, table writes while stopped and back-pressure while
+# the pipeline drains
+[[extra_bench]]
+top = "lp_tb"
+files = ["tests/lp/lp_tb.sv"]
+inc = ["tests/lp"]
+defines = ["LP_REVISION_$rev"]
+timescale = "1ns/1ps"
+plusargs = ["+test=shut_frame", "+test=held_sample", "+test=reset_stopped", "+test=waited_read", "+test=stopped_writes", "+test=drain_backpressure"]
