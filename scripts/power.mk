@@ -73,3 +73,21 @@ check-sram-energy-bad: power-window
 	  --liberty $(POWER_OUT)/sram-bad/sram.lib; then \
 	  echo "check-sram-energy-bad: FAIL, a Liberty without an edge state was accepted"; exit 1; \
 	else echo "check-sram-energy-bad: PASS, the Liberty without an edge state was refused"; fi
+
+# Idle power of the low-power spin: each idle state at most the specification's 3.0 mW, with the configuration
+# phase beside it
+IDLE_LIMIT_MW := 3.0
+IDLE_STATES := config,off,held,on
+.PHONY: check-idle-power check-idle-power-bad
+check-idle-power: power-window
+	@for rev in base final; do \
+	  $(POWER_STATES) signoff/feldspar_bf_lp.toml --rev $$rev --states $(IDLE_STATES) --idle-limit-mw $(IDLE_LIMIT_MW) \
+	    | grep -E "power-states: .*(idle|config|FAIL)" || exit 1; \
+	done
+
+# The same limit must refuse the released ECO 1 base, whose clocks run while idle
+check-idle-power-bad: power-window
+	@if $(POWER_STATES) signoff/feldspar_bf_eco1.toml --rev base --states off --idle-limit-mw $(IDLE_LIMIT_MW) --name idle-bad \
+	  | grep -E "idle|FAIL"; then \
+	  echo "check-idle-power-bad: FAIL, the released layout's idle power passed the limit"; exit 1; \
+	else echo "check-idle-power-bad: PASS, the released layout's idle power was refused"; fi

@@ -9,6 +9,7 @@ zero-delay simulation of the routed netlist.
     config   the locked bench's workload run from the release of both resets to the write that sets
              CTRL.enable: the host writes the calibration table, the zones and the other registers
     off      tests/power/idle_tb.sv: out of reset, CTRL.enable clear, no host access, no sample
+    held     tests/power/idle_tb.sv: CTRL.enable clear, a sample held at the port with smp_valid high
     on       tests/power/idle_tb.sv: CTRL.enable set, no sample
     stream   the locked bench's workload run in the configuration's power window, which sign-off also
              measures; the two figures show how far this script agrees with sign-off
@@ -17,7 +18,8 @@ A state's activity is the difference of two runs stopped at the window's two edg
 deterministic), each traced from time 0 into a SAIF file. The windows come from scripts/power_window.py's
 figures; the idle bench prints its own.
 
-    power_states.py CONFIG --rev REV --sim CMD --out DIR [--states config,off,on,stream] [--jobs N]
+    power_states.py CONFIG --rev REV --sim CMD --out DIR [--states config,off,held,on,stream] [--jobs N]
+                    [--idle-limit-mw MW]
 
 Output in DIR/states/NAME: STATE.groups.tsv, STATE.instances.tsv (scripts/power_states.tcl) and
 summary.json. A step that cannot run fails: a missing file, a failed build or run, a run that stops
@@ -36,7 +38,7 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import power_window  # noqa: E402
 
-STATES = ["config", "off", "on", "stream"]
+STATES = ["config", "off", "held", "on", "stream"]
 DROP_NETS = 0
 NET_LINE = re.compile(r"^\s*\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\) \(TB (\d+)\) \(TC (\d+)\)\)\s*$")
 IDLE_BENCH = "tests/power/idle_tb.sv"
@@ -190,12 +192,14 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--limit", type=int, default=1800)
     parser.add_argument("--idle-cycles", type=int, default=4000)
+    parser.add_argument("--idle-limit-mw", type=float,
+                        help="fail unless each idle state measured (off, held, on) draws at most this much")
     parser.add_argument("--signoff-root", default="build/signoff",
                         help="sign-off's output folders, whose typical extraction the layout's power takes")
     parser.add_argument("--def", dest="def_path", default="",
                         help="another layout of the configuration (a trial's stage); the default is files.def")
     parser.add_argument("--spef", default="", help="with --def: its parasitics; none estimates them from placement")
-    parser.add_argument("--name", default="", help="with --def: the output folder's name")
+    parser.add_argument("--name", default="", help="the output folder's name, in place of the layout's")
     parser.add_argument("--drop-nets", type=int, default=0,
                         help="a bad input for the check's own test: leave every Nth net out of the activity")
     args = parser.parse_args()
@@ -230,7 +234,7 @@ def main():
         spef = os.path.join(args.signoff_root, name, "parasitics", "typ_1p20V_25C.spef")
         if not os.path.isfile(spef):
             fail(f"{spef} is missing: run the layout's sign-off first (or give --signoff-root)")
-        label = name
+        label = args.name or name
     for path in [def_path, sdc] + [path for path in (netlist, spef) if path]:
         if not os.path.isfile(path):
             fail(f"{path} is missing")
@@ -275,7 +279,7 @@ def main():
         for state in ("config", "stream"):
             if state in states:
                 jobs.append((state, workload, plusargs, edges[state]))
-    if "off" in states or "on" in states:
+    if "off" in states or "held" in states or "on" in states:
         idle = build(args.sim, "idle_tb", common + [IDLE_BENCH] + TRACE, defines, [],
                      os.path.join(out_dir, "obj_idle"), args.threads)
         plusargs = [f"+period_ns={period}", f"+idle_cycles={args.idle_cycles}"]
@@ -290,7 +294,7 @@ def main():
             match = re.fullmatch(r"MARK (\w+) ([0-9.]+)", line)
             if match:
                 marks[match.group(1)] = float(match.group(2))
-        for state in ("off", "on"):
+        for state in ("off", "held", "on"):
             if state in states:
                 if f"{state}_start_ns" not in marks or f"{state}_end_ns" not in marks:
                     fail(f"the idle bench printed no edges of the {state} state")
@@ -316,7 +320,7 @@ def main():
                "netlist": netlist, "spef": spef, "sdc": sdc, "states": {}}
     pairs = []
     for state, binary, plusargs, (first, second) in jobs:
-        scope = "idle_tb/dut" if state in ("off", "on") else f"{bench['top']}/dut"
+        scope = "idle_tb/dut" if state in ("off", "held", "on") else f"{bench['top']}/dut"
         saif = os.path.join(out_dir, f"{state}.saif")
         table = os.path.join(out_dir, f"{state}.activity.tsv")
         duration_ns, toggles, nets = window_saif(runs[(state, "start")], runs[(state, "end")], scope, saif, table)
@@ -405,6 +409,17 @@ def main():
                   f"{plan['clock_network']:.3f}, register internal {plan['register_internal']:.3f}, combinational "
                   f"{plan['combinational']:.3f}, SRAMs {plan['sram']:.3f}, leakage {plan['leakage']:.3f} mW; "
                   f"{values['pins'] - values['pins_unannotated']} of {values['pins']} pins annotated")
+    if args.idle_limit_mw is not None:
+        idle = [state for state in ("off", "held", "on") if state in summary["states"]]
+        if not idle:
+            fail("an idle limit was given, but no idle state was measured")
+        over = [state for state in idle if summary["states"][state]["power_mw"] > args.idle_limit_mw]
+        for state in idle:
+            verdict = "FAIL" if state in over else "PASS"
+            print(f"power-states: {label}: idle {state} {summary['states'][state]['power_mw']:.3f} mW against "
+                  f"{args.idle_limit_mw:.3f} mW: {verdict}")
+        if over:
+            fail(f"{label}: {', '.join(over)} above the idle limit of {args.idle_limit_mw:.3f} mW")
     print(f"power-states: {label}: done in {time.time() - start:.0f} s")
 
 

@@ -1,7 +1,8 @@
 // Feldspar-BF idle power bench
 //
-// Holds the block in its two idle states, for the project's own power runs (scripts/power_states.py):
+// Holds the block in its three idle states, for the project's own power runs (scripts/power_states.py):
 //   off   out of reset, CTRL.enable clear, no host access, no sample offered
+//   held  CTRL.enable still clear, a sample held at the port with smp_valid high, which must not be taken
 //   on    CTRL.enable set by one AHB write (read back as 1), no sample offered
 // In both, beam_ready is high, scan_en and test_mode are low, and both clocks run: clk at +period_ns
 // (7.1806 ns unless given) and hclk at 20 ns. Each state lasts +idle_cycles clk cycles (4,000 unless
@@ -158,6 +159,8 @@ module idle_tb;
       @(posedge clk);
       if (smp_ready === 1'bx || beam_valid !== 1'b0)
         fail($sformatf("%s: beam_valid %b, smp_ready %b in an idle cycle", name, beam_valid, smp_ready));
+      if (smp_valid && smp_ready)
+        fail($sformatf("%s: a sample was taken with CTRL.enable clear", name));
     end
     mark({name, "_end_ns"});
   endtask
@@ -200,6 +203,23 @@ module idle_tb;
     ahb_access(1'b0, ADDR_CTRL, 32'd0, data, response);
     if (response !== 1'b0 || data !== 32'd0)
       fail($sformatf("CTRL reads 0x%08h with response %b in the off state", data, response));
+
+    // Held: enable clear, a frame's first sample waiting at the port
+    @(posedge clk);
+    #1;
+    smp_valid = 1'b1;
+    smp_first = 1'b1;
+    smp_i = 12'h5a5;
+    smp_q = 12'ha5a;
+    smp_bin = 8'd3;
+    smp_zone = 7'd5;
+    hold("held");
+    if (smp_ready !== 1'b0)
+      fail("smp_ready rose with CTRL.enable clear");
+    @(posedge clk);
+    #1;
+    smp_valid = 1'b0;
+    smp_first = 1'b0;
 
     // On: enabled, no frame
     ahb_access(1'b1, ADDR_CTRL, 32'd1, data, response);
