@@ -2083,8 +2083,16 @@ The gate's enable is the OR of these terms, each from a register:
      - The pipeline has not drained
    * - ``beam_valid``
      - A beam waits at the output for ``beam_ready``
-   * - A host access to the calibration table (``host_cal_request``)
-     - The access reads or writes a gated SRAM
+   * - ``frame_done``
+     - The one-cycle event that the register file counts must fall again
+       before the gate shuts
+   * - A calibration access in flight (``host_cal_request``, the pending
+       access, its capture strobes and ``host_cal_done``)
+     - The access reads or writes a gated SRAM, and its done pulse must
+       fall again before the gate shuts
+   * - Reset of the ``clk`` domain
+     - The registers behind the gate take their reset values at clock
+       edges in every simulator
 
 The captured ``smp_valid`` alone never opens the gate. With
 ``CTRL.enable`` clear the front-end may hold ``smp_valid`` high with a
@@ -2095,11 +2103,15 @@ The enable is a few gates deep from registers, so the gate passes the
 edge after the one that captures the first transfer. The datapath sees
 that sample at the same edge as in 1.1, and the wake-up costs no cycle:
 the first beam still follows its first sample within 1,200 cycles and a
-frame still takes 1,024 cycles. Every register behind the gate either
-holds when the enable is low (its valid bits are clear and its own gates
-are shut) or holds data that no later valid output reads, so the ports
-see exactly the 1.1 sequence. Assertions in the RTL check that no valid
-bit behind the gate is set while it is shut.
+frame still takes 1,024 cycles. With the enable low, every register
+behind the gate would hold in 1.1 too: its valid bits are clear, its own
+gates are shut and its counters wait for a valid. The only registers
+behind the gate that free-clock logic reads and that change without a
+valid are the pulses ``frame_done`` and ``host_cal_done``, and both are
+terms of the enable, so the gate stays open until they fall. The ports
+therefore see exactly the 1.1 sequence. Assertions in the RTL check that
+the enable is high after every transfer and during every calibration
+access, and the invariants that the argument uses.
 
 For scan, the gate's ``test_enable`` is ``scan_en``, as for every other
 gate, so shift clocks every chain. In capture the gate follows its enable
@@ -2107,11 +2119,15 @@ like the units' own gates.
 
 The tree is built below the gate. The tree builder treats the gate's
 output as a clock net of its own and balances it against the free-clock
-registers. The SRAM clock pins hang on the tree below ``datapath_clk``
-(``sram_clock_root`` in ``flow/grade_lp.tcl``) with the 1.x lead of 0 to
-0.4 ns. The gate is placed by the placer near the middle of its loads,
-and the insertion delay through it must stay within the specification's
-3.0 ns.
+registers. The flow hangs each SRAM clock pin on a net of the tree below
+the gate (``sram_clock_root`` in ``flow/grade_lp.tcl``) whose arrival
+leads the registers' mean by 0 to 0.4 ns, or on a new buffer fed from an
+earlier net of that tree, as in 1.x. The smaller buffers left one SRAM
+pin 0.199 ns late in the base's clock trial, so the lead is printed at the
+clock tree stage and bounded after routing by ``make
+check-clock-latency``. The gate is placed by the placer near the middle of
+its loads, and the insertion delay through it must stay within the
+specification's 3.0 ns.
 
 Spare cells
 ~~~~~~~~~~~
@@ -2119,36 +2135,52 @@ Spare cells
 The spin has the grade's 96 islands with the same mix and pitches (west
 180 um, SRAM column 120 um, east 190 um, bus zone 120 um with alternating
 ``clk`` and ``hclk`` islands). In the grade the spare flops took every
-clock edge (0.70 mW). Here the flops of each region and clock hang on one
-``sg13g2_slgcp_1`` (``spare_gate_REGION_CLOCK``), placed in a small island
-of its own nearest the middle of its flops' islands. Its ``GATE`` pin is
+clock edge (0.70 mW). Here the flops of each region, zone and clock hang
+on one ``sg13g2_slgcp_1`` (``spare_gate_REGION_CLOCK``, in the bus zone
+``spare_gate_REGION_bus_CLOCK``), placed in a small island of its own
+nearest the middle of its flops' islands. Outside the bus zone the ``clk``
+islands serve the datapath, so their gates hang on the tree below the idle
+gate and stop with it, and a flop that a later change adds there keeps the
+datapath's clocking. In the bus zone the islands serve the register side,
+so their gates stay on the free ``clk`` and on ``hclk``, and a register
+that a change adds there sees a host write while the datapath is
+stopped. Opening one gate starts every spare flop of its group. Its ``GATE`` pin is
 on a tie-low cell beside it, and a tie-high cell stands next to it. A
 metal-only change that uses a spare flop moves ``GATE`` from the tie-low
 to the tie-high cell, and must then time the gated tree. The gate's
 ``SCE`` is ``scan_en``, so scan shift runs through the spare flops. The
 tree builder buffers each gated net like any other, and those buffers do
 not toggle while the gate is shut. ``scripts/check_spares.py --gated``
-checks each spare flop's gate, its clock, scan enable and tie.
+checks each spare flop's gate, its branch, clock, scan enable and tie.
 
 Repair buffers
 ~~~~~~~~~~~~~~
 
 Of the ECO 1 final's 4.79 mW of repair buffers, the rebuffers (3.42 mW)
-are the largest share. The trial places the corner turn's read merge in a
-region beside the SRAM column's output pins before global placement, so
-that the long merge nets need fewer rebuffers, and compares power, setup
-and hold at the clock tree stage with the spin's layout without it. It is
-taken only if setup and hold hold at both corners.
+are the largest share. A buffer's power follows the activity of its net,
+and the corner turn's 256 bank output nets switch only about 0.05 mW, so
+moving the read merge alone can save about 0.1 mW, inside the layout
+noise. The spin's repair buffers are therefore first ranked by their own
+power and by the unit of the net they sit on, from sign-off's
+per-instance power. The trial then places the corner turn's read merge in
+a region beside the SRAM column's output pins before global placement,
+and any group that the ranking shows to carry more, and compares power,
+setup and hold at the clock tree stage with the spin's layout without it.
+It is taken only if setup and hold hold at both corners.
 
 Idle power
 ~~~~~~~~~~
 
-While idle the released layouts draw 10.80 mW (base) and 10.90 mW
-(final): 4.9 mW in the clock network, 5.2 mW in the free-running flops,
-0.73 mW in the SRAMs' clock edges and the rest in logic and leakage. With
-the gate shut only the free-clock logic takes edges. The estimate per
-state follows from the flops left on the free clock (about 150, at
-0.011 pJ an edge) and the part of the tree that feeds them and the gates.
+While idle the released ECO 1 final draws 10.90 mW: 4.83 mW in the clock
+network, 5.22 mW of register internal power in about 900 free-running
+flops (0.042 pJ a cycle each, both clock edges), 0.73 mW in the SRAMs'
+clock edges and the rest in logic and leakage. With the gate shut only the
+free-clock logic takes edges: about 150 flops on ``clk`` (0.9 mW at the
+same rate), the slave's 47 flops on ``hclk`` (about 0.1 mW), about 45
+clock gate pins on the free tree, and the tree that feeds them and the
+bus-zone spare gates. In the configuration phase the gate opens for about
+22 ``clk`` cycles of each calibration access, so the datapath's running
+clock (7 to 9 mW) is on for about 15% of the time.
 
 .. list-table::
    :header-rows: 1
@@ -2158,16 +2190,16 @@ state follows from the flops left on the free clock (about 150, at
      - Spin, estimate
    * - ``CTRL.enable`` clear
      - 10.80, 10.90 mW
-     - below 1 mW
+     - about 1.1 mW
    * - ``CTRL.enable`` clear, a sample held at the port
      - not measured
-     - below 1 mW (the held pins do not toggle)
+     - about 1.1 mW (the held pins do not toggle)
    * - Enabled, no frame
      - 10.80, 10.90 mW
-     - below 1 mW
+     - about 1.1 mW
    * - Configuration
      - 11.85, 12.01 mW
-     - about 1 to 2 mW (the gate opens only for calibration accesses)
+     - about 2.3 to 2.6 mW
 
 Targets
 ~~~~~~~
@@ -2204,7 +2236,9 @@ figure plus the clock trial's half range and 0.7 mW of layout noise:
      - +0.35, +0.7 mW
      - 72.3 mW
 
-The base has one clock trial, so it takes the final's half range. The
+The final's clock saving is the mean of its first two trials (-2.99 and
+-3.69 mW, -3.34 mW), which the locked figure rounds to -3.30 mW. The base
+has one clock trial, so it takes the final's half range. The
 SRAMs are held by their clock-edge energy counted in the window (``make
 sram-energy``) at most 11.95 mW, against 12.37 mW released and 11.904 mW
 expected with the SRAM strobes. The streaming power given to the top is

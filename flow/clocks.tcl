@@ -5,20 +5,21 @@ proc pin_centre {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Whether the net hangs on the port's tree through buffers alone, with no clock gate between, or on the settings' SRAM clock root
+# Whether the net hangs on the port's tree through buffers alone, with no clock gate between; where the settings name
+# an SRAM clock root (a clock gate), whether it hangs on that gate's output instead
 proc on_port_tree {net port} {
   for {set depth 0} {$depth < 64} {incr depth} {
-    if {[info exists ::sram_clock_root] && [$net getName] eq $::sram_clock_root} {
-      return 1
-    }
     foreach bterm [$net getBTerms] {
-      return [expr {[$bterm getName] eq $port}]
+      return [expr {[$bterm getName] eq $port && ![info exists ::sram_clock_root]}]
     }
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
       }
+    }
+    if {$driver ne "" && [info exists ::sram_clock_root] && [[$driver getInst] getName] eq $::sram_clock_root} {
+      return 1
     }
     if {$driver eq "" || ![string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
       return 0

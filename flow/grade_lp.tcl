@@ -9,7 +9,7 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_8
 
 # SRAM clocks hang on the tree below the idle clock gate, which clocks everything they serve
-set sram_clock_root datapath_clk
+set sram_clock_root u_idle_gate.u_cell
 
 # Spare cells, as in the 163.84 MHz grade
 set spare_island_rows {
@@ -24,10 +24,12 @@ set place_start spares
 set spare_bus_depth 250
 set spare_bus_pitch 120
 
-# The spare flops of each region and clock take their clock through one gate, held shut by a tie-low cell beside its
+# The spare flops of each region, zone and clock take their clock through one gate, held shut by a tie-low cell beside its
 # enable. A metal-only change that uses a spare flop moves the enable to the tie-high cell next to it. The gate's
 # test enable is scan_en, so that scan shift still runs through the spare flops.
 set spare_clock_gate {{gate sg13g2_slgcp_1 tielo sg13g2_tielo} {tiehi sg13g2_tiehi}}
+# Outside the bus zone the clk islands' gates take the datapath's gated clock, so that they stop with the datapath
+set spare_gate_clock_root u_idle_gate.u_cell
 
 # A weak gate on a corner-turn net that crosses an SRAM row beside the spare islands kept 2.4 ns of slew in the grade,
 # so every net is held to 70% of the cells' 2.51 ns limit

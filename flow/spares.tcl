@@ -373,9 +373,11 @@ dict for {region box} [region_boxes $block $macro_master $halo_dbu] {
   }
 }
 
-# Gate the spare flops' clock, one gate for each region and clock, where the settings ask for it
+# Gate the spare flops' clock, one gate for each region, zone and clock, where the settings ask for it
 # The gate stands in a small island of its own nearest the middle of its flops' islands, with the tie-low cell on its
-# enable and a tie-high cell beside it for the metal-only change that opens it.
+# enable and a tie-high cell beside it for the metal-only change that opens it. Outside the bus zone the clk islands
+# serve the datapath, so their gate hangs on the datapath's clock gate and stops with it; in the bus zone they serve
+# the register side and stay on the free clock.
 set gates {}
 if {[info exists spare_clock_gate]} {
   set gate_width 0
@@ -390,11 +392,11 @@ if {[info exists spare_clock_gate]} {
   set groups {}
   foreach row $table {
     lassign $row name region domain x y zone
-    dict lappend groups [list $region $domain] $row
+    dict lappend groups [list $region $zone $domain] $row
   }
   set region_box [region_boxes $block $macro_master $halo_dbu]
   dict for {key members} $groups {
-    lassign $key region domain
+    lassign $key region zone domain
 
     # Find the middle of the group's islands and the band of the island nearest it
     set sum_x 0.0
@@ -437,8 +439,16 @@ if {[info exists spare_clock_gate]} {
     lappend islands [list $x $y [expr {$x + $gate_width}] [expr {$y + $gate_height}]]
 
     # Build the gate's island, then hang the group's flops on the gated clock
-    set name "spare_gate_${region}_$domain"
-    set made [build_island $block $db $name $x $y $row_height $spare_clock_gate $rows $domain $clock_nets $reset_nets $scan_enable_net]
+    set name [expr {$zone eq "bus" ? "spare_gate_${region}_bus_$domain" : "spare_gate_${region}_$domain"}]
+    set gate_clock_nets $clock_nets
+    if {$domain eq "clk" && $zone ne "bus" && [info exists spare_gate_clock_root]} {
+      set root [$block findInst $spare_gate_clock_root]
+      if {$root eq "NULL" || [$root findITerm GCLK] eq "NULL" || [[$root findITerm GCLK] getNet] eq "NULL"} {
+        error "no clock gate output $spare_gate_clock_root/GCLK for the spare gates"
+      }
+      dict set gate_clock_nets clk [[$root findITerm GCLK] getNet]
+    }
+    set made [build_island $block $db $name $x $y $row_height $spare_clock_gate $rows $domain $gate_clock_nets $reset_nets $scan_enable_net]
     set gated [odb::dbNet_create $block "gated_${name}_clk"]
     $gated setSigType CLOCK
     foreach inst $made {
@@ -465,8 +475,10 @@ if {[info exists spare_clock_gate]} {
       [$flop findITerm CLK] connect $gated
       incr flops
     }
-    lappend gates [list $name $region $domain [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $flops]
-    puts [format "Spare clock gate %s at (%.1f, %.1f) um: %d flops" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $flops]
+    set branch [[dict get $gate_clock_nets $domain] getName]
+    lappend gates [list $name $region $domain [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $flops $branch]
+    puts [format "Spare clock gate %s at (%.1f, %.1f) um: %d flops, clock from %s" $name [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}] $flops $branch]
   }
 }
 
@@ -505,10 +517,10 @@ foreach row $table {
 puts [format "Spare islands: %d (%s), %.0f um2 of cells" $number [join [lmap {k v} $domains {list $k $v}] ", "] [expr {$area / $dbu / $dbu}]]
 if {[llength $gates] > 0} {
   set report [open $build_dir/spare_gates.tsv w]
-  puts $report "gate\tregion\tclock\tx_um\ty_um\tflops"
+  puts $report "gate\tregion\tclock\tx_um\ty_um\tflops\tclock_net"
   foreach row $gates {
-    lassign $row name region domain x y flops
-    puts $report [join [list $name $region $domain [format %.2f $x] [format %.2f $y] $flops] "\t"]
+    lassign $row name region domain x y flops branch
+    puts $report [join [list $name $region $domain [format %.2f $x] [format %.2f $y] $flops $branch] "\t"]
   }
   close $report
   puts "Spare clock gates: [llength $gates]"

@@ -24,6 +24,8 @@ def main():
     parser.add_argument("--spares", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--gated", action="store_true", help="every spare flop must take its clock through a gate held shut")
+    parser.add_argument("--gated-root", default="u_idle_gate.u_cell",
+                        help="with --gated: the clock gate whose output clocks the gates of clk islands outside the bus zone")
     args = parser.parse_args()
 
     library = read_liberty(args.liberty)
@@ -83,6 +85,13 @@ def main():
             if not driver_cell(gate_pins["GATE"]).startswith("sg13g2_tielo"):
                 print(f"spares: {gate_name} GATE is on {gate_pins['GATE']} ({driver_cell(gate_pins['GATE'])}), opened by a change")
             found["CLK"] = root(gate_pins["CLK"])
+            if args.gated and domain == "clk" and island["zone"] != "bus":
+                branch = netlist.driver.get(found["CLK"])
+                branch_name = netlist.instances[branch[0]][1] if branch else "port"
+                if branch_name != args.gated_root:
+                    faults += 1
+                    print(f"spares: {gate_name} takes its clock from {found['CLK']} ({branch_name}), not from {args.gated_root}")
+                found["CLK"] = "clk"
         elif args.gated:
             faults += 1
             print(f"spares: {name} CLK comes from {found['CLK']} ({driver_cell(found['CLK'])}), not through a spare clock gate")
