@@ -856,3 +856,144 @@ the RTL. That reader gave L5 to L14, which the section now takes.
      - The figure is the script's own class of clock cells, and the plan
        says so; the grade's count is given.
      - ``summary.json`` of ``make power-states``.
+
+Review of the low-power spin
+----------------------------
+
+Before the limits of the spin were locked, a review of its configuration
+and targets gave P1 to P5, phrased here afresh. The plan's section
+Low-power spin of the 139.264 MHz product was then reviewed by a reader
+given only the statement of work, the request for the spin and that
+section. The reader modelled the section's idle gate on the released RTL
+with ECO 1 in a simulation, with the same bench and an always-open gate as
+the control, worked the idle, reset, scan, host and back-pressure cases
+through it and recomputed the budgets. That reader gave P6 to P11, which
+the section now takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A trial configuration of the spin took release 1.0's design
+       description, RTL, bench and window and had no ``[frozen]`` table. It
+       would run the 1.0 bench on RTL without the STATUS saturation flag,
+       fail equivalence once ``A_REN`` is gated in the netlist only, and
+       pass a square die of the same area or a changed pin order.
+     - high
+     - The spin's configuration has its own design description over the
+       patched copy of the 1.1 sources, the locked 1.1 bench with its cases
+       and workload, its own window, and ``[frozen]`` on ports, pins, pin
+       order and outline against the released layout of the same revision.
+     - CI's ``signoff run --only lock,design,bench,mutants,coverage`` of both
+       spin revisions; frozen and equivalence in their sign-off; ``make
+       check-power-window``.
+   * - P2
+     - A counted SRAM bound of 11.9 mW fails the SRAM change itself, which
+       counts 11.904 mW in the window (12.367 mW released).
+     - medium
+     - The counted bound is 11.95 mW, and no bound is set on sign-off's
+       SRAM figure, which its weighting would meet without the saving.
+     - ``make sram-energy`` on the spin's layouts in the release run, with
+       ``check-sram-energy-bad``.
+   * - P3
+     - The base's bound took its one clock trial (-4.30 mW) with no half
+       range, while the final's added 0.35 mW; with the finals' spread the
+       base would land at 68.1 to 68.6 mW with every change made.
+     - medium
+     - One rule for both revisions: the reachable figure plus the half range
+       (the 1.x final's 0.35 mW for the base) and 0.7 mW of layout noise,
+       68.2 and 72.3 mW. The base's trial is run again and the finals' third
+       runs are made before the layouts.
+     - The locked limits; the trial record of the spin.
+   * - P4
+     - With ``CTRL.enable`` clear the front-end may hold ``smp_valid`` high
+       with a sample waiting. ``smp_ready`` stays low, but the captured
+       valid is high in every cycle, so a gate opened by it never shuts and
+       the block draws about 9 mW in a state that an idle bench without a
+       sample never makes.
+     - high
+     - The gate opens from a captured transfer (valid and ready), and the
+       idle target holds in a third state with a sample held at the port.
+     - The ``held`` state of ``make check-idle-power``; the spin bench's
+       ``held_sample`` case.
+   * - P5
+     - The power outside the SRAMs plus their counted clock-edge energy
+       leaves out the SRAMs' data and address pins (about 1.6 mW), and after
+       the SRAM change sign-off's weighting reads the SRAMs near 4.6 mW
+       against about 13.5 mW, so the drop at streaming power misses about
+       9 mW in the SRAM column.
+     - medium
+     - The top is given ``power_mw`` plus the counted less the weighted SRAM
+       clock-edge energy, and the IR check takes the difference through
+       ``[power] macro_mw`` once a run shows that the setting leaves the
+       power outside the SRAMs unchanged.
+     - The spin's power and IR runs with and without the setting; the
+       integration notes.
+   * - P6
+     - A calibration access while the gate is shut never completes: the
+       bridge's request lasts one cycle, the pending access behind the gate
+       never gets its edge, ``host_cal_done`` never rises, and the bus waits
+       for good (over 2,000 ``hclk`` cycles in the model; only ``rst_n``
+       clears it). With a term for the pending access alone, the done pulse
+       stays high and each read returns the word before.
+     - high
+     - The enable holds the whole access in flight: the request, the
+       pending access, its capture strobes and ``host_cal_done``.
+     - The spin bench's ``stopped_writes`` and ``waited_read`` cases; the
+       lockstep run of the spin against 1.1 under the locked bench, which
+       fails in every run with the term dropped; assertion
+       ``idle_wakes_on_host``.
+   * - P7
+     - ``frame_done`` behind the gate stays high once the gate shuts after
+       the last beam, so the free-clock register file counts a frame on
+       every edge (FRAME_COUNT 210 after one frame and 200 idle cycles in the
+       model).
+     - high
+     - ``frame_done`` is a term of the enable, and the plan names the pulses
+       behind the gate that free-clock logic reads.
+     - The lockstep run (every run fails with the term dropped); the spin
+       bench's register reads after drains and in the first cycle after the
+       gate shuts.
+   * - P8
+     - The ``buf_4`` and ``buf_8`` tree left one SRAM clock pin 0.199 ns late
+       against the registers in the base's clock trial, and the section had
+       no step that restores the lead below the new gate.
+     - medium
+     - Each SRAM clock pin hangs on a net below the gate that leads by 0 to
+       0.4 ns, or on a buffer fed from an earlier net of that tree; the lead
+       is printed at the clock tree stage and bounded after routing.
+     - The clock tree stage's report and ``make check-clock-latency`` on
+       both spin layouts; sign-off's hold at the fast corner.
+   * - P9
+     - The spare gates hang on an unnamed branch: on the datapath's gated
+       clock a register added later in the bus zone misses a host clear
+       written while stopped; on the free clock the free tree must reach
+       every region and toggles while idle.
+     - medium
+     - Outside the bus zone the ``clk`` islands' gates hang on the idle
+       gate's output, in the bus zone on the free ``clk`` and ``hclk``.
+     - ``scripts/check_spares.py --gated``, which checks each gate's branch.
+   * - P10
+     - The idle estimate took 0.011 pJ a flop an edge, a quarter of the
+       released rate (0.042 pJ a cycle), left out the ``hclk`` side and the
+       free clock gate pins, and gave the configuration phase 1 to 2 mW
+       although the gate opens for about 15% of its cycles.
+     - low
+     - About 1.1 mW in each idle state and 2.3 to 2.6 mW while
+       configuring, from the released rates; the measured figures replace
+       them.
+     - ``make check-idle-power`` on both spin layouts.
+   * - P11
+     - Moving the corner turn's read merge can save about 0.1 mW of repair
+       buffer power, since its 256 bank output nets switch 0.05 mW, which is
+       inside the layout noise.
+     - low
+     - The repair buffers are ranked by their own power and their net's
+       unit before the trial, and the trial aims where the power is.
+     - The ranking and the trial in the spin's trial record.
