@@ -107,6 +107,39 @@ foreach clock {clk hclk} {
     puts [format "FAIL: %s reaches %s %.3f ns after its port, above %s ns" $clock $worst_pin $worst $limit]
     incr failures
   }
+
+  # Each SRAM clock pin's lead on the registers' mean arrival, where a window for it is given
+  if {$clock eq "clk" && [info exists ::env(LATENCY_SRAM_LEAD)] && $::env(LATENCY_SRAM_LEAD) ne ""} {
+    lassign $::env(LATENCY_SRAM_LEAD) least_lead most_lead
+    set sram_pins {}
+    set register_total 0.0
+    set registers 0
+    foreach entry $arrivals {
+      lassign $entry arrival name
+      if {[get_property [get_pins $name] lib_pin_name] eq $sram_clock_pin && [string match *u_macro* $name]} {
+        lappend sram_pins $entry
+      } else {
+        set register_total [expr {$register_total + $arrival}]
+        incr registers
+      }
+    }
+    if {[llength $sram_pins] != 12 || $registers == 0} {
+      puts "FAIL: [llength $sram_pins] SRAM clock pins and $registers register clock pins of clk were measured"
+      incr failures
+    } else {
+      set mean [expr {$register_total / $registers}]
+      foreach entry [lsort -index 1 $sram_pins] {
+        lassign $entry arrival name
+        set lead [expr {$mean - $arrival}]
+        set verdict [expr {$lead < $least_lead || $lead > $most_lead ? "FAIL" : "ok"}]
+        puts [format "%s: SRAM clock %s arrives %.3f ns, a lead of %.3f ns on the registers' mean %.3f ns (window %s to %s)" \
+          $verdict $name $arrival $lead $mean $least_lead $most_lead]
+        if {$verdict eq "FAIL"} {
+          incr failures
+        }
+      }
+    }
+  }
 }
 
 if {$failures} {

@@ -21,6 +21,8 @@ XPROP_NETLIST ?= $(FINAL_NETLIST)
 LATENCY_DEF ?= $(FINAL_DIR)/feldspar_bf.def
 LATENCY_SPEF ?= $(FINAL_DIR)/feldspar_bf_slow.spef
 LATENCY_LIMIT ?= 3.0
+# The spin also holds each SRAM clock pin's lead on the registers within the tree's aim (flow/settings.tcl)
+LATENCY_SRAM_LEAD ?= $(if $(filter lp,$(GRADE)),0.0 0.4)
 UTILIZATION_DEF ?= $(FLOW_DIR)/scan_stitch.def
 # The grade's area before repair includes its spare cells
 UTILIZATION_SWAP_DEF ?= $(FLOW_DIR)/$(if $(GRADE),spares,scan_swap).def
@@ -140,11 +142,14 @@ endef
 
 # Worst clock insertion delay of clk and hclk on the routed layout
 check-clock-latency:
-	$(call run_layout_check,clock_latency,scripts/check_clock_latency.tcl,LATENCY_DEF=$(LATENCY_DEF) LATENCY_SPEF=$(LATENCY_SPEF) LATENCY_LIMIT=$(LATENCY_LIMIT))
+	$(call run_layout_check,clock_latency,scripts/check_clock_latency.tcl,LATENCY_DEF=$(LATENCY_DEF) LATENCY_SPEF=$(LATENCY_SPEF) LATENCY_LIMIT=$(LATENCY_LIMIT) LATENCY_SRAM_LEAD="$(LATENCY_SRAM_LEAD)")
 
 # The same layout must fail against a limit below its delay
 check-clock-latency-bad:
 	$(call expect_layout_failure,clock_latency_bad,scripts/check_clock_latency.tcl,LATENCY_DEF=$(LATENCY_DEF) LATENCY_SPEF=$(LATENCY_SPEF) LATENCY_LIMIT=0.5,FAIL: clk reaches)
+ifneq ($(LATENCY_SRAM_LEAD),)
+	$(call expect_layout_failure,clock_lead_bad,scripts/check_clock_latency.tcl,LATENCY_DEF=$(LATENCY_DEF) LATENCY_SPEF=$(LATENCY_SPEF) LATENCY_LIMIT=$(LATENCY_LIMIT) LATENCY_SRAM_LEAD="1.0 1.4",FAIL: SRAM clock)
+endif
 
 # Standard-cell utilization after scan insertion, before the clock tree and repair, as a measured figure
 check-utilization:

@@ -80,14 +80,30 @@ IDLE_LIMIT_MW := 3.0
 IDLE_STATES := config,off,held,on
 .PHONY: check-idle-power check-idle-power-bad
 check-idle-power: power-window
-	@for rev in base final; do \
+	@set -o pipefail; for rev in base final; do \
 	  $(POWER_STATES) signoff/feldspar_bf_lp.toml --rev $$rev --states $(IDLE_STATES) --idle-limit-mw $(IDLE_LIMIT_MW) \
 	    | grep -E "power-states: .*(idle|config|FAIL)" || exit 1; \
 	done
 
 # The same limit must refuse the released ECO 1 base, whose clocks run while idle
 check-idle-power-bad: power-window
-	@if $(POWER_STATES) signoff/feldspar_bf_eco1.toml --rev base --states off --idle-limit-mw $(IDLE_LIMIT_MW) --name idle-bad \
+	@set -o pipefail; if $(POWER_STATES) signoff/feldspar_bf_eco1.toml --rev base --states off --idle-limit-mw $(IDLE_LIMIT_MW) --name idle-bad \
 	  | grep -E "idle|FAIL"; then \
 	  echo "check-idle-power-bad: FAIL, the released layout's idle power passed the limit"; exit 1; \
 	else echo "check-idle-power-bad: PASS, the released layout's idle power was refused"; fi
+
+# The spin's SRAMs: their clock-edge energy counted in the window at most 11.95 mW in each revision
+SRAM_LIMIT_MW := 11.95
+.PHONY: check-sram-energy check-sram-energy-limit-bad
+check-sram-energy: power-window
+	@set -o pipefail; for rev in base final; do \
+	  python3 scripts/sram_energy.py signoff/feldspar_bf_lp.toml --rev $$rev --sim "$(SIM_BUILD)" --threads $(THREADS) \
+	    --out $(POWER_OUT) --state stream --limit-mw $(SRAM_LIMIT_MW) | tail -n 1 || exit 1; \
+	done
+
+# The same limit must refuse the released ECO 1 base, whose idle SRAMs keep A_REN or A_WEN high
+check-sram-energy-limit-bad: power-window
+	@set -o pipefail; if python3 scripts/sram_energy.py signoff/feldspar_bf_eco1.toml --rev base --sim "$(SIM_BUILD)" --threads $(THREADS) \
+	  --out $(POWER_OUT) --state stream --limit-mw $(SRAM_LIMIT_MW) | tail -n 2; then \
+	  echo "check-sram-energy-limit-bad: FAIL, the released SRAM energy passed the limit"; exit 1; \
+	else echo "check-sram-energy-limit-bad: PASS, the released SRAM energy was refused"; fi

@@ -10,7 +10,7 @@ It gives for each SRAM and in all: the energy from the counts, the figure that t
 gives for the same shares, and both again for the wrappers that drive A_REN and A_WEN only on an access
 (A_REN = A_MEN & ~write, A_WEN = A_MEN & write).
 
-    sram_energy.py CONFIG --rev REV --sim CMD --out DIR [--state stream|config|off|on]
+    sram_energy.py CONFIG --rev REV --sim CMD --out DIR [--state stream|config|off|on] [--limit-mw MW]
 
 The A_CLK edge energies alone are counted: the data and address pins' own internal power is not.
 """
@@ -97,6 +97,7 @@ def main():
     parser.add_argument("--sim", default="")
     parser.add_argument("--out", required=True)
     parser.add_argument("--state", default="stream", choices=["stream", "config", "off", "on"])
+    parser.add_argument("--limit-mw", type=float, help="fail unless the twelve SRAMs' counted clock-edge energy is at most this")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--liberty", default=LIBERTY, help="the SRAM's typical Liberty")
     args = parser.parse_args()
@@ -194,10 +195,15 @@ def main():
     print(f"sram-energy: {name} {args.state}: all twelve {totals[0]:.3f} mW counted, {totals[1]:.3f} mW independent; "
           f"with the change {totals[2]:.3f} mW counted ({totals[2] - totals[0]:+.3f}), {totals[3]:.3f} mW independent "
           f"({totals[3] - totals[1]:+.3f})")
+    if args.limit_mw is not None:
+        verdict = "PASS" if totals[0] <= args.limit_mw else "FAIL"
+        print(f"sram-energy: {name} {args.state}: {totals[0]:.3f} mW counted against {args.limit_mw:.3f} mW: {verdict}")
     with open(os.path.join(out_dir, "summary.json"), "w") as handle:
         json.dump({"layout": name, "state": args.state, "from_ns": first, "to_ns": second, "energies_pj": energies,
                    "counts": counts, "counted_mw": totals[0], "independent_mw": totals[1],
                    "changed_counted_mw": totals[2], "changed_independent_mw": totals[3]}, handle, indent=1)
+    if args.limit_mw is not None and totals[0] > args.limit_mw:
+        fail(f"{name} {args.state}: the SRAMs' clock edges draw {totals[0]:.3f} mW, above {args.limit_mw:.3f} mW")
 
 
 if __name__ == "__main__":

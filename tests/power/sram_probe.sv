@@ -1,13 +1,14 @@
 // Feldspar-BF SRAM edge counter for the project's own SRAM energy figures (scripts/sram_energy.py)
 //
 // Bound into every SRAM wrapper, it counts the rising clk edges between +window_from_ns and +window_to_ns
-// by the state of the macro's A_MEN, A_WEN and A_REN pins on that edge, as the wrapper drives them, and
+// by the state of the macro's A_MEN, A_WEN and A_REN pins on that edge, read at the macro's own pins, and
 // prints the eight counts with the wrapper's path when the run ends.
 
 module sram_probe (
   input logic clk,
-  input logic enable,
-  input logic write
+  input logic men,
+  input logic wen,
+  input logic ren
 );
 
   realtime from_ns;
@@ -25,7 +26,7 @@ module sram_probe (
   end
 
   // State as A_MEN, A_WEN, A_REN
-  assign state = {enable === 1'b1, write === 1'b1, write !== 1'b1};
+  assign state = {men === 1'b1, wen === 1'b1, ren === 1'b1};
 
   always @(posedge clk)
     if ($realtime >= from_ns && $realtime <= to_ns)
