@@ -286,13 +286,16 @@ include tests/grade164/grade.mk
 include eco/eco2.mk
 
 # The released views against this build's, file by file: the 1.x builds of 1.1, and the grade with spare cells and
-# its ECO 2 of 2.1 (release 2.0's grade views are compared in a copy of its own commit, by check-release-2.0)
+# its ECO 2 of 2.1 (release 2.0's grade views are compared in a copy of its own commit, by check-release-2.0); then
+# every routed DEF of those eight layouts against release 2.3's
 BUILD_ROOT ?= build
 RELEASE_SUMS = python3 scripts/check_release_sums.py --build-root $(BUILD_ROOT)
 .PHONY: check-release-sums check-release-sums-bad
 check-release-sums:
 	$(RELEASE_SUMS) --release "Release 1.1" --builds Base Final "Base ECO 1" "Final ECO 1"
 	$(RELEASE_SUMS) --release "Release 2.1" --builds "Grade base" "Grade final" "ECO 2 base" "ECO 2 final"
+	$(RELEASE_SUMS) --release "Release 2.3" --builds Base Final "Base ECO 1" "Final ECO 1" "Grade base" "Grade final" \
+	  "ECO 2 base" "ECO 2 final"
 
 # The same comparison must refuse notes with one checksum changed
 check-release-sums-bad:

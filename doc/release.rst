@@ -188,6 +188,62 @@ Open items
 * No metal fill and no density run; both are left to the chip.
 * The items for the next grade respin stand as in 2.2.
 
+Routed DEFs
+-----------
+
+The checksums below are ``sha256sum`` of the routed DEF of each layout in
+the release 2.3 run's build folder. ``make check-release-sums`` compares a
+build folder with them, so a later release shows that these layouts did
+not change.
+
+Base:
+
+.. code-block:: text
+
+   4b336d36aaf53960235e3ebdedb4ae480ee6d3cf30a8873a3d169c31df7ab21a  ../final/feldspar_bf.def
+
+Final:
+
+.. code-block:: text
+
+   78980322162deb1a4be27ed9da5d1441f97d892559fcd71d6104e0754d371632  ../final/feldspar_bf.def
+
+Base ECO 1:
+
+.. code-block:: text
+
+   34b456d075ef3ad53f18915987d93aac7614edbe9098bfb909846403bcc7e047  ../final/feldspar_bf.def
+
+Final ECO 1:
+
+.. code-block:: text
+
+   b54efbf9a5e51abed2af9acb1541dee6c8b9e73e63f6fc8c2a52c6722dd7041b  ../final/feldspar_bf.def
+
+Grade base:
+
+.. code-block:: text
+
+   bff8133bb198fa0bc2e245256d97ad6841788e51e007e7c5e4a9ac31a2318156  ../final/feldspar_bf.def
+
+Grade final:
+
+.. code-block:: text
+
+   02700bd215b72d2831b6a9e8986684515693dd2ef88522c6838f10921c9dfe56  ../final/feldspar_bf.def
+
+ECO 2 base:
+
+.. code-block:: text
+
+   c77c8c3001b4ca46d4a20d933a055b1f3156b22c6c27005efba84283ea783ad1  ../final/feldspar_bf.def
+
+ECO 2 final:
+
+.. code-block:: text
+
+   88ec1764c6720d900f8407996c10d029c096c4cc4b5361886cdf164bf7cf94f9  ../final/feldspar_bf.def
+
 Release 2.2
 ===========
 
