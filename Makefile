@@ -158,9 +158,10 @@ SIGNOFF_CHECKS := check-scan check-xprop check-clock-latency check-utilization $
 SIGNOFF_ARGS ?=
 
 # Every layout. Builds that several sign-off runs read are made first, once and in dependency order: the released
-# 1.x layouts, the source copies, the ECO 1 layouts, the grade and its ECO 2. Then the eight sign-off runs go side by
-# side, RELEASE_JOBS at a time, each in folders of its own, beside a rebuild of release 2.0's grade views from its
-# release commit. Last, every view against the released checksums.
+# 1.x layouts, the source copies, the ECO 1 layouts, the grade, the low-power spin and the grade's ECO 2. Then the ten
+# sign-off runs go side by side, RELEASE_JOBS at a time, each in folders of its own, beside a rebuild of release 2.0's
+# grade views from its release commit. Then the spin's SRAM energy and idle power, which read its sign-off runs. Last,
+# every view and routed DEF against the released checksums.
 RELEASE_DIR := build/release
 RELEASE_JOBS ?= 4
 RELEASE_2_0 := 2546c45
@@ -189,6 +190,10 @@ signoff:
 	@mkdir -p $(RELEASE_DIR); $(MAKE) --no-print-directory check-power-window > $(RELEASE_DIR)/power-window.log 2>&1; \
 	  echo $$? > $(RELEASE_DIR)/power-window.status; grep -E "PASS|FAIL|layouts failed" $(RELEASE_DIR)/power-window.log
 	@$(MAKE) --no-print-directory -j $(RELEASE_JOBS) signoff-layouts check-release-2.0 || true
+	@$(MAKE) --no-print-directory check-sram-energy check-sram-energy-limit-bad > $(RELEASE_DIR)/sram-energy.log 2>&1; \
+	  echo $$? > $(RELEASE_DIR)/sram-energy.status; grep -E "PASS|FAIL" $(RELEASE_DIR)/sram-energy.log
+	@$(MAKE) --no-print-directory check-idle-power check-idle-power-bad > $(RELEASE_DIR)/idle-power.log 2>&1; \
+	  echo $$? > $(RELEASE_DIR)/idle-power.status; grep -E "idle|config|PASS|FAIL" $(RELEASE_DIR)/idle-power.log
 	@failed=0; for layout in $(SIGNOFF_LAYOUTS); do \
 	  status=$$(cat $(RELEASE_DIR)/$$layout.status 2>/dev/null || echo missing); \
 	  echo "Sign-off of $$layout: exit status $$status"; \
@@ -201,7 +206,11 @@ signoff:
 	echo "Release 2.0 grade views rebuilt from $(RELEASE_2_0): exit status $$old"; \
 	window=$$(cat $(RELEASE_DIR)/power-window.status 2>/dev/null || echo missing); \
 	echo "Power window of every configuration against the bench's run: exit status $$window"; \
-	test $$failed -eq 0 -a $$sums -eq 0 -a "$$old" = 0 -a "$$window" = 0
+	sram=$$(cat $(RELEASE_DIR)/sram-energy.status 2>/dev/null || echo missing); \
+	echo "SRAM clock-edge energy of the low-power spin against its limit: exit status $$sram"; \
+	idle=$$(cat $(RELEASE_DIR)/idle-power.status 2>/dev/null || echo missing); \
+	echo "Idle power of the low-power spin against its limit: exit status $$idle"; \
+	test $$failed -eq 0 -a $$sums -eq 0 -a "$$old" = 0 -a "$$window" = 0 -a "$$sram" = 0 -a "$$idle" = 0
 
 signoff-builds:
 	$(call side_by_side,base:views final:views)

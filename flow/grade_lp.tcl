@@ -24,10 +24,10 @@ set place_start spares
 set spare_bus_depth 250
 set spare_bus_pitch 120
 
-# The spare flops of each region, zone and clock take their clock through one gate, held shut by a tie-low cell beside its
-# enable. A metal-only change that uses a spare flop moves the enable to the tie-high cell next to it. The gate's
-# test enable is scan_en, so that scan shift still runs through the spare flops.
-set spare_clock_gate {{gate sg13g2_slgcp_1 tielo sg13g2_tielo} {tiehi sg13g2_tiehi}}
+# The spare flops of each region, zone and clock take their clock through one gate, held shut by a flop beside it that
+# resets to 0 and reloads a tie-low input. A metal-only change that uses a spare flop moves the gate's enable to the
+# tie-high cell next to it. The gate's test enable is scan_en, so that scan shift still runs through the spare flops.
+set spare_clock_gate {{gate sg13g2_slgcp_1 hold sg13g2_sdfrbpq_1 tielo sg13g2_tielo} {tiehi sg13g2_tiehi}}
 # Outside the bus zone the clk islands' gates take the datapath's gated clock, so that they stop with the datapath
 set spare_gate_clock_root u_idle_gate.u_cell
 

@@ -374,8 +374,8 @@ dict for {region box} [region_boxes $block $macro_master $halo_dbu] {
 }
 
 # Gate the spare flops' clock, one gate for each region, zone and clock, where the settings ask for it
-# The gate stands in a small island of its own nearest the middle of its flops' islands, with the tie-low cell on its
-# enable and a tie-high cell beside it for the metal-only change that opens it. Outside the bus zone the clk islands
+# The gate stands in a small island of its own nearest the middle of its flops' islands. Its enable comes from a hold
+# flop whose input is tied low, and a tie-high cell stands beside it for the metal-only change that opens the gate. Outside the bus zone the clk islands
 # serve the datapath, so their gate hangs on the datapath's clock gate and stops with it; in the bus zone they serve
 # the register side and stay on the free clock.
 set gates {}
@@ -451,11 +451,22 @@ if {[info exists spare_clock_gate]} {
     set made [build_island $block $db $name $x $y $row_height $spare_clock_gate $rows $domain $gate_clock_nets $reset_nets $scan_enable_net]
     set gated [odb::dbNet_create $block "gated_${name}_clk"]
     $gated setSigType CLOCK
+    set gate [$block findInst "${name}_gate"]
+    set hold [$block findInst "${name}_hold"]
+    if {$gate eq "NULL" || $hold eq "NULL"} {
+      error "the spare clock gate island $name needs a gate and a hold flop"
+    }
+    [$gate findITerm GCLK] connect $gated
+
+    # Hold the gate shut from its own flop, which resets to 0 and reloads its tied-low input
+    # A gate enable tied to a constant would leave the spare flops without a clock in timing, scan shift included.
+    [$hold findITerm CLK] connect $gated
+    set enable [odb::dbNet_create $block "enable_$name"]
+    [$gate findITerm GATE] disconnect
+    [$gate findITerm GATE] connect $enable
+    [$hold findITerm Q] connect $enable
     foreach inst $made {
       set master_name [[$inst getMaster] getName]
-      if {[$inst findITerm GCLK] ne "NULL"} {
-        [$inst findITerm GCLK] connect $gated
-      }
       if {[string match *tiehi* $master_name]} {
         foreach iterm [$inst getITerms] {
           if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {

@@ -27,3 +27,12 @@ signoff-lp: lp-src
 	@case "$(REV)" in lp-*) ;; *) echo "signoff-lp: REV must be lp-base or lp-final"; exit 1;; esac
 	$(MAKE) --no-print-directory REV=$(SIGNOFF_REV) final
 	$(MAKE) --no-print-directory signoff-revision
+
+# Routed picture of a revision of the spin with the idle clock gate and the spare clock gates ringed
+.PHONY: picture-lp
+picture-lp: $(BUILD)/final.stamp
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/feldspar_bf.def PICTURE_FILE=runs/feldspar_bf_$(REV)_routed.png \
+	  PICTURE_MARK="u_idle_gate.u_cell spare_gate_*_gate" openroad -no_splash -exit flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_FILE=runs/feldspar_bf_$(REV)_routed.png klayout -zz -r flow/picture_marks.py
+	rm runs/feldspar_bf_$(REV)_routed.png.marks

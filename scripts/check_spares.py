@@ -82,8 +82,24 @@ def main():
             if root(gate_pins["SCE"]) != "scan_en":
                 faults += 1
                 print(f"spares: {gate_name} SCE comes from {root(gate_pins['SCE'])}, not scan_en")
-            if not driver_cell(gate_pins["GATE"]).startswith("sg13g2_tielo"):
-                print(f"spares: {gate_name} GATE is on {gate_pins['GATE']} ({driver_cell(gate_pins['GATE'])}), opened by a change")
+            # The gate is held shut by its hold flop, which reloads a tied-low input on the gated clock
+            hold = netlist.driver.get(gate_pins["GATE"])
+            hold_cell, hold_name, hold_pins = netlist.instances[hold[0]] if hold else ("port", "", {})
+            if hold_name == f"{gate_name.rsplit('_', 1)[0]}_hold" and hold_cell.startswith("sg13g2_sdfrbpq"):
+                if not driver_cell(hold_pins["D"]).startswith("sg13g2_tielo"):
+                    faults += 1
+                    print(f"spares: {hold_name} D is on {hold_pins['D']} ({driver_cell(hold_pins['D'])}), not a tie-low cell")
+                if root(hold_pins["CLK"]) != root(gate_pins["GCLK"]):
+                    faults += 1
+                    print(f"spares: {hold_name} is clocked from {root(hold_pins['CLK'])}, not from its gate's output")
+                if root(hold_pins["RESET_B"]) != expected[domain]["RESET_B"]:
+                    faults += 1
+                    print(f"spares: {hold_name} RESET_B comes from {root(hold_pins['RESET_B'])}, not {expected[domain]['RESET_B']}")
+            elif driver_cell(gate_pins["GATE"]).startswith("sg13g2_tiehi"):
+                print(f"spares: {gate_name} GATE is on {gate_pins['GATE']} (tie-high), opened by a change")
+            else:
+                faults += 1
+                print(f"spares: {gate_name} GATE is on {gate_pins['GATE']} ({hold_name or 'port'}), neither its hold flop nor a tie-high cell")
             found["CLK"] = root(gate_pins["CLK"])
             if args.gated and domain == "clk" and island["zone"] != "bus":
                 branch = netlist.driver.get(found["CLK"])

@@ -260,9 +260,11 @@ module lp_tb;
     progress($sformatf("%0d clk cycles, %0d errors", cycle, error_count));
     if (error_count == 0) begin
       $display("LP PASS %s", test_name);
+      $display("BENCH PASS");
       $finish;
     end else begin
       $display("LP FAIL %s", test_name);
+      $display("BENCH FAIL");
       $fatal(1, "%0d errors", error_count);
     end
   endtask
@@ -272,6 +274,7 @@ module lp_tb;
     if (error_count >= MAX_ERRORS) begin
       progress($sformatf("stopping after %0d errors", error_count));
       $display("LP FAIL %s", test_name);
+      $display("BENCH FAIL");
       $fatal(1, "too many errors");
     end
 
@@ -353,6 +356,7 @@ module lp_tb;
   task automatic stop_on_case(input string message);
     fail(message);
     $display("LP FAIL %s", test_name);
+    $display("BENCH FAIL");
     $fatal(1, "case files");
   endtask
 
@@ -1152,6 +1156,7 @@ module lp_tb;
         fail($sformatf("watchdog: run still going after %0.0f us, slot %0d, %0d beams", limit_us, source_slot,
                        sink_index));
         $display("LP FAIL %s", test_name);
+        $display("BENCH FAIL");
         $fatal(1, "watchdog");
       end
     join_none
