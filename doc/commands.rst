@@ -46,13 +46,27 @@ Targets
      - Synthesis to placement
    * - ``make signoff``
      - Every layout: the builds that several runs share first, in
-       dependency order, then the eight sign-off runs (both ECO 1 layouts,
-       both revisions, both grade revisions and both ECO 2 layouts) four at
-       a time (``RELEASE_JOBS``), each by the targets below, beside a
-       rebuild of release 2.0's grade views from its release commit, after
-       the power window check; last, the view checksums of 1.1, 2.0 and
-       2.1, with their lines shown. ``SIGNOFF_ARGS=--release`` runs
-       the sign-off under the release bars
+       dependency order, then the ten sign-off runs (both ECO 1 layouts,
+       both revisions, both grade revisions, both ECO 2 layouts and both
+       revisions of the low-power spin) four at a time (``RELEASE_JOBS``),
+       each by the targets below, beside a rebuild of release 2.0's grade
+       views from its release commit, after the power window check; then
+       the spin's SRAM energy and idle power; last, the view checksums of
+       1.1, 2.0 and 2.1 and the routed DEFs of 2.3, with their lines shown.
+       ``SIGNOFF_ARGS=--release`` runs the sign-off under the release bars
+   * - ``make signoff-lp``
+     - For ``REV=lp-base`` or ``lp-final``: the released layout of the same
+       revision, then as ``make signoff-revision`` on the spin's patched
+       sources (``make lp-src``, ``build/lp/src``), with the drop-in and
+       spare checks among the own checks
+   * - ``make sim-lp``, ``make picture-lp``
+     - The spin's own bench (``tests/lp``) on ``LP_RTL``, both revisions;
+       the routed picture with the idle gate and the spare gates ringed
+   * - ``make check-sram-energy``, ``make check-idle-power``
+     - The spin's SRAM clock-edge energy in the window against 11.95 mW,
+       and its idle power in three states against 3.0 mW with the
+       configuration phase beside it; ``check-sram-energy-limit-bad`` and
+       ``check-idle-power-bad`` must refuse the released ECO 1 base
    * - ``make signoff-164``
      - For ``REV=164-base`` or ``164-final``: the released layout of the
        same revision, then as ``make signoff-revision``, with the drop-in
@@ -95,21 +109,22 @@ Targets
    * - ``make check-views``
      - The views read back as a chip top reads them
    * - ``make check-release-sums``, ``make check-release-2.0``
-     - The views of the four 1.x builds, the grade and its ECO 2 against
-       the checksums of doc/release.rst (``BUILD_ROOT=`` another build
-       folder); release 2.0's grade views rebuilt from its commit and
-       compared
+     - The views of the four 1.x builds, the grade and its ECO 2 and the
+       routed DEFs of those eight layouts against the checksums of
+       doc/release.rst (``BUILD_ROOT=`` another build folder); release
+       2.0's grade views rebuilt from its commit and compared
    * - ``make check-power-window``, ``make check-power-window-bad``
      - Every configuration's power window against its workload run of the
        current sources; the same check given a window one period late
    * - ``make power-states``
      - Each layout's power in configuration, idle with ``CTRL.enable`` clear,
-       idle enabled with no frame, and streaming, in
+       the same with a sample held at the port, idle enabled with no frame,
+       and streaming, in
        ``build/power/states/NAME/``, with the parasitics of the layout's
        sign-off run (``POWER_SIGNOFF``, ``build/signoff`` unless given);
        ``check-power-states-bad`` leaves half the nets out of the activity
    * - ``make sram-energy``
-     - The SRAMs' clock-edge energy of the ECO 1 and grade layouts, counted
+     - The SRAMs' clock-edge energy of the ECO 1, grade and spin layouts, counted
        by pin state, beside the analysis's weighting, streaming, configuring
        and idle (``check-sram-energy-bad`` is its bad-input case)
    * - ``make checks``
