@@ -23,6 +23,10 @@ sdc = ["constraints/shift.sdc"]
 workload = "+test=workload +cases=build/eco1/src/tests/cases"
 from_ns = 186346.130
 to_ns = 251777.470
+# Each SRAM's clock-edge energy counted edge by edge in the window less the analysis's independent weighting of it,
+# (11.904 - 3.002) / 12 mW in both revisions (make sram-energy), so that power_mw is the figure for the top and the IR
+# check sees the SRAMs' real current. It leaves power_mw - macro_power_mw unchanged (runs/2026-12-22-lp-spin.rst)
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 0.742
 
 [files]
 synth = "build/lp-$rev/synth/synth.v"
