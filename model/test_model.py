@@ -428,6 +428,13 @@ def check_vectors(generated, folder):
 
 def test_committed_vectors():
     generated, _ = generated_cases()
+
+    # The low-power bench's own case has a generator of its own
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "lp"))
+    import make_stopped_case
+    generated = dict(generated)
+    for name, (files, _) in make_stopped_case.generated().items():
+        generated[f"lp/{name}"] = files
     expect_clean(check_vectors(generated, make_cases.CASES_FOLDER))
     for name in ("point", "final/point"):
         changed = {case: dict(files) for case, files in generated.items()}

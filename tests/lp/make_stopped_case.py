@@ -28,8 +28,9 @@ def stopped_case(revision):
                            revision=revision)
 
 
-def main():
-    folder = os.path.normpath(sys.argv[1] if len(sys.argv) > 1 else "tests/cases/lp")
+def generated():
+    """Each revision's case name, its files' lines and the model's outcome"""
+    cases = {}
     for revision in ("base", "final"):
         case = stopped_case(revision)
         files, outcome = make_cases.case_files(case)
@@ -38,14 +39,24 @@ def main():
         unchanged = model.process_stream(case.words, case.configurations[:1], None, revision)
         for frame in (1, 2):
             if np.array_equal(model.pack_beams(outcome.results[frame]), model.pack_beams(unchanged.results[frame])):
-                print(f"{case.name}: frame {frame} has the same beams with set 0")
-                return 1
+                raise ValueError(f"{case.name}: frame {frame} has the same beams with set 0")
+        cases[case.name] = ({name: [HEADER] + lines[1:] for name, lines in files.items()}, outcome)
+    return cases
 
-        path = os.path.join(folder, case.name)
+
+def main():
+    folder = os.path.normpath(sys.argv[1] if len(sys.argv) > 1 else "tests/cases/lp")
+    try:
+        cases = generated()
+    except ValueError as error:
+        print(error)
+        return 1
+    for name, (files, outcome) in cases.items():
+        path = os.path.join(folder, name)
         os.makedirs(path, exist_ok=True)
-        for name, lines in files.items():
-            with open(os.path.join(path, name), "w") as handle:
-                handle.write("\n".join([HEADER] + lines[1:]) + "\n")
+        for file_name, lines in files.items():
+            with open(os.path.join(path, file_name), "w") as handle:
+                handle.write("\n".join(lines) + "\n")
         exponents = " ".join(str(result.exponent) for result in outcome.results)
         print(f"{path}: {len(outcome.results)} frames, beam_exp {exponents}, set 1 from frame 1")
     return 0
