@@ -119,3 +119,20 @@ feldspar_bf_eco2-final,setup_slack_ns,0.077898
 feldspar_bf_eco2-final,synth_cells,47505
 feldspar_bf_eco2-final,timed_endpoints,32325
 feldspar_bf_eco2-final,wire_length_um,2.72221e+06
+feldspar_bf_lp-base,bench_cycles_per_frame,1024
+feldspar_bf_lp-base,bench_first_beam_latency,1126
+feldspar_bf_lp-base,cell_area_um2,895523
+feldspar_bf_lp-base,core_area_um2,2.3203e+06
+feldspar_bf_lp-base,die_area_um2,2.37267e+06
+feldspar_bf_lp-base,excepted_endpoints,326
+feldspar_bf_lp-base,exceptions,14
+feldspar_bf_lp-base,hold_slack_ns,0.01979
+feldspar_bf_lp-base,max_delays_ns,7.18
+feldspar_bf_lp-base,period_ns,7.1806
+feldspar_bf_lp-base,power_mw,72.1423
+feldspar_bf_lp-base,power_outside_srams_base_mw,67.5671
+feldspar_bf_lp-base,power_outside_srams_mw,67.5671
+feldspar_bf_lp-base,setup_slack_ns,0.183513
+feldspar_bf_lp-base,synth_cells,44319
+feldspar_bf_lp-base,timed_endpoints,30491
+feldspar_bf_lp-base,wire_length_um,2.58742e+06
