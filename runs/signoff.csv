@@ -129,10 +129,27 @@ feldspar_bf_lp-base,exceptions,14
 feldspar_bf_lp-base,hold_slack_ns,0.01979
 feldspar_bf_lp-base,max_delays_ns,7.18
 feldspar_bf_lp-base,period_ns,7.1806
-feldspar_bf_lp-base,power_mw,72.1423
+feldspar_bf_lp-base,power_mw,81.0463
 feldspar_bf_lp-base,power_outside_srams_base_mw,67.5671
 feldspar_bf_lp-base,power_outside_srams_mw,67.5671
 feldspar_bf_lp-base,setup_slack_ns,0.183513
 feldspar_bf_lp-base,synth_cells,44319
 feldspar_bf_lp-base,timed_endpoints,30491
 feldspar_bf_lp-base,wire_length_um,2.58742e+06
+feldspar_bf_lp-final,bench_cycles_per_frame,1024
+feldspar_bf_lp-final,bench_first_beam_latency,1126
+feldspar_bf_lp-final,cell_area_um2,931190
+feldspar_bf_lp-final,core_area_um2,2.3203e+06
+feldspar_bf_lp-final,die_area_um2,2.37267e+06
+feldspar_bf_lp-final,excepted_endpoints,326
+feldspar_bf_lp-final,exceptions,14
+feldspar_bf_lp-final,hold_slack_ns,0.030216
+feldspar_bf_lp-final,max_delays_ns,7.18
+feldspar_bf_lp-final,period_ns,7.1806
+feldspar_bf_lp-final,power_mw,84.7767
+feldspar_bf_lp-final,power_outside_srams_final_mw,71.2819
+feldspar_bf_lp-final,power_outside_srams_mw,71.2819
+feldspar_bf_lp-final,setup_slack_ns,0.633327
+feldspar_bf_lp-final,synth_cells,46657
+feldspar_bf_lp-final,timed_endpoints,31229
+feldspar_bf_lp-final,wire_length_um,2.64779e+06
