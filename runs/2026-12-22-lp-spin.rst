@@ -188,3 +188,170 @@ patch the layouts showed four faults, each fixed before the runs below:
 * The spin's bench ended its runs with ``LP PASS``, and sign-off's coverage
   and mutant checks want ``BENCH PASS`` as the last line; the bench now
   prints it after its own verdict.
+
+Sign-off
+--------
+
+Each revision had one whole development run (``make signoff-lp REV=...
+SIGNOFF_ARGS="-j 4 --record"``): lp-base at b8aba90 and lp-final at
+6c255bb, on the same layouts (the flow did not change between them). Both
+ended SIGNOFF PASS with 30 checks passed and 0 of 6 (base) and 0 of 7
+(final) own checks failed: scan flush through every chain with the spare
+and hold flops, four-state reset of the patched RTL and the netlist,
+clock insertion with the SRAM leads, utilization, the drop-in match with
+the released layout of the same revision, the spare flops and their gates,
+and for the final the match with the spin's base. The base's run took its
+power before the SRAM edge setting of ``[power] macro_mw`` was committed,
+so its power and IR were recorded again with ``--only power,ir --record``.
+
+.. code-block:: text
+
+   SIGNOFF PASS feldspar_bf_lp-base: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS feldspar_bf_lp-final: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS  mutants      2 of 2 items passed, 2119 s
+   PASS  coverage     7 of 7 items passed, 1598 s
+   MATCH PASS
+   Own checks: 0 of 7 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lp-base
+     - lp-final
+     - Released ECO 1 base, final
+   * - Setup, worst (slow, functional)
+     - +0.184 ns
+     - +0.633 ns
+     - +0.322, +0.441 ns
+   * - Hold, worst (shift, fast)
+     - +0.020 ns
+     - +0.030 ns
+     - +0.063, +0.097 ns
+   * - Hold, functional, fast
+     - +0.125 ns
+     - +0.114 ns
+     -
+   * - Clock latency (sign-off)
+     - 2.180 ns
+     - 2.278 ns
+     - 1.573, 1.576 ns
+   * - Clock insertion, worst at a register or SRAM (own check, limit 3.0 ns)
+     - 2.457 ns
+     - 2.468 ns
+     -
+   * - SRAM clock lead on the registers' mean (slow)
+     - 0.012 to 0.279 ns
+     - 0.014 to 0.252 ns
+     -
+   * - Tree skew (tree builder), largest register slew
+     - 162.7 ps, 172 ps
+     - 209.1 ps, 165 ps
+     - 91.2, 103.6 ps
+   * - Static drop, worst rail
+     - 0.143%
+     - 0.138%
+     - 0.160%, 0.214%
+   * - Synthesized cells
+     - 44,319
+     - 46,657
+     - 44,305, 46,719
+
+The worst functional setup paths of both revisions run from the bridge's
+held access address to its read data register across the register side
+(``u_ahb.u_bridge.access_address[1]`` to ``read_data[3]``, +0.183 ns in
+the base), and the worst hold in shift is the removal of ``rst_n`` at the
+reset synchronizer (+0.020 ns base, +0.030 ns final).
+
+Power
+-----
+
+Streaming power is sign-off's, in the window 186,346.130 to 251,777.470 ns,
+which ``make check-power-window`` derives for the spin's sources exactly as
+for 1.1: the idle gate costs no wake-up cycle. The spin's configuration adds
+0.742 mW to each SRAM through ``[power] macro_mw``, the counted less the
+weighted clock-edge energy, so that ``power_mw`` is the figure for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lp-base
+     - lp-final
+   * - ``power_mw`` without the SRAM setting
+     - 72.142 mW
+     - 75.873 mW
+   * - ``power_mw`` with it (the top's figure)
+     - 81.046 mW
+     - 84.777 mW
+   * - ``macro_power_mw`` without, with
+     - 4.575, 13.479 mW
+     - 4.591, 13.495 mW
+   * - Outside the SRAMs, both ways (bound)
+     - 67.567 mW (68.2)
+     - 71.282 mW (72.3)
+   * - Released ECO 1 outside the SRAMs
+     - 71.90 mW
+     - 75.01 mW
+   * - SRAM clock-edge energy counted (limit 11.95 mW)
+     - 11.904 mW
+     - 11.904 mW
+   * - Static drop without, with the setting
+     - 0.143%, 0.143%
+     - 0.138%, 0.138%
+
+The setting leaves the power outside the SRAMs unchanged to the last digit
+and moves no worst drop: the worst node lies in the standard cells, away
+from the SRAM column.
+
+``make power-states`` with each revision's sign-off extraction (typical
+corner, zero-delay activity of the routed netlist):
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - lp-base
+     - lp-final
+     - Released ECO 1 base, final
+   * - Idle, ``CTRL.enable`` clear
+     - 1.247 mW
+     - 1.329 mW
+     - 10.80, 10.90 mW
+   * - Idle, the same with a sample held at the port
+     - 1.248 mW
+     - 1.331 mW
+     -
+   * - Idle, enabled, no frame
+     - 1.248 mW
+     - 1.331 mW
+     - 10.80, 10.90 mW
+   * - Configuration
+     - 3.208 mW
+     - 3.264 mW
+     - 11.85, 12.01 mW
+
+While idle the clock network draws 0.709 and 0.791 mW and register
+internal power 0.53 mW. The breakdown of the final's streaming power
+(``scripts/power_breakdown.py --macro-mw 0.742``) gives 9.76 mW of clock
+network, 33.86 mW of register internal power, 27.65 mW combinational and
+13.49 mW in the SRAMs. By clock source, the AHB-Lite registers keep 56
+free-running flops (0.16 mW), the bridge's ``clk`` side and the slave's
+``hclk`` side, while the register file's 973 flops behind gates draw
+0.02 mW; the calibration stage keeps 60 free-running flops (0.46 mW), its
+sample capture and frame opening.
+
+Open
+----
+
+* The tree builder's own skew is 162.7 ps (base) and 209.1 ps (final)
+  against the tree's aim of 0.15 ns, which the builder counts as passing
+  its ``-max_skew`` with its reserve. The smaller buffers alone gave 152 to
+  169 ps in the trials, and the free-clock branch is balanced against the
+  gated trunk. A tighter aim (0.10 ns) gave 193.3 ps on the final and no
+  other gain, so the setting stayed. Setup and hold hold at every corner.
+* Sign-off's clock skew figure is 0.303 ns (base) and 0.270 ns (final),
+  against 0.229 and 0.298 ns released.
+* The repair-buffer trial was not taken.
+* No sign-off ran on a layout without the idle gate, so the gate's own
+  cost in the window is not separated from the layout's noise.

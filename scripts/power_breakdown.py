@@ -5,7 +5,7 @@ Takes sign-off's per-instance power of the windowed run (power/instances.tsv of 
 instance's group and unit from the project's own stream measurement of the same layout
 (scripts/power_states.py, stream.instances.tsv), so that the tables add up to sign-off's power_mw.
 
-    power_breakdown.py --signoff DIR --states DIR [--def DEF] [--period NS]
+    power_breakdown.py --signoff DIR --states DIR [--def DEF] [--period NS] [--macro-mw MW]
 
 Groups: the clock network with its gates (buffers, inverters and clock gates reached from a clock port),
 register internal power, combinational (logic with the registers' output nets), SRAMs, and leakage. With
@@ -140,6 +140,8 @@ def main():
     parser.add_argument("--states", required=True, help="power_states.py's folder of the same layout")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--period", type=float, default=0.0)
+    parser.add_argument("--macro-mw", type=float, default=0.0,
+                        help="power that the configuration's [power] macro_mw adds to each SRAM, which the instance table leaves out")
     args = parser.parse_args()
 
     report = json.load(open(os.path.join(args.signoff, "report.json")))
@@ -196,7 +198,7 @@ def main():
         if group == "clock":
             share["clock_network"] = internal + switching
         elif group == "macro":
-            share["sram"] = internal + switching
+            share["sram"] = internal + switching + args.macro_mw
         elif group == "sequential":
             share["register_internal"] = internal
             share["combinational"] = switching
