@@ -666,6 +666,86 @@ keeps less than 0.05 ns of slack.
      - 177
      - 111
 
+Low-power spin
+--------------
+
+The low-power spin (``feldspar_bf_lp``, revisions base and final) drops
+into the slot of the 139.264 MHz layout of the same revision: the same
+outline, pins, pin order, SRAM places and orientations, supply straps,
+clocks, modes and port budgets, with release 1.1's function (``STATUS``
+bit 2 included). Its constraints are ``constraints/func.sdc`` and
+``constraints/shift.sdc``, as for 1.x, and its views come from ``make views
+REV=lp-base`` and ``REV=lp-final``.
+
+What differs for you is power and the clock inside the block. The block
+stops the clock of its datapath by itself while no frame is open, the
+pipeline has drained, no beam waits and the host does not access the
+calibration table (doc/plan.rst, Idle clock stop). Nothing of it shows at
+the ports: the first beam still follows its first sample after 1,126 cycles,
+a frame still takes 1,024 cycles, and every register reads as in 1.1. You
+keep ``clk`` and ``hclk`` running; the block needs no wake-up signal and
+no wait after a stop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.x (ECO 1) base, final
+     - Spin base, final
+   * - Clock insertion, worst at a register or SRAM (slow)
+     - 1.761, 1.813 ns
+     - 2.457, 2.468 ns
+   * - Static drop at the streaming power, worst rail
+     - 0.160%, 0.214%
+     - 0.143%, 0.138%
+
+Budget the spin's supply for these states, at the typical corner (1.2 V,
+25 C). Streaming is sign-off's ``power_mw`` in the window of the locked
+workload, which for the spin already counts the SRAMs' clock edges as they
+occur (``[power] macro_mw``, 0.742 mW for each SRAM on top of the analysis's
+weighting). Configuration and idle come from ``make power-states`` with
+sign-off's extraction, and ``make check-idle-power`` holds each idle state
+to 3.0 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Spin base
+     - Spin final
+     - 1.x (ECO 1) base, final
+   * - Streaming
+     - 81.0 mW
+     - 84.8 mW
+     - 85.8, 88.9 mW with the SRAMs counted
+   * - Configuration
+     - 3.2 mW
+     - 3.3 mW
+     - 11.8, 12.0 mW
+   * - Idle, ``CTRL.enable`` clear
+     - 1.25 mW
+     - 1.33 mW
+     - 10.8, 10.9 mW
+   * - Idle, ``CTRL.enable`` clear, a sample held at the port
+     - 1.25 mW
+     - 1.33 mW
+     - not measured
+   * - Idle, enabled, no frame
+     - 1.25 mW
+     - 1.33 mW
+     - 10.8, 10.9 mW
+
+The spin's spare islands sit where the grade's do, and each group's flops
+take their clock through a gate that a reset flop with a tied-low input
+holds shut (``spare_gate_REGION_CLOCK``). A metal-only change that uses a spare flop
+moves that gate's ``GATE`` pin to the tie-high cell beside it, which starts
+every spare flop of the group, and must time the gated tree it opens.
+Outside the bus zone the gates hang on the datapath's stopped clock.
+
+The figures come from the spin's development sign-off runs and ``make
+power-states`` (``runs/2026-12-22-lp-spin.rst``). Your grid's share of the
+drop is as for 1.x.
+
 Open items
 ----------
 

@@ -2248,3 +2248,51 @@ power is at most 3.0 mW in each of the three idle states, measured by
 ``make power-states`` with sign-off's extraction, and the configuration
 phase is reported beside it. Every 1.x target holds at both corners with
 OCV, with the clock insertion delay at most 3.0 ns through the new gates.
+
+Results
+~~~~~~~
+
+The spin's first development sign-off runs signed off both revisions
+(``runs/2026-12-22-lp-spin.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final
+     - Bound
+   * - Power outside the SRAMs, streaming
+     - 67.57 mW
+     - 71.28 mW
+     - 68.2, 72.3 mW
+   * - SRAM clock-edge energy counted
+     - 11.90 mW
+     - 11.90 mW
+     - 11.95 mW
+   * - Idle, worst of the three states
+     - 1.25 mW
+     - 1.33 mW
+     - 3.0 mW
+   * - Configuration
+     - 3.21 mW
+     - 3.26 mW
+     - reported
+   * - Clock insertion, worst
+     - 2.46 ns
+     - 2.47 ns
+     - 3.0 ns
+   * - SRAM clock lead
+     - 0.012 to 0.279 ns
+     - 0.014 to 0.252 ns
+     - 0 to 0.4 ns
+
+Against the released ECO 1 layouts the power outside the SRAMs falls by
+4.33 mW (base) and 3.73 mW (final), the streaming figure for the top by
+about 4.8 and 4.1 mW, and idle power by 88%. The idle figures came out
+near the revised estimate, and the configuration phase above it (3.2 mW
+against 2.3 to 2.6 mW). The repair-buffer trial cost 0.6 to 1.0 mW in
+every pair and was not taken. The tree builder's own skew (163 and 209 ps)
+stays above the tree's aim of 0.15 ns, which the builder counts as passing
+with its reserve; a tighter aim did not lower it, and timing holds at
+every corner.

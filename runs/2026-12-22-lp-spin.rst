@@ -239,7 +239,7 @@ so its power and IR were recorded again with ``--only power,ir --record``.
    * - Clock insertion, worst at a register or SRAM (own check, limit 3.0 ns)
      - 2.457 ns
      - 2.468 ns
-     -
+     - 1.761, 1.813 ns
    * - SRAM clock lead on the registers' mean (slow)
      - 0.012 to 0.279 ns
      - 0.014 to 0.252 ns
