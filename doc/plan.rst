@@ -2289,7 +2289,7 @@ The spin's first development sign-off runs signed off both revisions
 
 Against the released ECO 1 layouts the power outside the SRAMs falls by
 4.33 mW (base) and 3.73 mW (final), the streaming figure for the top by
-about 4.8 and 4.1 mW, and idle power by 88%. The idle figures came out
+about 4.8 and 4.2 mW, and idle power by 88%. The idle figures came out
 near the revised estimate, and the configuration phase above it (3.2 mW
 against 2.3 to 2.6 mW). The repair-buffer trial cost 0.6 to 1.0 mW in
 every pair and was not taken. The tree builder's own skew (163 and 209 ps)
