@@ -257,6 +257,15 @@ so its power and IR were recorded again with ``--only power,ir --record``.
      - 46,657
      - 44,305, 46,719
 
+.. image:: feldspar_bf_lp-final_routed.png
+   :width: 500px
+   :alt: Routed layout of the spin's final
+
+The spin's final (``make picture-lp REV=lp-final``): the idle clock gate
+in the SRAM column between the calibration banks and the corner turn, and
+the five spare clock gates, ringed. ``feldspar_bf_lp-base_routed.png`` is
+the base.
+
 The worst functional setup paths of both revisions run from the bridge's
 held access address to its read data register across the register side
 (``u_ahb.u_bridge.access_address[1]`` to ``read_data[3]``, +0.183 ns in
