@@ -262,8 +262,9 @@ so its power and IR were recorded again with ``--only power,ir --record``.
    :alt: Routed layout of the spin's final
 
 The spin's final (``make picture-lp REV=lp-final``): the idle clock gate
-in the SRAM column between the calibration banks and the corner turn, and
-the five spare clock gates, ringed. ``feldspar_bf_lp-base_routed.png`` is
+in the SRAM column near the middle of the die, where the placer put it
+(896, 537 um in the final, 824, 692 um in the base), and the five spare
+clock gates, ringed. ``feldspar_bf_lp-base_routed.png`` is
 the base.
 
 The worst functional setup paths of both revisions run from the bridge's
