@@ -19,7 +19,10 @@ builds unchanged. The 163.84 MHz grade of each revision has the same
 ports and registers, with the bit in its RTL, a faster ``clk`` and a few
 cycles more latency (see 163.84 MHz grade at the end). The grade also
 exists as ECO 2, a metal-only change that adds ``STATUS.unfocused_frame``
-(see ECO 2 below).
+(see ECO 2 below). The low-power spin of each revision behaves at its ports
+and registers exactly as ECO 1 does, cycle for cycle, although it stops its
+datapath's clock while idle (plan.rst, Low-power spin of the 139.264 MHz
+product).
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +63,14 @@ exists as ECO 2, a metal-only change that adds ``STATUS.unfocused_frame``
      - complex
      - ``calibration_saturation``, and bit 3 ``unfocused_frame``
      - ``feldspar_bf_eco2-final``
+   * - base, low-power spin
+     - real
+     - ``calibration_saturation``
+     - ``feldspar_bf_lp-base``
+   * - final, low-power spin
+     - complex
+     - ``calibration_saturation``
+     - ``feldspar_bf_lp-final``
 
 Clocks and resets
 -----------------
