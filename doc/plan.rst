@@ -2030,7 +2030,8 @@ Changes
      - ``CTRL``, ``BIN_BASE`` and ``BIN_STEP`` take their clock through a
        gate opened by the bridge's write strobe, ``FRAME_COUNT`` and
        ``LAST_EXP`` through one opened by the frame-done event, and the
-       ``STATUS`` bits through one opened when a bit can change
+       ``STATUS`` bits through one opened when a bit can change. Each is
+       also open while the ``clk`` domain is in reset
      - RTL, ``register_file``
    * - Idle clock stop
      - One gate, ``u_idle_gate``, on the datapath's clock trunk; its
