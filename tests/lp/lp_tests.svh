@@ -179,6 +179,11 @@
     if (gate_probed)
       progress($sformatf("%s: gate shut %0d to %0d cycles after the last beam; %0d frames taken on the shut edge, %0d in the first cycle after it",
                          state_name(state), drain_low, drain_high, shut_edge_hits, first_cycle_hits));
+    // Fail a gate that never shuts, or a sweep that never starts a frame in the first cycle after it shuts
+    if (gate_probed && drain_high < 0)
+      fail($sformatf("%s: the idle gate never shut between frames", state_name(state)));
+    else if (gate_probed && first_cycle_hits == 0)
+      fail($sformatf("%s: no frame started in the first cycle after the idle gate shut", state_name(state)));
     if (gate_probed)
       $display("FIGURE shut_frame %s drain %0d..%0d shut_edge %0d first_cycle %0d",
                state == STATE_ENABLED ? "enabled" : (state == STATE_DISABLED ? "disabled" : "held"),
