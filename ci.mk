@@ -7,12 +7,14 @@ CI_OUT := build/ci/$(REV)
 # Run every CI step: the model and the power window of every configuration once, then six branches side by side. Each
 # revision of the 163.84 MHz grade and of the low-power spin runs its sources with mutants and coverage and its flow
 # through the spare cells and placement with half of the threads; the grade adds the sources and reference proof of its
-# ECO 2, the spin its own bench. The released revisions, whose layouts the release run holds, run the sources of 1.x
-# and of ECO 1.
+# ECO 2, the spin its own bench on that revision alone. The released revisions, whose layouts the release run holds,
+# run the sources of 1.x and of ECO 1. Outputs that two branches share, the grade bench's vectors, are made before the
+# branches start, and no branch builds into another's folder.
 # A branch stops at its first failure.
 CI_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 ci: ci-model eco1-src grade-src eco2-src lp-src
 	$(MAKE) --no-print-directory THREADS=4 check-power-window check-power-window-bad
+	$(MAKE) --no-print-directory grade164-vectors
 	$(MAKE) --no-print-directory --output-sync=recurse -j 6 ci-branch-164-base ci-branch-164-final ci-branch-lp-base ci-branch-lp-final \
 	  ci-released-base ci-released-final
 	@echo "CI: all steps passed for the grade's and the spin's revisions and for the released revisions and their ECOs"
@@ -24,7 +26,7 @@ ci-released-%:
 	$(MAKE) --no-print-directory REV=$* THREADS=1 ci-sources ci-eco1
 
 # Steps of one revision; a grade's revision also runs the grade's own bench
-ci-revision: ci-signoff ci-flow check-floorplan check-floorplan-bad equivalence ci-early $(if $(filter 164,$(GRADE)),sim-grade164 ci-eco2) $(if $(filter lp,$(GRADE)),sim-lp sim-lp-gate-bad)
+ci-revision: ci-signoff ci-flow check-floorplan check-floorplan-bad equivalence ci-early $(if $(filter 164,$(GRADE)),sim-grade164 ci-eco2) $(if $(filter lp,$(GRADE)),sim-lp-$(SIGNOFF_REV) sim-lp-gate-bad)
 	@echo "CI: all steps passed for the $(REV) revision"
 
 # Check the reference model

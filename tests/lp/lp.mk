@@ -71,8 +71,10 @@ $(foreach revision,$(LP_TB_REVISIONS),$(eval $(call LP_TB_BUILD_RULE,$(revision)
 # Both revisions; make -k runs the second after a failure of the first
 sim-lp: $(addprefix sim-lp-,$(LP_TB_REVISIONS))
 
-# The probe must refuse an idle gate that never shuts: a copy of the sources with its enable tied high
-LP_TB_BAD_RTL := $(LP_TB_ROOT)/gate-open-rtl
+# The probe must refuse an idle gate that never shuts: a copy of the sources with its enable tied high, run on one
+# revision (LP_TB_BAD_REV, the revision of REV in the spin's builds) in a folder of that revision's own
+LP_TB_BAD_REV = $(or $(filter base final,$(SIGNOFF_REV)),base)
+LP_TB_BAD_RTL = $(LP_TB_ROOT)/gate-open-rtl-$(LP_TB_BAD_REV)
 .PHONY: sim-lp-gate-bad
 sim-lp-gate-bad:
 	@rm -rf $(LP_TB_BAD_RTL)
@@ -80,6 +82,6 @@ sim-lp-gate-bad:
 	@cp $(LP_RTL)/*.sv $(LP_TB_BAD_RTL)/
 	@sed -i 's/\.enable      (datapath_enable),/.enable      (1'"'"'b1),/' $(LP_TB_BAD_RTL)/feldspar_bf.sv
 	@if cmp -s $(LP_RTL)/feldspar_bf.sv $(LP_TB_BAD_RTL)/feldspar_bf.sv; then echo "sim-lp-gate-bad: the idle gate's enable was not tied"; exit 1; fi
-	@if $(MAKE) --no-print-directory sim-lp-base LP_RTL=$(LP_TB_BAD_RTL) LP_TB_RUNS=test=shut_frame; then \
+	@if $(MAKE) --no-print-directory sim-lp-$(LP_TB_BAD_REV) LP_RTL=$(LP_TB_BAD_RTL) LP_TB_RUNS=test=shut_frame; then \
 	  echo "sim-lp-gate-bad: FAIL, an idle gate that never shuts passed"; exit 1; \
 	else echo "sim-lp-gate-bad: PASS, the idle gate that never shuts was refused"; fi
