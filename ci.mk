@@ -26,7 +26,7 @@ ci-released-%:
 	$(MAKE) --no-print-directory REV=$* THREADS=1 ci-sources ci-eco1
 
 # Steps of one revision; a grade's revision also runs the grade's own bench
-ci-revision: ci-signoff ci-flow check-floorplan check-floorplan-bad equivalence ci-early $(if $(filter 164,$(GRADE)),sim-grade164 ci-eco2) $(if $(filter lp,$(GRADE)),sim-lp-$(SIGNOFF_REV) sim-lp-gate-bad)
+ci-revision: ci-signoff ci-flow check-floorplan check-floorplan-bad equivalence ci-early $(if $(filter 164,$(GRADE)),sim-grade164 ci-eco2) $(if $(filter lp,$(GRADE)),sim-lp-$(patsubst $(GRADE)-%,%,$(REV)) sim-lp-gate-bad)
 	@echo "CI: all steps passed for the $(REV) revision"
 
 # Check the reference model
