@@ -1,3 +1,133 @@
+Release 3.0
+===========
+
+Release 3.0 adds the low-power spin of the 139.264 MHz product, level
+``feldspar_bf_lp`` in both revisions (``signoff/feldspar_bf_lp.toml``), in
+the same slot, pins and SRAM places as the released 1.x layouts and with
+release 1.1's function. The spin's changes stand in ``lp/rtl.patch`` on a
+copy of the 1.1 sources: SRAM enables only on an access, a clock tree of
+``sg13g2_buf_4`` and ``sg13g2_buf_8``, clock gates on the register file's
+``clk`` side, an idle clock stop and spare flops behind a shut gate
+(doc/plan.rst). The eight released layouts did not change. The run of
+record is 8efac7f (``runs/2026-12-22-release-3.0.rst``).
+
+Sign-off runs
+-------------
+
+``make signoff SIGNOFF_ARGS="--release -j 3"`` ran once in a clean clone of
+8efac7f with an empty build folder and ended after 85 minutes with exit
+status 0. All ten layouts are SIGNOFF PASS (30 passed in base and final,
+31 in the other eight), and every own check passed: 0 of 4 and 0 of 5
+(base, final, ECO 1), 0 of 6 and 0 of 7 (grade, ECO 2 and the spin). The
+run printed its checksum comparisons: the four 1.x builds equal release 1.1
+(48 of 48 files), the grade and ECO 2 builds equal release 2.1 (48 of 48),
+the eight routed DEFs equal release 2.3's (8 of 8), and release 2.0's grade
+views rebuilt from 2546c45 equal release 2.0 (24 of 24). The power window
+of every configuration equals its workload run (10 of 10), the SRAM
+clock-edge energy check and the idle power check passed, and each refused
+its bad input.
+
+Targets and results
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Setup, hold (ns)
+     - First-beam latency (cycles)
+     - Static IR drop
+     - Streaming power (mW)
+     - Mutants, all
+   * - Base, final; ECO 1 base, final; grade and ECO 2
+     - as release 2.3, to the last digit
+     - 1,126; 1,132 in the grade
+     - as release 2.3
+     - as release 2.3
+     - as release 2.3
+   * - Spin base, spin final (7.1806 ns)
+     - +0.184, +0.020; +0.633, +0.030
+     - 1,126; 1,126
+     - 0.143%; 0.138%
+     - 81.05; 84.78 (the top's figure, SRAMs counted)
+     - 29/30; 29/30 (control 19/20 each)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spin figure
+     - Base
+     - Final
+     - Before: released ECO 1 base, final
+   * - Outside the SRAMs (bound 68.2, 72.3 mW)
+     - 67.57 mW
+     - 71.28 mW
+     - 71.90, 75.01 mW
+   * - SRAM clock-edge energy counted (limit 11.95 mW)
+     - 11.904 mW
+     - 11.904 mW
+     - 12.367 mW (base)
+   * - Idle: enable clear; sample held; enabled, no frame (limit 3.0 mW)
+     - 1.247, 1.248, 1.248 mW
+     - 1.329, 1.331, 1.331 mW
+     - 10.80, -, 10.80; 10.90, -, 10.90 mW
+   * - Configuration
+     - 3.208 mW
+     - 3.264 mW
+     - 11.85, 12.01 mW
+   * - Clock latency (sign-off, slow)
+     - 2.180 ns
+     - 2.278 ns
+     - 1.573, 1.576 ns
+   * - SRAM clock lead on the registers' mean
+     - 0.012 to 0.279 ns
+     - 0.014 to 0.252 ns
+     -
+
+Synthesized cells: 44,319 (spin base) and 46,657 (spin final).
+
+Changes since 2.3
+-----------------
+
+* The spin: its configuration, limits (68.2 and 72.3 mW outside the
+  SRAMs), patch, extra bench (``tests/lp``), power window, ``make
+  sram-energy``, ``make power-states`` and the match check against the
+  released layouts.
+* CI runs each spin revision's own bench in its own folder (cf47e9c).
+
+Open items
+----------
+
+* The tree builder's own skew is 162.7 ps (spin base) and 209.1 ps (spin
+  final) against the tree's aim of 0.15 ns; setup and hold are met at
+  every corner. A tighter aim gave no gain (``runs/2026-12-22-lp-spin.rst``).
+* Two mutants survive in the spin: the idle gate's enable stuck at 1 (no
+  change at the ports; ``make check-idle-power`` refuses it by power) and
+  ``fft_stage.sv`` line 188, ``position[HALF_BIT:0] != '0`` stuck at 0 in
+  ``u_row_fft.u_stage_a.busy``, believed unreachable but not proven.
+* The repair-buffer trial was not taken.
+* No picture of the release run's layouts was drawn; the committed pictures
+  are the development run's, whose figures the release run equals.
+* The items of release 2.3 stand.
+
+Routed DEFs
+-----------
+
+The eight DEFs of release 2.3 are unchanged (their checksums are below,
+under Release 2.3). The spin's:
+
+Spin base:
+
+.. code-block:: text
+
+   8749a53fe6cf6e943a307979d045152f9b94a9487294feed1c3086749d387935  ../final/feldspar_bf.def
+
+Spin final:
+
+.. code-block:: text
+
+   063bf1a1ad63e960e47c4bb69426b95a644bd30c23e12d689990952374cce01c  ../final/feldspar_bf.def
+
 Release 2.3
 ===========
 
