@@ -53,6 +53,7 @@ module calibration_input (
 
   typedef struct packed {
     logic        first;
+    logic        enabled;
     logic [7:0]  bin;
     logic [6:0]  zone;
     logic [11:0] i;
@@ -83,6 +84,7 @@ module calibration_input (
   logic        frame_open;
   logic        filling;
   logic        early_first;
+  logic        opens;
   logic        produce;
   logic        start;
   logic        pop;
@@ -226,6 +228,7 @@ module calibration_input (
 
   always_ff @(posedge clk) begin
     pin_sample.first <= smp_first;
+    pin_sample.enabled <= enable;
     pin_sample.bin <= smp_bin;
     pin_sample.zone <= smp_zone;
     pin_sample.i <= smp_i;
@@ -239,11 +242,13 @@ module calibration_input (
   assign head = (skid_count != 2'd0) ? skid_word_0 : pin_sample;
 
   // Decide the framing step
+  // A first sample opens a frame only if enable was still 1 on the edge that transferred it.
+  assign opens = head.first & head.enabled;
   assign early_first = frame_open & head_valid & head.first;
-  assign produce = advance & head_valid & (frame_open | head.first);
+  assign produce = advance & head_valid & (frame_open | opens);
   assign start = produce & ~frame_open;
   assign pop = advance & head_valid & ~early_first;
-  assign drop = advance & head_valid & ~frame_open & ~head.first;
+  assign drop = advance & head_valid & ~frame_open & ~opens;
   assign next_index = start ? 10'd0 : elem_index + 10'd1;
   assign last = produce & (next_index == 10'd1023);
 
@@ -280,8 +285,10 @@ module calibration_input (
   always_comb begin
     remaining_next = input_remaining;
     if (pin_take) begin
-      if (pin_sample.first) begin
+      if (pin_sample.first & pin_sample.enabled) begin
         remaining_next = 10'd1023;
+      end else if (pin_sample.first) begin
+        remaining_next = 10'd0;
       end else if (input_remaining != 10'd0) begin
         remaining_next = input_remaining - 10'd1;
       end

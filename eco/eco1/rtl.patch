@@ -1,6 +1,6 @@
 --- a/rtl/ahb_registers.sv
 +++ b/rtl/ahb_registers.sv
-@@ -42,6 +42,7 @@
+@@ -47,6 +47,7 @@
  
    // Block events
    input  logic        frame_error,
@@ -8,7 +8,7 @@
    input  logic        busy,
    input  logic        frame_done,
    input  logic [4:0]  frame_exp
-@@ -122,6 +123,7 @@
+@@ -130,6 +131,7 @@
      .read_data   (register_read_data),
      .busy        (busy),
      .frame_error (frame_error),
@@ -26,7 +26,7 @@
    input  logic        host_cal_request,
    input  logic        host_cal_write,
    input  logic [9:0]  host_cal_address,
-@@ -162,6 +163,15 @@
+@@ -198,6 +199,15 @@
      return rounded[15:0];
    endfunction
  
@@ -42,7 +42,7 @@
  `ifdef FELDSPAR_FINAL
    // Round and saturate the complex product
    function automatic logic [15:0] round_sum(input logic signed [28:0] sum);
-@@ -178,6 +188,15 @@
+@@ -214,6 +224,15 @@
      return rounded[15:0];
    endfunction
  
@@ -58,7 +58,7 @@
  `endif
    // Capture the sample pins
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -503,6 +522,9 @@
+@@ -544,6 +563,9 @@
      product_i_6 <= round_sum(sum_i_5);
      product_q_6 <= round_sum(sum_q_5);
    end
@@ -68,7 +68,7 @@
  `else
    // Multiply by the real gain
    // The quadrature gain in gain_3[31:16] waits here for the complex product of the final revision.
-@@ -517,6 +539,9 @@
+@@ -558,6 +580,9 @@
      product_i_5 <= round_product(i_low_4, i_high_4);
      product_q_5 <= round_product(q_low_4, q_high_4);
    end
@@ -88,7 +88,7 @@
    logic        frame_done;
    logic [4:0]  frame_exp;
  
-@@ -140,6 +141,7 @@
+@@ -144,6 +145,7 @@
      .cal_i               (cal_i),
      .cal_q               (cal_q),
      .frame_error         (frame_error),
@@ -96,7 +96,7 @@
      .host_cal_request    (host_cal_request),
      .host_cal_write      (host_cal_write),
      .host_cal_address    (host_cal_address),
-@@ -285,6 +287,7 @@
+@@ -295,6 +297,7 @@
      .host_cal_done       (host_cal_done),
      .host_cal_read_data  (host_cal_read_data),
      .frame_error         (frame_error),
@@ -106,7 +106,7 @@
      .frame_exp           (frame_exp)
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv
-@@ -15,6 +15,7 @@
+@@ -20,6 +20,7 @@
    // Block events
    input  logic        busy,
    input  logic        frame_error,
@@ -114,7 +114,7 @@
    input  logic        frame_done,
    input  logic [4:0]  frame_exp,
  
-@@ -35,6 +36,8 @@
+@@ -44,6 +45,8 @@
    logic        status_busy;
    logic        status_frame_error;
    logic        clear_frame_error;
@@ -123,7 +123,7 @@
    logic [31:0] frame_count;
    logic [4:0]  last_exp;
  
-@@ -47,13 +50,15 @@
+@@ -56,13 +59,15 @@
      end
    end
  
@@ -142,7 +142,7 @@
      end else begin
        status_busy <= busy;
        if (frame_error) begin
-@@ -61,6 +66,11 @@
+@@ -70,6 +75,11 @@
        end else if (clear_frame_error) begin
          status_frame_error <= 1'b0;
        end
@@ -154,7 +154,7 @@
      end
    end
  
-@@ -94,7 +104,7 @@
+@@ -118,7 +128,7 @@
    always_comb begin
      case (index)
        CTRL:        read_data = {31'd0, enable};

@@ -38,7 +38,7 @@
  `endif
    output logic        busy
  );
-@@ -351,6 +354,12 @@
+@@ -358,6 +361,12 @@
      elem_zone <= head.zone;
    end
  
