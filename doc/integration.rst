@@ -274,7 +274,8 @@ Resets
      - Assertion
      - Release
    * - ``rst_n``
-     - Asynchronous, at any time
+     - Asynchronous, at any time. Hold it low for at least one ``clk``
+       period.
      - Through a two-flop synchronizer on ``clk`` inside the block
        (``reset_sync``), so you may release it at any time. ``test_mode`` = 1
        bypasses the synchronizer, and the port then drives every reset pin

@@ -88,7 +88,8 @@ Clocks and resets
    * - ``rst_n``
      - in
      - Reset of the ``clk`` domain, active low. Asserted asynchronously,
-       released internally through a two-flop synchronizer.
+       released internally through a two-flop synchronizer. Hold it low for
+       at least one ``clk`` period.
    * - ``hclk``
      - in
      - AHB-Lite clock, 50 MHz, asynchronous to ``clk``.
@@ -114,7 +115,9 @@ Sample input
 A transfer happens on a rising ``clk`` edge with ``smp_valid`` and
 ``smp_ready`` both high. ``smp_ready`` comes from a flop, so it never depends
 on ``smp_valid`` in the same cycle. The data ports may take any value while
-``smp_valid`` is low.
+``smp_valid`` is low, and ``smp_valid`` may fall again without a transfer.
+Only transferred samples enter the block. In Where requests meet, a sample
+is offered from the start of the offer that ends in its transfer.
 
 .. list-table::
    :header-rows: 1
@@ -160,10 +163,14 @@ Framing
   the waiting sample. This also sets ``STATUS.frame_error``. The short frame
   is processed as a whole frame whose missing samples are zero.
 
-``CTRL.enable`` set to 0 stops acceptance at the next frame boundary. Once
-no frame is open, ``smp_ready`` stays low until ``CTRL.enable`` is 1 again.
-A frame that is open when ``CTRL.enable`` falls is completed. Frames that
-have been accepted are always processed to their last beam.
+``CTRL.enable`` set to 0 stops acceptance at the next frame boundary.
+With ``CTRL.enable`` at 0, an early ``smp_first`` closes the open frame with
+zeros but opens no frame: it and any sample transferred after it are
+dropped. Once no frame is open, ``smp_ready`` stays low until
+``CTRL.enable`` is 1 again. A frame that is open when ``CTRL.enable`` falls
+is completed. Frames that have been accepted are always processed to their
+last beam. ``smp_ready`` rises on the first ``clk`` edge after the edge on
+which a write of 1 to ``CTRL.enable`` takes effect.
 
 Beam output
 -----------
@@ -209,10 +216,20 @@ Throughput and latency
 
 With samples offered in every cycle and ``beam_ready`` held high, the block
 takes one sample and gives one beam in every cycle, that is one frame per
-1,024 cycles. The first beam of a frame is offered within 1,200 cycles of the
-edge that transfers its first sample, whatever the traffic before and after
-it, provided that ``beam_ready`` is high. Back-pressure on ``beam_ready``
-fills the block's buffers and then lowers ``smp_ready``.
+1,024 cycles. Without back-pressure the first beam of such a frame comes
+1,126 cycles after its first sample, counted from the edge that transfers
+the frame's first sample to the first edge on which ``beam_valid`` is high.
+
+The first beam of a frame whose samples are transferred one per cycle is
+offered within 1,200 cycles of the edge that transfers its first sample,
+whatever the traffic before it, provided that ``beam_ready`` stays high from
+that edge until the first beam is transferred. A gap inside a frame adds its
+length, and so does the zero fill that the first sample of a frame opened by
+an early ``smp_first`` waits through.
+
+Back-pressure on ``beam_ready`` fills the block's buffers and then lowers
+``smp_ready``. How many samples it takes before ``smp_ready`` falls is not
+specified.
 
 AHB-Lite slave
 --------------
@@ -221,11 +238,19 @@ The slave follows AHB-Lite. It takes single 32-bit transfers (``hsize`` = 2,
 ``htrans`` NONSEQ or SEQ) with ``hsel`` and ``hready`` high.
 ``hburst``, ``hprot`` and ``hmastlock`` are ignored. An IDLE or BUSY
 transfer gets a zero-wait OKAY response. Every mapped access crosses into
-the ``clk`` domain, so the slave holds ``hreadyout`` low for several
-``hclk`` cycles (typically 6 to 8) before its OKAY response. Every mapped
-access acts in one ``clk`` cycle, which is fixed by where the ``hclk`` edge
-that samples its address phase, and the ``hclk`` edges after it, fall among
-the ``clk`` edges. A read returns the register's value from before that
+the ``clk`` domain, so the slave holds ``hreadyout`` low before its OKAY
+response: for 5 ``hclk`` cycles on a register or zone access and for 6 or 7
+on a calibration word (5 or 6 in the 163.84 MHz grade), when the ``clk``
+side is idle. The wait for the previous access to clear the ``clk`` side,
+for the calibration bank in back-to-back traffic and, after ``hresetn``,
+for an access left from before it, makes at most 10 wait states before the
+OKAY response (8 in the grade). An access in progress when ``rst_n`` is
+asserted can instead end with ERROR after at most 12 cycles with
+``hreadyout`` low, the first cycle of the ERROR response included.
+
+Every mapped access acts in one ``clk`` cycle, which is fixed by where the
+``hclk`` edge that samples its address phase, and the ``hclk`` edges after
+it, fall among the ``clk`` edges. A read returns the register's value from before that
 cycle's closing edge, and a write takes effect on that edge.
 
 The slave answers with the two-cycle ERROR response, without any effect,
@@ -234,7 +259,8 @@ when:
 * the address is not mapped, or a zone address is at or beyond ``ZONES``;
 * ``hsize`` is not 2, or ``haddr[1:0]`` is not 0;
 * the ``clk`` domain is in reset, or has not yet returned to operation after
-  one (see Resets).
+  one, except for an access already in progress when ``rst_n`` is asserted
+  (see Resets).
 
 Register map
 ~~~~~~~~~~~~
@@ -260,8 +286,16 @@ ignored. A write to a read-only register is ignored and answered OKAY.
      - RO, W1C
      - 0
      - Bit 0 ``busy`` (read only): a frame is open or still in the block.
+       It rises on the first ``clk`` edge after the edge that transfers a
+       sample (a dropped sample included, for one cycle) and falls on the
+       first edge after the edge that transfers the last beam of the last
+       frame in the block.
        Bit 1 ``frame_error``: sticky, set by a dropped sample or an early
-       ``smp_first``, cleared by writing 1.
+       ``smp_first``, cleared by writing 1. It is set on the second ``clk``
+       edge after the edge that transfers the dropped sample or the early
+       ``smp_first``, one edge later for every cycle in which an earlier
+       sample waits in the input buffer or back-pressure holds the
+       calibration stage.
        Bit 2 ``calibration_saturation`` (ECO 1 only, 0 in 1.0): sticky, set
        when the calibration product of a transferred sample saturates,
        cleared by writing 1.
@@ -357,10 +391,11 @@ Where requests meet
        element ``n``
      - A write whose OKAY response has ended before the sample is offered is
        used for it. A write whose address phase starts after the sample's
-       transfer is not used for it, provided that ``smp_ready`` has stayed
-       high since that transfer. Under back-pressure a transferred sample can
-       wait inside the block, and a write that completes while it waits may
-       be used for it. In all other cases the order is free.
+       transfer is not used for it, provided that ``smp_ready`` stays high
+       from that transfer until the sample enters the calibration stage.
+       Under back-pressure a transferred sample can wait inside the block,
+       and a write that completes while it waits may be used for it. In all
+       other cases the order is free.
    * - Calibration read or write and the frame's calibration reads
      - The frame's read goes first. The AHB-Lite access waits for a cycle in
        which its SRAM bank is idle, which in back-to-back traffic takes at most
@@ -371,10 +406,18 @@ Where requests meet
        phase generator. A write whose OKAY response has ended before the
        frame's first sample is offered is used for the frame. A write whose
        address phase starts after that sample's transfer is used from a later
-       frame, provided that ``smp_ready`` has stayed high since that transfer.
+       frame, provided that ``smp_ready`` stays high from that transfer until
+       the sample enters the phase generator.
        In all other cases the order is free.
    * - ``CTRL.enable`` write and the sample stream
-     - Takes effect at the next frame boundary.
+     - Takes effect at the next frame boundary. A sample with ``smp_first``
+       opens its frame if ``CTRL.enable`` is 1 up to the ``clk`` edge that
+       transfers it. One transferred on the edge on which a write of 0 takes
+       effect, or earlier, opens its frame, and the frame is completed. One
+       transferred after that edge opens no frame and is dropped. A write
+       whose OKAY response has ended before the sample is offered acts
+       before its transfer, and one whose address phase starts after its
+       transfer acts after it. In all other cases the order is free.
    * - ``STATUS.frame_error`` clear and a new frame error in the same cycle
      - The bit stays set.
    * - ``STATUS.calibration_saturation`` clear and a saturating sample
@@ -390,8 +433,9 @@ Where requests meet
        opening edge (ECO 2 section) clears it. In the same ``clk`` cycle the
        bit stays set. In all other cases the order is free.
    * - ``FRAME_COUNT`` or ``LAST_EXP`` read and the end of a frame
-     - The read returns the value before or after the frame. Both registers
-       change on the same ``clk`` edge.
+     - The read returns the value before or after the frame. Both change on
+       the first ``clk`` edge after the edge that transfers the frame's last
+       beam.
    * - AHB-Lite access and ``rst_n``
      - See Resets.
    * - AHB-Lite access and ``hresetn``
@@ -467,9 +511,9 @@ one edge. A first sample that comes while a frame is still open (an early
 with zeros, on the edge after that frame's last element. Because
 ``smp_ready`` comes from a flop, one more sample can be transferred on the
 edge after the early first sample; it waits in the input buffer and
-belongs to the new frame. A ``STATUS`` read
-whose address phase starts after the opening edge returns 1, unless a clear
-or ``rst_n`` has taken effect since. A read whose OKAY response ends before
+belongs to the new frame. With ``CTRL.enable`` at 0 neither opens a frame
+(see Framing). A ``STATUS`` read whose address phase starts after the
+opening edge returns 1, unless a clear or ``rst_n`` has taken effect since. A read whose OKAY response ends before
 the first sample's transfer returns the value from before it. In all other
 cases the read may return either.
 
@@ -508,7 +552,8 @@ Only the figures below differ.
    * - Beam port, delay outside the block each way
      - 2.87 ns (40%)
      - 2.441 ns (40%)
-   * - First beam after the frame's first sample, without back-pressure
+   * - First beam after the frame's first sample, without back-pressure,
+       counted as in Throughput and latency
      - 1,126 cycles
      - 1,132 cycles
 
