@@ -5,6 +5,7 @@ PNR := laypnr
 EQUIV := eqcheck
 SIM := poppy
 SIM_BENCH = $(SIM) sim -f tb/files.f --top feldspar_bf_tb --seed 1
+SIM_RUN = $(SIM) sim -f $(1) --top $(2) --seed 1
 
 # Synthesis: script, output folder, threads, ZONES (rtl keeps the top's own value), flat or units, and the RTL files
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
