@@ -294,25 +294,25 @@ include tests/grade164/grade.mk
 # ECO 2 on the grade's spare cells
 include eco/eco2.mk
 
-# The released views against this build's, file by file: the 1.x builds of 1.1, and the grade with spare cells and
-# its ECO 2 of 2.1 (release 2.0's grade views are compared in a copy of its own commit, by check-release-2.0); then
-# every routed DEF of those eight layouts against release 2.3's
+# Framing around CTRL.enable, on every source set
+include tests/framing/framing.mk
+
+# The released views against this build's, file by file, for every layout of release 3.1
 BUILD_ROOT ?= build
 RELEASE_SUMS = python3 scripts/check_release_sums.py --build-root $(BUILD_ROOT)
+RELEASE_BUILDS := Base Final "Base ECO 1" "Final ECO 1" "Grade base" "Grade final" "ECO 2 base" "ECO 2 final" "Spin base" \
+  "Spin final"
 .PHONY: check-release-sums check-release-sums-bad
 check-release-sums:
-	$(RELEASE_SUMS) --release "Release 1.1" --builds Base Final "Base ECO 1" "Final ECO 1"
-	$(RELEASE_SUMS) --release "Release 2.1" --builds "Grade base" "Grade final" "ECO 2 base" "ECO 2 final"
-	$(RELEASE_SUMS) --release "Release 2.3" --builds Base Final "Base ECO 1" "Final ECO 1" "Grade base" "Grade final" \
-	  "ECO 2 base" "ECO 2 final"
+	$(RELEASE_SUMS) --release "Release 3.1" --builds $(RELEASE_BUILDS)
 
 # The same comparison must refuse notes with one checksum changed
 check-release-sums-bad:
 	@mkdir -p $(BUILD_ROOT)/release-sums-bad
-	@awk '/^Release 1.1$$/ { inside = 1 } inside && !done && / feldspar_bf.lef$$/ { sub(/[0-9a-f]+/, "0000000000000000000000000000000000000000000000000000000000000000"); done = 1 } { print }' \
+	@awk '/^Release 3.1$$/ { inside = 1 } inside && !done && / feldspar_bf.lef$$/ { sub(/[0-9a-f]+/, "0000000000000000000000000000000000000000000000000000000000000000"); done = 1 } { print }' \
 	  doc/release.rst > $(BUILD_ROOT)/release-sums-bad/release.rst
 	@if cmp -s doc/release.rst $(BUILD_ROOT)/release-sums-bad/release.rst; then echo "check-release-sums-bad: no checksum was changed"; exit 1; fi
-	@if $(RELEASE_SUMS) --notes $(BUILD_ROOT)/release-sums-bad/release.rst --release "Release 1.1" --builds "Base ECO 1"; then \
+	@if $(RELEASE_SUMS) --notes $(BUILD_ROOT)/release-sums-bad/release.rst --release "Release 3.1" --builds Base; then \
 	  echo "check-release-sums-bad: FAILED, a changed checksum passed"; exit 1; \
 	else echo "check-release-sums-bad: the changed checksum was refused, as it must be"; fi
 

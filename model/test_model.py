@@ -435,6 +435,12 @@ def test_committed_vectors():
     generated = dict(generated)
     for name, (files, _) in make_stopped_case.generated().items():
         generated[f"lp/{name}"] = files
+
+    # So have the framing bench's cases
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "framing"))
+    import make_framing_cases
+    for name, (files, _) in make_framing_cases.generated().items():
+        generated[name] = files
     expect_clean(check_vectors(generated, make_cases.CASES_FOLDER))
     for name in ("point", "final/point"):
         changed = {case: dict(files) for case, files in generated.items()}

@@ -20,3 +20,12 @@ to_ns = 251777.470
 synth = "build/$rev/synth/synth.v"
 def = "build/$rev/final/feldspar_bf.def"
 gds = "build/$rev/final/feldspar_bf.gds"
+
+# The framing bench, which clears CTRL.enable in an open frame and in the zero fill before an early first sample's frame opens
+[[extra_bench]]
+top = "framing_tb"
+files = ["tests/framing/framing_tb.sv"]
+inc = ["tests/framing"]
+defines = ["FRAMING_REVISION_$rev"]
+timescale = "1ns/1ps"
+plusargs = ["+test=stop_short", "+test=stop_opened"]

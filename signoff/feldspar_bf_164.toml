@@ -43,3 +43,12 @@ inc = ["tests/grade164"]
 defines = ["FELDSPAR_164", "GRADE_REVISION_$rev", "GRADE_PORTS_ONLY"]
 timescale = "1ns/1ps"
 plusargs = ["+test=flag", "+test=latency", "+test=freeze +seed=1", "+test=race +seed=1"]
+
+# The framing bench, which clears CTRL.enable in an open frame and in the zero fill before an early first sample's frame opens
+[[extra_bench]]
+top = "framing_tb"
+files = ["tests/framing/framing_tb.sv"]
+inc = ["tests/framing"]
+defines = ["FELDSPAR_164", "FRAMING_REVISION_$rev"]
+timescale = "1ns/1ps"
+plusargs = ["+test=stop_short +period_ns=6.1035", "+test=stop_opened +period_ns=6.1035"]

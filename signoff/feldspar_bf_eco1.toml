@@ -39,3 +39,12 @@ max = 12
 [[goal]]
 figure = "nets_rerouted"
 max = 40
+
+# The framing bench, which clears CTRL.enable in an open frame and in the zero fill before an early first sample's frame opens
+[[extra_bench]]
+top = "framing_tb"
+files = ["build/eco1/src/tests/framing/framing_tb.sv"]
+inc = ["build/eco1/src/tests/framing"]
+defines = ["FRAMING_REVISION_$rev"]
+timescale = "1ns/1ps"
+plusargs = ["+test=stop_short +cases=build/eco1/src/tests/cases", "+test=stop_opened +cases=build/eco1/src/tests/cases"]

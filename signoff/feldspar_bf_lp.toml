@@ -49,3 +49,12 @@ inc = ["tests/lp"]
 defines = ["LP_REVISION_$rev"]
 timescale = "1ns/1ps"
 plusargs = ["+test=shut_frame", "+test=held_sample", "+test=reset_stopped", "+test=waited_read", "+test=stopped_writes", "+test=drain_backpressure"]
+
+# The framing bench, which clears CTRL.enable in an open frame and in the zero fill before an early first sample's frame opens
+[[extra_bench]]
+top = "framing_tb"
+files = ["tests/framing/framing_tb.sv"]
+inc = ["tests/framing"]
+defines = ["FRAMING_REVISION_$rev"]
+timescale = "1ns/1ps"
+plusargs = ["+test=stop_short", "+test=stop_opened"]
