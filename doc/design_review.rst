@@ -595,8 +595,8 @@ Spare cells and ECO 2
      - No fallback was given where synthesis has no single write strobe shared
        by the clears.
      - low
-     - The plan script stops in that case, and the plan gives the decomposition
-       that then applies.
+     - The plan script takes a strobe of one or two nets, and the change the
+       decomposition that the plan gives for two.
      - ``flow/eco2_plan.py`` output; the bench's clear-racing-set cases.
    * - P8
      - Fill was used both for filler cells and for metal fill.

@@ -758,9 +758,11 @@ No synthesis runs on the block. ``flow/eco1_plan.py`` simulates the released
 netlist's cells bit-parallel and finds the nets that carry the functions the
 change needs: the four bound decisions of the rounding stage (4,096 operand
 patterns, half of them within 3,000 of the bound), the decode of the
-register file's index 1 (all 2,048 access addresses) and copies of
-registers. The frame_error bit of ``STATUS`` has the same structure as the
-new bit, so its clear gate gives the write strobe. Among equal nets it takes
+register file's index 1 (all 2,048 access addresses), the ``STATUS`` write
+strobe and copies of registers. The strobe is the clear of the frame_error
+bit without its write data bit: the script takes at most three existing
+nets whose AND is that clear, over every value of the bridge registers that
+the bit's next state reads, with write data bit 1 at 1. Among equal nets it takes
 the one nearest to the new cell that still has a free load under the
 library's fanout limit of 8. The equivalence checks then prove the result
 (see Verification).
@@ -790,8 +792,7 @@ library's fanout limit of 8. The equivalence checks then prove the result
      - ``sdfrbpq_1``
      - ``sdfrbpq_1``
    * - ``eco1_clear``
-     - ``clear_n``: the frame_error clear's three strobe inputs with write
-       data bit 2 in place of bit 1
+     - ``clear_n``: the three strobe nets with write data bit 2
      - ``nand4``
      - ``nand4``
    * - ``eco1_read``, ``eco1_read_merge``
@@ -1577,11 +1578,12 @@ each end the unused island whose longest stub is shortest.
 The taps of the set are register outputs, not ports: the frame start and
 the zone that the zone flops load come from the input stage's pin and skid
 registers, its frame state and the back-pressure chain, so the set path has
-a full ``clk`` period. Where synthesis has no single write strobe shared by
-the clears of bits 1 and 2, the plan script stops; the change then takes
-the strobe's terms in the island's second NAND2 and an inverter, and the
-hold term in the ``o21ai`` with ``A2`` on its tie (a NAND2 of the flag and
-``clear_n``). The script also checks that the used flop's reset comes from
+a full ``clk`` period. The write strobe is one or two existing nets whose
+AND clears bits 1 and 2 alike, found over every value of the bridge
+registers that their next states read. Where it takes two, the change takes
+them in the island's second NAND2 and an inverter, and the hold term in the
+``o21ai`` with ``A2`` on its tie (a NAND2 of the flag and ``clear_n``). The
+script also checks that the used flop's reset comes from
 the same tree as the other ``STATUS`` bits, and that the read data flop
 does not hold by a loop of its own and its old bit 3 is 0 in every
 simulated ``STATUS`` read, which the mux needs.
@@ -1592,8 +1594,9 @@ the same cycle, as the RTL has it. The read merge is a multiplexer because
 ``S`` is 1 and the mux equals the RTL's OR. A buffer is used only where its
 change net runs more than 150 um; the plan prints each stub and change net.
 If the read decode takes one net the read island uses the mux alone, and
-if it takes three it uses both NAND2 and both inverters. Ten spares are
-used in the base's plan, which leaves each island's other cells free.
+if it takes three it uses both NAND2 and both inverters. The base's plan
+uses ten spares, and the final's twelve, because its write strobe takes two
+nets; each island keeps its other cells free.
 
 Taps and timing
 ~~~~~~~~~~~~~~~

@@ -78,8 +78,14 @@ eco_new_net $flag
 set saturation_i [saturation_of i]
 set saturation_q [saturation_of q]
 eco_cell sg13g2_o21ai_1 eco1_set [list A1 $saturation_i A2 $saturation_q B1 $eco1_stage_enable Y [eco_new_net eco1_set_n]]
-lassign $eco1_clear_strobe strobe_a strobe_b strobe_c
-eco_cell sg13g2_nand4_1 eco1_clear [list A $strobe_a B $strobe_b C $strobe_c D $eco1_write_data_2 Y [eco_new_net eco1_clear_n]]
+set clear_cell [lindex {{} sg13g2_nand2_1 sg13g2_nand3_1 sg13g2_nand4_1} [llength $eco1_clear_strobe]]
+set clear_pins {}
+foreach pin {A B C D} net [concat $eco1_clear_strobe [list $eco1_write_data_2]] {
+  if {$net != {}} {
+    lappend clear_pins $pin $net
+  }
+}
+eco_cell $clear_cell eco1_clear [concat $clear_pins [list Y [eco_new_net eco1_clear_n]]]
 eco_cell sg13g2_nand2_1 eco1_hold [list A $flag B eco1_clear_n Y [eco_new_net eco1_hold_n]]
 eco_cell sg13g2_nand2_1 eco1_next [list A eco1_set_n B eco1_hold_n Y [eco_new_net eco1_next_state]]
 

@@ -231,6 +231,62 @@ def copies(netlist, net):
     return found
 
 
+# Existing nets whose AND is the STATUS write strobe that clears each flag flop, at most the largest of sizes,
+# found over every value of the bridge registers that the flops' next states read; None where no group serves
+def write_strobe(netlist, library, flags, sizes, near=None):
+    bridge = ("u_ahb.u_bridge.state", "u_ahb.u_bridge.access_write", "u_ahb.u_bridge.access_address")
+    cones = {flag: netlist.cone([netlist.cell(f"{flag}$_DFFE_PP0P_")[2]["D"]]) for flag in flags}
+    inputs = sorted({leaf for cells, leaves in cones.values() for leaf in leaves if leaf.startswith(bridge)})
+    if not inputs or len(inputs) > 16:
+        return None, 0, len(inputs)
+    region, front = set(inputs), list(inputs)
+    while front:
+        net = front.pop()
+        for k, pin in netlist.loads.get(net, []):
+            cell, name, pins = netlist.instances[k]
+            if netlist.sequential(k):
+                continue
+            for output in library[cell]["outputs"]:
+                if pins.get(output) and pins[output] not in region:
+                    region.add(pins[output])
+                    front.append(pins[output])
+    candidates = sorted(net for net in region if net not in inputs and net in netlist.driver
+                        and netlist.cone([net])[1] <= set(inputs))
+    count = 1 << len(inputs)
+    every = (1 << count) - 1
+    strobe_function = None
+    for flag, data in flags.items():
+        cells, leaves = cones[flag]
+        values = {leaf: 0 for leaf in leaves}
+        values.update({leaf: sum(1 << t for t in range(count) if (t >> b) & 1) for b, leaf in enumerate(inputs)})
+        values[flag] = every
+        values[data] = every
+        netlist.simulate(cells, values, every)
+        clears = ~values[netlist.cell(f"{flag}$_DFFE_PP0P_")[2]["D"]] & every
+        if strobe_function is not None and clears != strobe_function:
+            return None, 0, len(inputs)
+        strobe_function = clears
+    if not strobe_function:
+        return None, 0, len(inputs)
+    values = {leaf: sum(1 << t for t in range(count) if (t >> b) & 1) for b, leaf in enumerate(inputs)}
+    netlist.simulate(netlist.cone(candidates)[0], values, every)
+    implied = []
+    for net in candidates:
+        if values[net] & strobe_function == strobe_function and values[net] != every \
+                and netlist.fanout(net) < FANOUT_LIMIT:
+            place = (netlist.net_place(net) or near) if near else None
+            implied.append((abs(place[0] - near[0]) + abs(place[1] - near[1]) if near else 0, net))
+    implied.sort()
+    for size in sizes:
+        for group in itertools.combinations([net for distance, net in implied[:60]], size):
+            product = every
+            for net in group:
+                product &= values[net]
+            if product == strobe_function:
+                return list(group), len(implied), len(inputs)
+    return None, len(implied), len(inputs)
+
+
 class Finder:
     def __init__(self, netlist, cells, leaves, values, mask):
         self.netlist = netlist
@@ -304,28 +360,14 @@ def main():
     print(f"eco1 plan: stage enable: {enable}")
     tcl.append(f"set eco1_stage_enable {enable}")
 
-    # STATUS decode and write strobe, taken from the frame_error bit's own cells
+    # STATUS write strobe: at most three existing nets whose AND, with write data bit 1, clears the frame_error bit
     flag = "u_ahb.u_registers.status_frame_error"
     flop = netlist.cell(flag + "$_DFFE_PP0P_")
-    next_state = netlist.instances[netlist.driver[flop[2]["D"]][0]]
-    if next_state[0] != "sg13g2_a21o_1" or next_state[2].get("A2") != flag:
-        fail(f"frame_error's next state is {next_state[0]} {next_state[2]}")
-    clear = netlist.instances[netlist.driver[next_state[2]["A1"]][0]]
-    read_term = [netlist.instances[k] for k, pin in netlist.loads[flag]
-                 if netlist.instances[k][0] == "sg13g2_nand3_1"]
-    if clear[0] != "sg13g2_nand4_1" or len(read_term) != 1:
-        fail(f"frame_error's clear is {clear[0]}, read terms {len(read_term)}")
-    read_term = read_term[0]
-
-    access_ends = [clear[2][p] for p in "ABCD"] + [read_term[2][p] for p in "AB"]
-    access_ends += [netlist.cell(f"u_ahb.u_bridge.read_data[{b}]$_DFF_P_")[2]["D"] for b in (1, 2)]
-    cells, leaves = netlist.cone(access_ends)
-    rng = random.Random(2)
-    values = netlist.simulate(cells, {leaf: rng.getrandbits(PATTERNS) for leaf in leaves}, mask)
-    finder = Finder(netlist, cells, leaves, values, mask)
-
-    def bit(bus, b):
-        return values.get(f"u_ahb.u_bridge.{bus}[{b}]", 0)
+    register_place = netlist.place(netlist.index[flop[1]])
+    strobe, implied, inputs = write_strobe(netlist, library, {flag: "u_ahb.u_bridge.access_data[1]"}, (1, 2, 3),
+                                           register_place)
+    if not strobe:
+        fail(f"no three nets make the STATUS write strobe ({implied} nets implied, {inputs} registers read)")
 
     def nearest_copy(label, net, near):
         ranked = []
@@ -339,16 +381,9 @@ def main():
         print(f"eco1 plan: {label}: {ranked[0][1]} ({netlist.fanout(ranked[0][1])} loads)")
         return ranked[0][1]
 
-    data_pins = [p for p in "ABCD" if values[clear[2][p]] == bit("access_data", 1)]
-    if len(data_pins) != 1:
-        fail(f"frame_error's clear {clear[1]} has {len(data_pins)} inputs equal to write data bit 1")
-    strobe = [clear[2][p] for p in "ABCD" if p != data_pins[0]]
-    register_place = netlist.place(netlist.index[flop[1]])
     data_2 = nearest_copy("write data bit 2", "u_ahb.u_bridge.access_data[2]", register_place)
-    print(f"eco1 plan: clear strobe {' '.join(strobe)} from {clear[1]}")
-    for net in strobe:
-        if netlist.fanout(net) >= FANOUT_LIMIT:
-            fail(f"{net} has no free load")
+    print(f"eco1 plan: clear strobe {' '.join(strobe)} (of {implied} nets that the strobe implies, "
+          f"over {inputs} registers)")
     tcl.append(f"set eco1_clear_strobe {{{' '.join(strobe)}}}")
     tcl.append(f"set eco1_write_data_2 {data_2}")
 

@@ -75,7 +75,7 @@ proc output_net {inst pin} {
 
 # Setup slack through each tapped net, from placement estimates, before and after the change
 lassign $eco2_zone zone_6 zone_5
-set taps [list $eco2_start $zone_6 $zone_5 $eco2_strobe $eco2_write_data_3 $eco2_read_data_3 {*}$eco2_read_decode]
+set taps [list $eco2_start $zone_6 $zone_5 {*}$eco2_strobe $eco2_write_data_3 $eco2_read_data_3 {*}$eco2_read_decode]
 proc tap_slacks {taps} {
   estimate_parasitics -placement
   set result {}
@@ -100,8 +100,22 @@ if {$eco2_buffer_set} {
 set island $eco2_island_flag
 set flop [spare $island flop]
 set flag [output_net $flop Q]
-eco_pins [spare $island nand2_0] [list A $eco2_strobe B $eco2_write_data_3 Y eco2_clear_n]
-eco_pins [spare $island nand2_1] [list A $flag B eco2_clear_n Y eco2_hold_n]
+if {[llength $eco2_strobe] == 2} {
+  # Two strobe terms take the second NAND2 and an inverter, and the hold term the o21ai, whose A2 stays on its
+  # low tie so that it is a NAND2
+  eco_pins [spare $island nand2_1] [list A [lindex $eco2_strobe 0] B [lindex $eco2_strobe 1] Y eco2_strobe_n]
+  eco_pins [spare $island inv_0] [list A eco2_strobe_n Y eco2_strobe]
+  eco_pins [spare $island nand2_0] [list A eco2_strobe B $eco2_write_data_3 Y eco2_clear_n]
+  set hold [spare $island o21ai]
+  set tie [[[$hold findITerm A2] getNet] getName]
+  if {![string match *tielo* $tie]} {
+    error "ECO 2: [$hold getName]/A2 is on $tie, not on a low tie"
+  }
+  eco_pins $hold [list A1 $flag B1 eco2_clear_n Y eco2_hold_n]
+} else {
+  eco_pins [spare $island nand2_0] [list A $eco2_strobe B $eco2_write_data_3 Y eco2_clear_n]
+  eco_pins [spare $island nand2_1] [list A $flag B eco2_clear_n Y eco2_hold_n]
+}
 eco_pins [spare $island a21oi] [list A1 eco2_set_n A2 eco2_hold_n Y eco2_next_state]
 eco_connect $flop D eco2_next_state
 set flag_far $flag

@@ -9,7 +9,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco1_plan import Netlist, read_liberty, read_netlist  # noqa: E402
+from eco1_plan import Netlist, read_liberty, read_netlist, write_strobe  # noqa: E402
 
 PATTERNS = 4096
 CLOCK_GATE = "sg13g2_slgcp_1"
@@ -50,28 +50,14 @@ def main():
             fail(f"elem_zone[{bit}] is not clocked by the frame gate")
         zone.append(flop[2]["D"])
 
-    # STATUS write strobe: the term that the clears of bits 1 and 2 share with their write data bits
+    # STATUS write strobe: one or two existing nets whose AND clears bits 1 and 2 alike with their write data bits
+    flags = {f"u_ahb.u_registers.{name}": f"u_ahb.u_bridge.access_data[{bit}]"
+             for bit, name in ((1, "status_frame_error"), (2, "status_calibration_saturation"))}
+    strobe, implied, inputs = write_strobe(netlist, library, flags, (1, 2))
+    if not strobe:
+        fail(f"no one or two nets make the STATUS write strobe ({implied} nets implied, {inputs} registers read)")
     status = {bit: netlist.cell(f"u_ahb.u_registers.{name}$_DFFE_PP0P_")
               for bit, name in ((1, "status_frame_error"), (2, "status_calibration_saturation"))}
-    cells, leaves = netlist.cone([flop[2]["D"] for flop in status.values()])
-    rng = random.Random(3)
-    values = netlist.simulate(cells, {leaf: rng.getrandbits(PATTERNS) for leaf in leaves}, (1 << PATTERNS) - 1)
-    strobes = {}
-    for bit, flop in status.items():
-        data = values.get(f"u_ahb.u_bridge.access_data[{bit}]")
-        if data is None:
-            fail(f"write data bit {bit} is not in the clears' cone")
-        for k in netlist.cone([flop[2]["D"]])[0]:
-            cell, name, pins = netlist.instances[k]
-            if cell.rsplit("_", 1)[0] not in ("sg13g2_nand2", "sg13g2_and2"):
-                continue
-            inputs = [pins[p] for p in library[cell]["inputs"]]
-            data_pins = [net for net in inputs if values.get(net) == data]
-            if len(data_pins) == 1:
-                strobes.setdefault(bit, set()).update(net for net in inputs if net not in data_pins)
-    if len(strobes) != 2 or strobes[1] != strobes[2] or len(strobes[1]) != 1:
-        fail(f"the clears of bits 1 and 2 share no single write strobe: {strobes}")
-    strobe = strobes[1].pop()
     data_3 = "u_ahb.u_bridge.access_data[3]"
     driver = netlist.driver.get(data_3)
     if driver is None or netlist.instances[driver[0]][1] != "u_ahb.u_bridge.access_data[3]$_DFF_P_":
@@ -137,14 +123,18 @@ def main():
         fail(f"the old bit 3 ({old_bit}) is 1 in a STATUS read")
 
     for label, net in (("frame start", start), ("zone bit 6", zone[0]), ("zone bit 5", zone[1]),
-                       ("STATUS write strobe", strobe), ("write data bit 3", data_3), ("clock", clock),
+                       ("STATUS write strobe", " ".join(strobe)), ("write data bit 3", data_3), ("clock", clock),
                        ("reset", reset), ("read data bit 3", old_bit)):
         print(f"eco2 logical: {label}: {net}")
     print(f"eco2 logical: STATUS read decode: {' '.join(choice)}")
 
     # Add the cells that the spare-cell change wires, as new cells
-    cells = [("sg13g2_o21ai_1", "eco2_set_gate", {"A1": zone[0], "A2": zone[1], "B1": start, "Y": "eco2_set_n"}),
-             ("sg13g2_nand2_1", "eco2_clear_gate", {"A": strobe, "B": data_3, "Y": "eco2_clear_n"}),
+    cells = []
+    if len(strobe) == 2:
+        cells.append(("sg13g2_and2_1", "eco2_strobe_gate", {"A": strobe[0], "B": strobe[1], "X": "eco2_strobe"}))
+    write = strobe[0] if len(strobe) == 1 else "eco2_strobe"
+    cells += [("sg13g2_o21ai_1", "eco2_set_gate", {"A1": zone[0], "A2": zone[1], "B1": start, "Y": "eco2_set_n"}),
+             ("sg13g2_nand2_1", "eco2_clear_gate", {"A": write, "B": data_3, "Y": "eco2_clear_n"}),
              ("sg13g2_nand2_1", "eco2_hold_gate", {"A": FLAG, "B": "eco2_clear_n", "Y": "eco2_hold_n"}),
              ("sg13g2_nand2_1", "eco2_next_gate", {"A": "eco2_set_n", "B": "eco2_hold_n", "Y": "eco2_next_state"}),
              ("sg13g2_dfrbpq_1", FLAG + "$_DFFE_PP0P_", {"Q": FLAG, "CLK": clock, "D": "eco2_next_state", "RESET_B": reset})]

@@ -9,7 +9,7 @@ import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco1_plan import FANOUT_LIMIT, Netlist, copies, read_def, read_liberty, read_netlist  # noqa: E402
+from eco1_plan import FANOUT_LIMIT, Netlist, copies, read_def, read_liberty, read_netlist, write_strobe  # noqa: E402
 
 PATTERNS = 4096
 CLOCK_GATE = "sg13g2_slgcp_1"
@@ -70,34 +70,15 @@ def main():
     tcl.append(f"set eco2_start {start}")
     tcl.append(f"set eco2_zone {{{' '.join(zone)}}}")
 
-    # STATUS write strobe: the term that the clears of bits 1 and 2 share with their write data bits
-    def cone_values(ends, seed):
-        cells, leaves = netlist.cone(ends)
-        rng = random.Random(seed)
-        values = netlist.simulate(cells, {leaf: rng.getrandbits(PATTERNS) for leaf in leaves}, (1 << PATTERNS) - 1)
-        return cells, values
-
-    flag_d = {bit: netlist.cell(f"u_ahb.u_registers.{name}$_DFFE_PP0P_")[2]["D"]
-              for bit, name in ((1, "status_frame_error"), (2, "status_calibration_saturation"))}
-    cells, values = cone_values(list(flag_d.values()), 3)
-    strobes = {}
-    for bit in (1, 2):
-        data = values.get(f"u_ahb.u_bridge.access_data[{bit}]")
-        if data is None:
-            fail(f"write data bit {bit} is not in the clears' cone")
-        for k in netlist.cone([flag_d[bit]])[0]:
-            cell, name, pins = netlist.instances[k]
-            if cell.rsplit("_", 1)[0] not in ("sg13g2_nand2", "sg13g2_and2"):
-                continue
-            inputs = [pins[p] for p in library[cell]["inputs"]]
-            data_pins = [net for net in inputs if values.get(net) == data]
-            if len(data_pins) == 1:
-                strobes.setdefault(bit, set()).update(net for net in inputs if net not in data_pins)
-    if len(strobes) != 2 or strobes[1] != strobes[2] or len(strobes[1]) != 1:
-        fail(f"the clears of bits 1 and 2 share no single write strobe: {strobes}")
-    strobe = free("write strobe", strobes[1].pop())
-    print(f"eco2 plan: STATUS write strobe: {strobe} ({netlist.fanout(strobe)} loads)")
-
+    # STATUS write strobe: one or two existing nets whose AND clears bits 1 and 2 alike with their write data bits
+    flags = {f"u_ahb.u_registers.{name}": f"u_ahb.u_bridge.access_data[{bit}]"
+             for bit, name in ((1, "status_frame_error"), (2, "status_calibration_saturation"))}
+    near = netlist.place(netlist.index["u_ahb.u_registers.status_frame_error$_DFFE_PP0P_"])
+    strobe, implied, inputs = write_strobe(netlist, library, flags, (1, 2), near)
+    if not strobe:
+        fail(f"no one or two nets make the STATUS write strobe ({implied} nets implied, {inputs} registers read)")
+    print(f"eco2 plan: STATUS write strobe: {' '.join(strobe)} "
+          f"({', '.join(str(netlist.fanout(net)) for net in strobe)} loads, of {implied} nets that it implies)")
 
     # STATUS read decode: at most three existing nets whose AND selects the register file's index 1,
     # found over all 2,048 access addresses
@@ -180,7 +161,7 @@ def main():
 
     data_3_copies = [copy for copy in copies(netlist, "u_ahb.u_bridge.access_data[3]") if netlist.fanout(copy) < FANOUT_LIMIT]
     roles = (("set", [("frame start", [start]), ("zone bit 6", [zone[0]]), ("zone bit 5", [zone[1]])]),
-             ("flag", [("write strobe", [strobe]), ("write data bit 3", data_3_copies)]),
+             ("flag", [("write strobe", [net]) for net in strobe] + [("write data bit 3", data_3_copies)]),
              ("read", [("read data bit 3", [read_flop[2]["D"]])] + [("read decode", [net]) for net in choice]))
     chosen = {}
     for role, taps in roles:
@@ -215,7 +196,7 @@ def main():
     # Write data bit 3 from its copy nearest the flag's island
     data_3 = min(data_3_copies, key=lambda net: stub([net], islands[chosen["flag"]]))
     print(f"eco2 plan: write data bit 3: {data_3} ({netlist.fanout(data_3)} loads)")
-    tcl.append(f"set eco2_strobe {strobe}")
+    tcl.append(f"set eco2_strobe {{{' '.join(strobe)}}}")
     tcl.append(f"set eco2_write_data_3 {data_3}")
     set_to_flag = distance(islands[chosen["set"]], islands[chosen["flag"]])
     flag_to_read = distance(islands[chosen["flag"]], islands[chosen["read"]])
