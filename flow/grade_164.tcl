@@ -17,11 +17,6 @@ set eco_setup_margin 0.4
 # at 2.2 ns of nominal slew reached 2.62 ns against the limit of 2.51 ns, and cost 2.6 ns on a corner turn path.
 set slew_margin 30
 
-# The repair after routing mends slew only where a limit is broken, and times nominal capacitance. With spare cells
-# in the corridors an a22oi_1 on a corner turn net that crosses an SRAM row kept 2.4 ns of slew and lost 0.37 ns
-# to the slow corner, 0.04 ns past sign-off's slack. The flow therefore limits every net to 70% of the cells' 2.51 ns.
-set flow_max_transition 1.76
-
 # Spare cells
 # Islands of the same mix in every region, in two rows each. The pitch of each region keeps the stub from a tapped
 # net to the nearest island within what the region's nets can take at the slow corner (plan.rst, Spare cells).

@@ -30,7 +30,3 @@ set spare_bus_pitch 120
 set spare_clock_gate {{gate sg13g2_slgcp_1 hold sg13g2_sdfrbpq_1 tielo sg13g2_tielo} {tiehi sg13g2_tiehi}}
 # Outside the bus zone the clk islands' gates take the datapath's gated clock, so that they stop with the datapath
 set spare_gate_clock_root u_idle_gate.u_cell
-
-# A weak gate on a corner-turn net that crosses an SRAM row beside the spare islands kept 2.4 ns of slew in the grade,
-# so every net is held to 70% of the cells' 2.51 ns limit
-set flow_max_transition 1.76

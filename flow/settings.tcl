@@ -150,6 +150,12 @@ set eco_setup_margin 0.15
 # Keep slew and load under their limits by 15%: a net that runs round the SRAM column gains 12% at the slow corner's capacitance
 set slew_margin 15
 
+# The repair after routing mends slew only where a limit is broken, and times nominal capacitance. A weak gate on a
+# long net grows its slew faster than the 12% of extra capacitance at the slow corner: an a22oi_1 on a corner turn
+# net that crosses an SRAM row kept 2.4 ns of slew and reached 2.73 ns at sign-off, against the cells' limit of
+# 2.51 ns. The flow therefore limits every net to 70% of that limit.
+set flow_max_transition 1.76
+
 # A speed grade's own settings, where its period or pipeline needs them, replace some of the above
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
   source flow/grade_$::env(FLOW_GRADE).tcl
