@@ -8,7 +8,7 @@ CI_OUT := build/ci/$(REV)
 # revision of the 163.84 MHz grade and of the low-power spin runs its sources with mutants and coverage and its flow
 # through the spare cells and placement with half of the threads; the grade adds the sources and reference proof of its
 # ECO 2, the spin its own bench on that revision alone. The released revisions, whose layouts the release run holds,
-# run the sources of 1.x and of ECO 1. Outputs that two branches share, the grade bench's vectors, are made before the
+# run the sources of 1.x and of ECO 1 and the framing bench. Outputs that two branches share, the grade bench's vectors, are made before the
 # branches start, and no branch builds into another's folder.
 # A branch stops at its first failure.
 CI_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
@@ -23,7 +23,7 @@ ci-branch-%:
 	$(MAKE) --no-print-directory REV=$* THREADS=$(CI_THREADS) ci-revision
 
 ci-released-%:
-	$(MAKE) --no-print-directory REV=$* THREADS=1 ci-sources ci-eco1
+	$(MAKE) --no-print-directory REV=$* THREADS=1 ci-sources ci-eco1 sim-framing
 
 # Steps of one revision; a grade's revision also runs the grade's own bench
 ci-revision: ci-signoff ci-flow check-floorplan check-floorplan-bad equivalence ci-early $(if $(filter 164,$(GRADE)),sim-grade164 ci-eco2) $(if $(filter lp,$(GRADE)),sim-lp-$(patsubst $(GRADE)-%,%,$(REV)) sim-lp-gate-bad)
