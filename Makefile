@@ -157,14 +157,12 @@ SIGNOFF_CHECKS := check-scan check-xprop check-clock-latency check-utilization $
   $(if $(filter final,$(SIGNOFF_REV)),check-match)
 SIGNOFF_ARGS ?=
 
-# Every layout. Builds that several sign-off runs read are made first, once and in dependency order: the released
-# 1.x layouts, the source copies, the ECO 1 layouts, the grade, the low-power spin and the grade's ECO 2. Then the ten
-# sign-off runs go side by side, RELEASE_JOBS at a time, each in folders of its own, beside a rebuild of release 2.0's
-# grade views from its release commit. Then the spin's SRAM energy and idle power, which read its sign-off runs. Last,
-# every view and routed DEF against the released checksums.
+# Every layout. Builds that several sign-off runs read are made first, once and in dependency order: the 1.x
+# layouts, the source copies, the ECO 1 layouts, the grade, the low-power spin and the grade's ECO 2. Then the ten
+# sign-off runs go side by side, RELEASE_JOBS at a time, each in folders of its own. Then the spin's SRAM energy and
+# idle power, which read its sign-off runs. Last, every view against the released checksums.
 RELEASE_DIR := build/release
 RELEASE_JOBS ?= 4
-RELEASE_2_0 := 2546c45
 SIGNOFF_LAYOUTS := eco1-base eco1-final base final 164-base 164-final eco2-base eco2-final lp-base lp-final
 layout_goal = $(strip $(if $(filter eco1-%,$(1)),REV=$(1:eco1-%=%) signoff-eco1,\
   $(if $(filter eco2-%,$(1)),REV=164-$(1:eco2-%=%) signoff-eco2,\
@@ -183,13 +181,13 @@ define side_by_side
 	if [ $$failed -ne 0 ]; then echo "$$failed builds failed"; exit 1; fi
 endef
 
-.PHONY: signoff signoff-builds signoff-layouts check-release-2.0 $(addprefix signoff-layout-,$(SIGNOFF_LAYOUTS))
+.PHONY: signoff signoff-builds signoff-layouts $(addprefix signoff-layout-,$(SIGNOFF_LAYOUTS))
 signoff:
 	@rm -rf $(RELEASE_DIR)
 	@$(MAKE) --no-print-directory signoff-builds
 	@mkdir -p $(RELEASE_DIR); $(MAKE) --no-print-directory check-power-window > $(RELEASE_DIR)/power-window.log 2>&1; \
 	  echo $$? > $(RELEASE_DIR)/power-window.status; grep -E "PASS|FAIL|layouts failed" $(RELEASE_DIR)/power-window.log
-	@$(MAKE) --no-print-directory -j $(RELEASE_JOBS) signoff-layouts check-release-2.0 || true
+	@$(MAKE) --no-print-directory -j $(RELEASE_JOBS) signoff-layouts || true
 	@$(MAKE) --no-print-directory check-sram-energy check-sram-energy-limit-bad > $(RELEASE_DIR)/sram-energy.log 2>&1; \
 	  echo $$? > $(RELEASE_DIR)/sram-energy.status; grep -E "PASS|FAIL" $(RELEASE_DIR)/sram-energy.log
 	@$(MAKE) --no-print-directory check-idle-power check-idle-power-bad > $(RELEASE_DIR)/idle-power.log 2>&1; \
@@ -201,16 +199,13 @@ signoff:
 	done; \
 	echo "Sign-off: $$failed of $(words $(SIGNOFF_LAYOUTS)) layouts failed"; \
 	sums=0; $(MAKE) --no-print-directory check-release-sums || sums=1; \
-	old=$$(cat $(RELEASE_DIR)/release-2.0.status 2>/dev/null || echo missing); \
-	grep -E "^(release sums|  same|  DIFFERS)" $(RELEASE_DIR)/release-2.0.log || echo "Release 2.0: no comparison in $(RELEASE_DIR)/release-2.0.log"; \
-	echo "Release 2.0 grade views rebuilt from $(RELEASE_2_0): exit status $$old"; \
 	window=$$(cat $(RELEASE_DIR)/power-window.status 2>/dev/null || echo missing); \
 	echo "Power window of every configuration against the bench's run: exit status $$window"; \
 	sram=$$(cat $(RELEASE_DIR)/sram-energy.status 2>/dev/null || echo missing); \
 	echo "SRAM clock-edge energy of the low-power spin against its limit: exit status $$sram"; \
 	idle=$$(cat $(RELEASE_DIR)/idle-power.status 2>/dev/null || echo missing); \
 	echo "Idle power of the low-power spin against its limit: exit status $$idle"; \
-	test $$failed -eq 0 -a $$sums -eq 0 -a "$$old" = 0 -a "$$window" = 0 -a "$$sram" = 0 -a "$$idle" = 0
+	test $$failed -eq 0 -a $$sums -eq 0 -a "$$window" = 0 -a "$$sram" = 0 -a "$$idle" = 0
 
 signoff-builds:
 	$(call side_by_side,base:views final:views)
@@ -226,19 +221,6 @@ $(addprefix signoff-layout-,$(SIGNOFF_LAYOUTS)): signoff-layout-%:
 	@echo "Sign-off of $* started, log in $(RELEASE_DIR)/$*.log"
 	@$(MAKE) --no-print-directory $(call layout_goal,$*) > $(RELEASE_DIR)/$*.log 2>&1; echo $$? > $(RELEASE_DIR)/$*.status
 	@echo "Sign-off of $* ended with exit status $$(cat $(RELEASE_DIR)/$*.status)"
-
-# Release 2.0's grade views, rebuilt in a clean copy of its release commit with a build folder of its own, against
-# the checksums that doc/release.rst gives for them
-RELEASE_2_0_SRC := $(RELEASE_DIR)/2.0/src
-check-release-2.0:
-	@mkdir -p $(RELEASE_DIR)
-	@echo "Release 2.0: rebuilding the grade's views from $(RELEASE_2_0), log in $(RELEASE_DIR)/release-2.0.log"
-	@{ rm -rf $(RELEASE_2_0_SRC) && mkdir -p $(RELEASE_2_0_SRC) && git archive $(RELEASE_2_0) | tar -x -C $(RELEASE_2_0_SRC) \
-	  && $(MAKE) -C $(RELEASE_2_0_SRC) --no-print-directory REV=164-base views \
-	  && $(MAKE) -C $(RELEASE_2_0_SRC) --no-print-directory REV=164-final views \
-	  && python3 scripts/check_release_sums.py --build-root $(RELEASE_2_0_SRC)/build --release "Release 2.0" --builds "Grade base" "Grade final"; \
-	} > $(RELEASE_DIR)/release-2.0.log 2>&1; echo $$? > $(RELEASE_DIR)/release-2.0.status
-	@echo "Release 2.0: grade views compared, exit status $$(cat $(RELEASE_DIR)/release-2.0.status)"
 
 signoff-revision: views
 	@echo "Sign-off run, log in $(BUILD)/signoff.log"

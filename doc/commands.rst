@@ -49,10 +49,9 @@ Targets
        dependency order, then the ten sign-off runs (both ECO 1 layouts,
        both revisions, both grade revisions, both ECO 2 layouts and both
        revisions of the low-power spin) four at a time (``RELEASE_JOBS``),
-       each by the targets below, beside a rebuild of release 2.0's grade
-       views from its release commit, after the power window check; then
-       the spin's SRAM energy and idle power; last, the view checksums of
-       1.1, 2.0 and 2.1 and the routed DEFs of 2.3, with their lines shown.
+       each by the targets below, after the power window check; then the
+       spin's SRAM energy and idle power; last, the view checksums of
+       release 3.1, with their lines shown.
        ``SIGNOFF_ARGS=--release`` runs the sign-off under the release bars
    * - ``make signoff-lp``
      - For ``REV=lp-base`` or ``lp-final``: the released layout of the same
@@ -108,11 +107,10 @@ Targets
        ``build/REV/views/``
    * - ``make check-views``
      - The views read back as a chip top reads them
-   * - ``make check-release-sums``, ``make check-release-2.0``
-     - The views of the four 1.x builds, the grade and its ECO 2 and the
-       routed DEFs of those eight layouts against the checksums of
-       doc/release.rst (``BUILD_ROOT=`` another build folder); release
-       2.0's grade views rebuilt from its commit and compared
+   * - ``make check-release-sums``, ``make check-release-sums-bad``
+     - The views of all ten builds against release 3.1's checksums in
+       doc/release.rst (``BUILD_ROOT=`` another build folder); the same
+       comparison given one changed checksum
    * - ``make check-power-window``, ``make check-power-window-bad``
      - Every configuration's power window against its workload run of the
        current sources; the same check given a window one period late

@@ -518,9 +518,11 @@ Spare cells and ECO 2
        grade, so a comparison of the grade's views with 2.0's checksums fails
        at the end of every ``make signoff``.
      - medium
-     - 2.0's grade views are rebuilt in a clean copy of its release commit with
-       its own build folder and compared there (``make check-release-2.0``).
-       2.1's grade and ECO 2 views get checksums of their own.
+     - 2.0's grade views were rebuilt in a clean copy of its release commit
+       with its own build folder and compared there, up to release 3.0
+       (``make check-release-2.0`` at c9a64c3). 2.1's grade and ECO 2 views
+       got checksums of their own, and release 3.1 gives new ones to all ten
+       builds.
      - The checksum comparisons at the end of the 2.1 release run.
    * - S5
      - With the spare flops' reset tied inactive, test mode no longer controls

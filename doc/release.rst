@@ -1,3 +1,193 @@
+Release 3.1
+===========
+
+Release 3.1 hands over the ten layouts of release 3.0 with one change of
+function in every one of them: with ``CTRL.enable`` at 0, an early
+``smp_first`` closes the open frame with zeros but opens no frame
+(doc/interface.rst, Framing). Before, every such ``smp_first`` opened
+another frame, so a source that kept sending short frames was never
+stopped. The mend is in ``rtl/calibration_input.sv`` (commit 4041bb2), so
+the 1.0 layouts, the grade and the spin are new layout runs, and ECO 1 and
+ECO 2 are made again by their scripts on the new databases.
+
+Views
+-----
+
+The checksums below are ``sha256sum`` of the view files of the development
+build of commit 8e2df14. ``make check-release-sums`` compares a build
+folder with them, and ``make signoff`` runs it last.
+
+Base:
+
+.. code-block:: text
+
+   54822c6a74bc92c84d75912b0a4a6b945cf0fb69949034965be5a06049ba6e26  feldspar_bf.gds
+   fa2fb756f8253dc66b48c75b752559a97ec50294b4bc9fb2f79d78c94fc2e6ca  feldspar_bf.lef
+   049cd6a05cdb2096d0d9a776584994a05b34957fe22901a97322f907d7ed7360  feldspar_bf_slow.lib
+   8508e0658364caadfd5edc71b04126d281de93495dd492133940c7eaf6337653  feldspar_bf_typ.lib
+   1690f574896c80ec9d866bc009d5d77b1881d6d2f99877f201d120f9a06aa25a  feldspar_bf_fast.lib
+   94a6b6f88e340d30d842cb4dedacd051a794c4b42719eee0996c78c8981ff7e4  feldspar_bf.v
+   f9f2df46f4fff44f513ee50bedcc42cb8e317cd6173a3d141f9550aa5a6ca3b7  feldspar_bf_pg.v
+   11d7aa025dea39381b5aadffe85d1482a7b6744ec96a3b190abb3ba0f9ea9491  feldspar_bf_typ.spef
+   616c4f19151ef56d6fec6918364b1a75dcd352e33a7518687c08d36784f1ac7d  feldspar_bf_slow.spef
+   0fa3ecfe0d4c7f4ad46a2d02bdcf59e054ba4ee6482e53f6c9306072a3711f61  feldspar_bf_fast.spef
+   720e05786d96c59e037d50e19ac23326d429fbcf032e7ce2a9b7763fe4b1b598  feldspar_bf_func.sdc
+   a77dabb3bdbbfa8a29e6f418963423e9a292e46c792583f92421acec75d77fb8  feldspar_bf_shift.sdc
+
+Final:
+
+.. code-block:: text
+
+   d5308e075c22b8c356bf933189e9956f601ba82bb26837fe4ac11ec1c388a712  feldspar_bf.gds
+   bb3b74e5382666875133d3920930d9f4fddfc3fe6a33b4c9672dd88d8632458b  feldspar_bf.lef
+   6f455529aaec73a18dc30dc0da1b9d9ef904a232f0a62d759b08f548acb97d1a  feldspar_bf_slow.lib
+   74cd67be1acfbd549057f8b2c7c2570d2d98986d01bfe283d973f64fd2c7867e  feldspar_bf_typ.lib
+   5425959cf0b59468605a3aab35396500076ca7a385673bf039a49f0228df61f0  feldspar_bf_fast.lib
+   49f3d77c1bdb0c064c965522eeea93e93895a1c373ab04e78719537cb842368b  feldspar_bf.v
+   3e62ebeeab0d9e27a73f747cdb0adce2693b6d803805023894a21f47cfc42e16  feldspar_bf_pg.v
+   eabeaf8bee2f3e1ac0314c3dff0338d629b472d14950133c77a8c660a726c0f1  feldspar_bf_typ.spef
+   37a8387f14c470ffe0a84f84e8e16fb157316b00a23a866aa6b550a47a5ef492  feldspar_bf_slow.spef
+   5cef2a62d1443fbfeeec1b2e7e6648c8bd47adadc37c81cb4840cc4319d9fdad  feldspar_bf_fast.spef
+   30591207a1bc69b6f4373c0745436f5ca83eb7a306fc2032e16f2c6207d275f3  feldspar_bf_func.sdc
+   fe42932791ee01e8fd79f92000e5716709f61dd63d104df9ab6b0ef514e02f1e  feldspar_bf_shift.sdc
+
+Base ECO 1:
+
+.. code-block:: text
+
+   a9ab4d65c4594ebda30c0aefb09c78af1f534e046b562d9b12bd50e77f4481d8  feldspar_bf.gds
+   a55747d43b1311bffe7ea465478a4e01d8e391f2ac29ab239f4576edcb253d6e  feldspar_bf.lef
+   908338eafef601ee4407a8d85d5b22bf8f46e6edd5eb486d07a501908a057c13  feldspar_bf_slow.lib
+   c8ca8bdfe2d218f5da0aa172d22c55741df77acfe208a37541b8836e89c97782  feldspar_bf_typ.lib
+   dd73c390d8cb0423912b84c57953445aaeb6c6c5e05d38ac5fd541cbcea68e86  feldspar_bf_fast.lib
+   ab7ea26dc1b8b6bf0c40ec5ddc1b9ddef66bbdc3b828f0a22d745e79c9c0173d  feldspar_bf.v
+   0bf916ce38be5d133560753a7bf59f0ecf643d5f721879cb31dbff1e3cf0ef62  feldspar_bf_pg.v
+   2e2470c57d52350af7140ce73b9174be05f872538a8402ca49f057b4c04f65e5  feldspar_bf_typ.spef
+   a810297d528ab414acdb336d0ac82416588f88a441c1ea658e9ea147f872fb15  feldspar_bf_slow.spef
+   40208da8eeb9d10f4bdbd6fe98a150b3dfdaa5ce7e7c24f304054d65584006f5  feldspar_bf_fast.spef
+   0d66121bb42ddcc482f5f435922385c48f890d8e1e63c62dd8e6ee449f5dee56  feldspar_bf_func.sdc
+   ba88d44e03072e7e219fdb457e992599aa8a4687ed6632ffe00ce44ce0282869  feldspar_bf_shift.sdc
+
+Final ECO 1:
+
+.. code-block:: text
+
+   578b3862c0a4c7c7c8166fccd56d7c62d1de2c7fc349b9e04ca0cbc2a9a8bc95  feldspar_bf.gds
+   bb3b74e5382666875133d3920930d9f4fddfc3fe6a33b4c9672dd88d8632458b  feldspar_bf.lef
+   a6e8daae35fea70476f4bb41875de5c03dd68c6550d562d1184c3bcbaaacf8e7  feldspar_bf_slow.lib
+   b0e7f2f2b6d23ad98a0c3023054dfd8cda6c195146969a98beeed6eb87fa5817  feldspar_bf_typ.lib
+   f6779308421162380f2c7d0fc186597eb73e4b9c44703e4f51efd39e35810b74  feldspar_bf_fast.lib
+   9517d1ba315f78a8c1e55ec3161bf17b17028f70563596328b805eefc8950b93  feldspar_bf.v
+   829c05b4d23878d1d197afae8df43a614ae56197d0ff59b975b252595ef8ade6  feldspar_bf_pg.v
+   028c2b7c6dc2bc69eade6823b8a477a7414888bffe89f8bdd863707e8c10d37e  feldspar_bf_typ.spef
+   9903b82468f0037347d0ccd9d1f6c8032cc5686730ed0dc4652304f91122499b  feldspar_bf_slow.spef
+   84ea4c54c7dba5e984f9c8612e0b2539a72665f8a45ee3c433776f5d02ae740e  feldspar_bf_fast.spef
+   73357f75c7c7aa5172128b7dbd036713e2299f79e5f28648ef0c00c285b1ad16  feldspar_bf_func.sdc
+   c55923d9fd09a062be5c76640100c0adaee0b94cab6edea89d12099a52c6db6b  feldspar_bf_shift.sdc
+
+Grade base:
+
+.. code-block:: text
+
+   7c6e19fca6a819eb363ad35811a1d2251b5227c5d6309a604660f9fe96de3f20  feldspar_bf.gds
+   5eb37a5bcf9be96a2fff7b738910be211f41065c3b491bbfea7bfe34321ee0ba  feldspar_bf.lef
+   d68842adc1d8dbd74486ff1541cd49da28aa21c6c5c8fe24196d21c725c1ee48  feldspar_bf_slow.lib
+   35286543365789c48557c0746b7160433415f5da9366635a71cc94e537de7063  feldspar_bf_typ.lib
+   af7cc1834c4d7ad010737bd6cc5d8657ed3720556aabcd0e1ec4d9bd91c2717e  feldspar_bf_fast.lib
+   1479a03b1fa939f86a464b83f8dc2ef59d6706729c3f894729ea9d807eb4b0f9  feldspar_bf.v
+   0a68be72cea0a9e6f91378b98e5af9668435f1e22578ce5884d401a28e39b616  feldspar_bf_pg.v
+   fc2efc4a8d5ee388c7c77c697d927107eee03d344cd75e88607bb054c3428752  feldspar_bf_typ.spef
+   2984c81989adfbfec202e2887a2d9d2554a97ca79c23e007d6db1e875ca08b35  feldspar_bf_slow.spef
+   c8f2d58b2788f56547be9dea3996cb76915003a1916886afe669c04acec2759f  feldspar_bf_fast.spef
+   385df52a47c6133b7d35927d331f006954b95d8eb7b2470f6e8590a2422fbc2b  feldspar_bf_func.sdc
+   10ca4ffe1ad6381b1cf4a7e9704aa63a5f2aadc880f951e83c4abab2363531e3  feldspar_bf_shift.sdc
+
+Grade final:
+
+.. code-block:: text
+
+   605be385ab94876cda3a045d37bc91d6551ca964885a2ba5ab83bc375dc8998f  feldspar_bf.gds
+   14e0641186391f6caf97d527e302b9b21ffbffca56f0f55492b2d0ba8898e672  feldspar_bf.lef
+   ffe0a436b891a2f060ba62ce0171fcea431eca168d45f7c6463a621ca4abc91a  feldspar_bf_slow.lib
+   cc688dd041618c290f958171cb433f637f091ed8ad6cee9b34f3c6aef4689706  feldspar_bf_typ.lib
+   d97ac98c846ba82a45fecb07cf930e471b65a81aabd187fece0641fe04fbc467  feldspar_bf_fast.lib
+   f35c749abeb384ca806f3c43be756f8d5e5c01ac80e3f9b90538ba486565826f  feldspar_bf.v
+   ac4a360fdf84a091689b18c13d0f97c01886baba3aa7db5400ca6f52c67b3ad4  feldspar_bf_pg.v
+   7ea2d1435061eff4f8a3e3563db4370a83e77c68ac743be72513bdbacdda54eb  feldspar_bf_typ.spef
+   7fa51e0ce7c1e7da27818e87f471002c5bac5d28c0c6b3bfba6d966409da84f9  feldspar_bf_slow.spef
+   bebeebf723ed19bec15420b1f06f393e660c9470bb7672ffa4370d5ad4c4b77e  feldspar_bf_fast.spef
+   2eac175f0041ce9c78fff5185687a2a92af58cc277fa0c694504dec8b47edc4f  feldspar_bf_func.sdc
+   579040488bf0403b1bf4afdc6e6cfd6c50405163d2b9348a21b5dacfd08b3153  feldspar_bf_shift.sdc
+
+ECO 2 base:
+
+.. code-block:: text
+
+   5e33932761688d7462615bbdd91670203fdebc88389d071f1ef36e6620d0902a  feldspar_bf.gds
+   5eb37a5bcf9be96a2fff7b738910be211f41065c3b491bbfea7bfe34321ee0ba  feldspar_bf.lef
+   b3dca085ce58de47624f894f5f80519dd897d314fdb5a735c1f528b1ba21b8b1  feldspar_bf_slow.lib
+   9e143e63bf356896fbfdc9c2c8a4a2446a7064028182a4a0b75dcb2af55c9b80  feldspar_bf_typ.lib
+   6c46c00ee1015a1fc4fe3baa440243aa50a6a045e2a7c57c52d8222edc91c438  feldspar_bf_fast.lib
+   273f3c3ff14ab6bd2b5a41ee2b5d3902a6cf2618c6314ebfb0ddcc36bc0b0992  feldspar_bf.v
+   46fc6e53e75eccdb072aff1b1feedbf0a5ecf5f952f3d19cdde18502220e551a  feldspar_bf_pg.v
+   8b0eb6caf2566389bdf2cab54722e66288a6bf051df49bcdea5d8ae460c96e14  feldspar_bf_typ.spef
+   fb76d02947e05dfe86e68142d8d8b21b26b8570c8e1f6f92416282a01527cc94  feldspar_bf_slow.spef
+   851778789d925b8d064af83c192fe1b864738fc296868593c0af478aba44d3c7  feldspar_bf_fast.spef
+   385df52a47c6133b7d35927d331f006954b95d8eb7b2470f6e8590a2422fbc2b  feldspar_bf_func.sdc
+   10ca4ffe1ad6381b1cf4a7e9704aa63a5f2aadc880f951e83c4abab2363531e3  feldspar_bf_shift.sdc
+
+ECO 2 final:
+
+.. code-block:: text
+
+   96752a72b6e7b71fa505c3f4ee5ccd6b770b6947a9526b1c9ad0141b4c686336  feldspar_bf.gds
+   14e0641186391f6caf97d527e302b9b21ffbffca56f0f55492b2d0ba8898e672  feldspar_bf.lef
+   5e514706e756d5b70494af116f3e8f11a75a447fbe3b6d665b2145c1fd75cfb3  feldspar_bf_slow.lib
+   b2e985be6183349c6eeaf12b0419171ad5df441094726007cc0ec68c6c780af7  feldspar_bf_typ.lib
+   0982bb6a2f0281d4bd8d1451dd9c21b0aadb435d8f8a0cf52bbc6157ecd29640  feldspar_bf_fast.lib
+   8cd47dee4d7f0ef41c019384d994b23b958584fe123a3761ce6630d6e083b9be  feldspar_bf.v
+   3b7722ecfcfc7db8937370eb17d36b5c941c2614b4f7f5216809f57967e08e7a  feldspar_bf_pg.v
+   00b61af3cf2ec177e2ac4e09c54eed84a2a96d15ca95d1503775065536f34ac0  feldspar_bf_typ.spef
+   d3236d9aebedf34768b9213c1cb069837e7e93e8977cf3b6a204bc3dca0af199  feldspar_bf_slow.spef
+   5742c55f411d034fc45835da2dd61e4684f1c302e62f34b998c33a54a3196ac8  feldspar_bf_fast.spef
+   2eac175f0041ce9c78fff5185687a2a92af58cc277fa0c694504dec8b47edc4f  feldspar_bf_func.sdc
+   579040488bf0403b1bf4afdc6e6cfd6c50405163d2b9348a21b5dacfd08b3153  feldspar_bf_shift.sdc
+
+Spin base:
+
+.. code-block:: text
+
+   8f215ccb1e04cec33dd9f5aaae7553d927a0ff79393d3f04aca1196a84b14a73  feldspar_bf.gds
+   2e233df01dc6ca81009729e3c66b9a8ab7c10be86b6069b8108752126f76686f  feldspar_bf.lef
+   4f91acef71e7d92580fa48d4a1c514001b1da6d58fc0c0973a7b3d48f0a84164  feldspar_bf_slow.lib
+   80884e4e2de0b4553efa7a46096146deda553381cc3e68fc1ec48ae8fbeba0c2  feldspar_bf_typ.lib
+   45a2d204153c84997fe73fb05d535892324fec129c154ce58973329fa46f9d57  feldspar_bf_fast.lib
+   a6f1765df4cfd9be19506a605d422500277ee2ef284656ed3a64261fba0cf2ea  feldspar_bf.v
+   1b7b89bdb696fa02005f2161b0a6cead4a4141a2e3cf08d8e2e7f4996ce1e0e9  feldspar_bf_pg.v
+   081ff50f7216d34136d69fa39197f4834c9fd7cda786bb679cf9000588e9f9e3  feldspar_bf_typ.spef
+   66eb2cb1c3c4af4af3c5ce4894432e21b34181a6b05307a2bc4f450493002084  feldspar_bf_slow.spef
+   10d2d7a9ba63b9ad5e54bd20dc75bdf0d134808bd3c21ff045e527c7b9f1ef3c  feldspar_bf_fast.spef
+   ff6de88a867693cff68a113836f409fe65c0904efafb3c169a7d44a7ad3b8a62  feldspar_bf_func.sdc
+   b421ac3f9bb1e8bd2b19d4402ac1d4d3277363d109cb7fe3b1498d50000fd3e5  feldspar_bf_shift.sdc
+
+Spin final:
+
+.. code-block:: text
+
+   2ad5cfb98b1432e368019a82b7db73b1bd1f02331ad81299a9209b06071bf8f9  feldspar_bf.gds
+   2a67273ddfdd6317e74a5b772d15fae052750b3bd3ec3735acfde40a57f29684  feldspar_bf.lef
+   4fc06bb674e951b07341e20207a3f588b80ad97ad1deb56bbaceb9421ab39588  feldspar_bf_slow.lib
+   d568e27cb25d64f30f32b6fd6251bc779881f5836f6bcb02b22bb7e9389625ae  feldspar_bf_typ.lib
+   3f14f7ddb3a0ba7772950bc520e23516d8d4d70419e5310cb61f0f89e821cab4  feldspar_bf_fast.lib
+   3dd558b4b665a23e476495a4746f019a523991e3613ff2e45a531ecbf78f53b2  feldspar_bf.v
+   710ed588e16b963991397eadb67b4ccae364edeeae61b12a2bfd5e31c12916a8  feldspar_bf_pg.v
+   f1bdbfdad49ea82619c4b3c183bee6060cb76b27af7690d7296b6f969eebbbd2  feldspar_bf_typ.spef
+   d1e7fbe8f497ddac3bd5e008321dc12da5dbe2f6ad514ad65766bbf8e5f44439  feldspar_bf_slow.spef
+   56ca3c24fe96cd10ee797bc2c53cfe0a1ee9a22397c919485fa9e9a59e4d3f57  feldspar_bf_fast.spef
+   c86ed0ad082921a75903c1764de47d91ab3dcf109b304f98126c96dabaa25174  feldspar_bf_func.sdc
+   cbbcadf6bda488ed64cf1b69017c985e259a9fa24c43d050dc7089a19f78def8  feldspar_bf_shift.sdc
+
+
 Release 3.0
 ===========
 

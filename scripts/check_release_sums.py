@@ -17,6 +17,8 @@ BUILDS = {
     "Grade final": "164-final",
     "ECO 2 base": "164-base-eco2",
     "ECO 2 final": "164-final-eco2",
+    "Spin base": "lp-base",
+    "Spin final": "lp-final",
 }
 
 HEADING = re.compile(r"^(Release \S+)\s*$")
