@@ -13,9 +13,10 @@ ECO 2 are made again by their scripts on the new databases.
 Views
 -----
 
-The checksums below are ``sha256sum`` of the view files of the development
-build of commit 8e2df14. ``make check-release-sums`` compares a build
-folder with them, and ``make signoff`` runs it last.
+The checksums below are ``sha256sum`` of the view files that ``make
+signoff-builds`` wrote in a clean clone of commit 3fc13b2 with an empty
+build folder. ``make check-release-sums`` compares a build folder with
+them, and ``make signoff`` runs it last.
 
 Base:
 
@@ -55,16 +56,16 @@ Base ECO 1:
 
 .. code-block:: text
 
-   a9ab4d65c4594ebda30c0aefb09c78af1f534e046b562d9b12bd50e77f4481d8  feldspar_bf.gds
+   75baf9d4acf34ea3e7abaada64b367504a9d9a4f285fbf4944ca49de2ce79354  feldspar_bf.gds
    a55747d43b1311bffe7ea465478a4e01d8e391f2ac29ab239f4576edcb253d6e  feldspar_bf.lef
    908338eafef601ee4407a8d85d5b22bf8f46e6edd5eb486d07a501908a057c13  feldspar_bf_slow.lib
    c8ca8bdfe2d218f5da0aa172d22c55741df77acfe208a37541b8836e89c97782  feldspar_bf_typ.lib
    dd73c390d8cb0423912b84c57953445aaeb6c6c5e05d38ac5fd541cbcea68e86  feldspar_bf_fast.lib
-   ab7ea26dc1b8b6bf0c40ec5ddc1b9ddef66bbdc3b828f0a22d745e79c9c0173d  feldspar_bf.v
+   19503f9a32735990f38b23193b3400d403ab6696e37b0ec7d62332d13a40bdc4  feldspar_bf.v
    0bf916ce38be5d133560753a7bf59f0ecf643d5f721879cb31dbff1e3cf0ef62  feldspar_bf_pg.v
-   2e2470c57d52350af7140ce73b9174be05f872538a8402ca49f057b4c04f65e5  feldspar_bf_typ.spef
-   a810297d528ab414acdb336d0ac82416588f88a441c1ea658e9ea147f872fb15  feldspar_bf_slow.spef
-   40208da8eeb9d10f4bdbd6fe98a150b3dfdaa5ce7e7c24f304054d65584006f5  feldspar_bf_fast.spef
+   226247dc62d9d7c22afc842677267cea3d8f4bb3becb09aecf4b6bdb6586bdd8  feldspar_bf_typ.spef
+   ef2cba5c5ccbf5708557842a0bddf9875a7c96eed758409a240ed9fdd30d5dd3  feldspar_bf_slow.spef
+   c9342eec4647e8e752e96d6027c31127581daed609391d2004ef3de99cd8c030  feldspar_bf_fast.spef
    0d66121bb42ddcc482f5f435922385c48f890d8e1e63c62dd8e6ee449f5dee56  feldspar_bf_func.sdc
    ba88d44e03072e7e219fdb457e992599aa8a4687ed6632ffe00ce44ce0282869  feldspar_bf_shift.sdc
 
@@ -72,16 +73,16 @@ Final ECO 1:
 
 .. code-block:: text
 
-   578b3862c0a4c7c7c8166fccd56d7c62d1de2c7fc349b9e04ca0cbc2a9a8bc95  feldspar_bf.gds
+   bd4defb78725b964a23381ab7c2aabac19f86cebff7f7b2f550d2db05f97101e  feldspar_bf.gds
    bb3b74e5382666875133d3920930d9f4fddfc3fe6a33b4c9672dd88d8632458b  feldspar_bf.lef
    a6e8daae35fea70476f4bb41875de5c03dd68c6550d562d1184c3bcbaaacf8e7  feldspar_bf_slow.lib
    b0e7f2f2b6d23ad98a0c3023054dfd8cda6c195146969a98beeed6eb87fa5817  feldspar_bf_typ.lib
    f6779308421162380f2c7d0fc186597eb73e4b9c44703e4f51efd39e35810b74  feldspar_bf_fast.lib
-   9517d1ba315f78a8c1e55ec3161bf17b17028f70563596328b805eefc8950b93  feldspar_bf.v
+   4771cd00000ca3aae1d62b680c62e7736726bd87f1404bd1195cdd0b7c6faa86  feldspar_bf.v
    829c05b4d23878d1d197afae8df43a614ae56197d0ff59b975b252595ef8ade6  feldspar_bf_pg.v
-   028c2b7c6dc2bc69eade6823b8a477a7414888bffe89f8bdd863707e8c10d37e  feldspar_bf_typ.spef
-   9903b82468f0037347d0ccd9d1f6c8032cc5686730ed0dc4652304f91122499b  feldspar_bf_slow.spef
-   84ea4c54c7dba5e984f9c8612e0b2539a72665f8a45ee3c433776f5d02ae740e  feldspar_bf_fast.spef
+   9a4e63353ef35f2465536d248edf3c89e7a2a12184b320b582985bd038cbf0e5  feldspar_bf_typ.spef
+   3bec298cc8ccb839c65ee839c4fe7cd751a5029480e0fb33719e022dd41cbe67  feldspar_bf_slow.spef
+   9f3badef98ad16bf944a7218a0b7c31ee2dba7ac95f0e45244312c27d808d6e1  feldspar_bf_fast.spef
    73357f75c7c7aa5172128b7dbd036713e2299f79e5f28648ef0c00c285b1ad16  feldspar_bf_func.sdc
    c55923d9fd09a062be5c76640100c0adaee0b94cab6edea89d12099a52c6db6b  feldspar_bf_shift.sdc
 
@@ -140,16 +141,16 @@ ECO 2 final:
 
 .. code-block:: text
 
-   96752a72b6e7b71fa505c3f4ee5ccd6b770b6947a9526b1c9ad0141b4c686336  feldspar_bf.gds
+   4303423352c5e85e3b440a26ef99781e6d98a926cb7ed67b1bfe952b1703812e  feldspar_bf.gds
    14e0641186391f6caf97d527e302b9b21ffbffca56f0f55492b2d0ba8898e672  feldspar_bf.lef
    5e514706e756d5b70494af116f3e8f11a75a447fbe3b6d665b2145c1fd75cfb3  feldspar_bf_slow.lib
    b2e985be6183349c6eeaf12b0419171ad5df441094726007cc0ec68c6c780af7  feldspar_bf_typ.lib
    0982bb6a2f0281d4bd8d1451dd9c21b0aadb435d8f8a0cf52bbc6157ecd29640  feldspar_bf_fast.lib
-   8cd47dee4d7f0ef41c019384d994b23b958584fe123a3761ce6630d6e083b9be  feldspar_bf.v
+   7a86a5a96f80943d547434c7a700f16dfa49affd48f195b08c755c8fc965f9eb  feldspar_bf.v
    3b7722ecfcfc7db8937370eb17d36b5c941c2614b4f7f5216809f57967e08e7a  feldspar_bf_pg.v
-   00b61af3cf2ec177e2ac4e09c54eed84a2a96d15ca95d1503775065536f34ac0  feldspar_bf_typ.spef
-   d3236d9aebedf34768b9213c1cb069837e7e93e8977cf3b6a204bc3dca0af199  feldspar_bf_slow.spef
-   5742c55f411d034fc45835da2dd61e4684f1c302e62f34b998c33a54a3196ac8  feldspar_bf_fast.spef
+   5d5a49d51f4683e18e44195046cb352cd39a560a59fdf73b8f2fd2305fc17fb1  feldspar_bf_typ.spef
+   298eb9adb911bf4c8620f69b99392eaa6168ea1286462103da7094c8d6267ddf  feldspar_bf_slow.spef
+   e9e90d53f5df1c276a1fc28779571022803cee36f1d9484de590d3f0f8df3bc8  feldspar_bf_fast.spef
    2eac175f0041ce9c78fff5185687a2a92af58cc277fa0c694504dec8b47edc4f  feldspar_bf_func.sdc
    579040488bf0403b1bf4afdc6e6cfd6c50405163d2b9348a21b5dacfd08b3153  feldspar_bf_shift.sdc
 
