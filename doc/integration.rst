@@ -36,7 +36,7 @@ synthesis. Each revision builds into ``build/base`` or ``build/final``.
 
 Each revision also comes as ECO 1, which adds ``STATUS`` bit 2
 ``calibration_saturation`` (interface.rst) by a change on the released
-layout: 9 cells in the base and 10 in the final, placed in free fill sites,
+layout: 10 cells in the base and 9 in the final, placed in free fill sites,
 with no other cell moved and only the changed nets routed again. Outline,
 pins, pin order and placement are those of the release, which the ECO's
 sign-off holds with its frozen check. An ECO build differs from its release
@@ -460,9 +460,10 @@ flops follow each other in their chain. The chain lengths come from the
 flow's stitching report (``build/REV/scan_chains.tsv``) of each revision's
 layout, and for an ECO build from the ECO's own report
 (``build/REV-eco1/scan_chains.tsv``). ECO 1's flag flop joins a ``clk``
-chain: in the base, chain 1 takes it and hands its last flop to the head of
-chain 6, so every ``clk`` chain then holds 970 flops; in the final, chain 2
-takes it and grows to 997.
+chain: in the base, chain 0 takes it and hands its last flop to the head of
+chain 2, which grows to 971; in the final, chain 1 takes it and hands its
+last flop to chain 4, which grows to 997. The lengths below are those of
+the 3.1 release build.
 
 .. list-table::
    :header-rows: 1
@@ -473,36 +474,36 @@ takes it and grows to 997.
      - Flops, final
      - Flops, base ECO 1
      - Flops, final ECO 1
-   * - 0
+   * - 0, 1
      - ``clk``
-     - 970
-     - 997
-     - 970
-     - 997
-   * - 1
-     - ``clk``
-     - 970
-     - 996
-     - 970
-     - 996
+     - 971 each
+     - 997 each
+     - 971 each
+     - 997 each
    * - 2
      - ``clk``
      - 970
+     - 997
+     - 971
+     - 997
+   * - 3
+     - ``clk``
+     - 970
+     - 997
+     - 970
+     - 997
+   * - 4
+     - ``clk``
+     - 970
      - 996
      - 970
      - 997
-   * - 3 to 5
+   * - 5, 6
      - ``clk``
      - 970 each
      - 996 each
      - 970 each
      - 996 each
-   * - 6
-     - ``clk``
-     - 969
-     - 996
-     - 970
-     - 996
    * - 7
      - ``hclk``
      - 103
@@ -598,8 +599,9 @@ standard-cell region, the corridors and middle gap of the SRAM column
 included (doc/plan.rst, Spare cells). Their table stands in
 ``build/REV/spares.tsv``. The spare flops are clocked, reset and in the
 scan chains from the start: 87 on ``clk`` and 9 on ``hclk`` in the strip
-below the AHB pins. They lengthen the ``clk`` chains to 1,022 (base) and
-1,048 or 1,049 (final) flops and the ``hclk`` chain to 112. Your test
+below the AHB pins. They lengthen the ``clk`` chains to 1,022 or 1,023
+(base) and 1,048 or 1,049 (final) flops and the ``hclk`` chain to 112 (3.1
+release build). Your test
 program must use these lengths (Test above, and ``build/REV/scan_chains.tsv``).
 
 A metal-only change of the block needs the following from your chip.
@@ -620,8 +622,9 @@ A metal-only change of the block needs the following from your chip.
 
 A metal-only change cannot add a cell, move one or resize one, so a change
 that needs more gates than the spares near it, a new clock or reset, or a
-stronger driver on a tapped net, takes new base layers. ECO 2 used 10
-spares in three islands of each revision.
+stronger driver on a tapped net, takes new base layers. ECO 2 uses 10
+spares in the base and 12 in the final, in three islands of each revision
+(3.1 release build).
 
 Reach of a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -673,7 +676,7 @@ Low-power spin
 The low-power spin (``feldspar_bf_lp``, revisions base and final) drops
 into the slot of the 139.264 MHz layout of the same revision: the same
 outline, pins, pin order, SRAM places and orientations, supply straps,
-clocks, modes and port budgets, with release 1.1's function (``STATUS``
+clocks, modes and port budgets, with the function of ECO 1 (``STATUS``
 bit 2 included). Its constraints are ``constraints/func.sdc`` and
 ``constraints/shift.sdc``, as for 1.x, and its views come from ``make views
 REV=lp-base`` and ``REV=lp-final``.
@@ -683,7 +686,7 @@ stops the clock of its datapath by itself while no frame is open, the
 pipeline has drained, no beam waits and the host does not access the
 calibration table (doc/plan.rst, Idle clock stop). Nothing of it shows at
 the ports: the first beam still follows its first sample after 1,126 cycles,
-a frame still takes 1,024 cycles, and every register reads as in 1.1. You
+a frame still takes 1,024 cycles, and every register reads as in ECO 1. You
 keep ``clk`` and ``hclk`` running; the block needs no wake-up signal and
 no wait after a stop.
 

@@ -803,20 +803,21 @@ library's fanout limit of 8. The equivalence checks then prove the result
      - ``nand4``, ``nand2b``
    * - ``eco1_scan_enable_buffer``
      - Scan enable for the new flop
-     - none
-     - ``buf_1`` beside the ``scan_en`` input buffer, because every net of
-       the final's scan enable tree has 8 loads
+     - ``buf_1`` beside the ``scan_en`` input buffer, because the nearest
+       net of the scan enable tree with a free load is the port's own
+     - none: a net of the scan enable tree has a free load
    * - Total
      -
-     - 9 cells
      - 10 cells
+     - 9 cells
 
 The read data register of the bridge (``u_ahb.u_bridge.read_data[2]``) gets
 its D input from ``eco1_read_merge``. It is clocked by the bridge's read
 clock gate only at the end of a read, as in 1.0, so the new term cannot
 change a word that the ``hclk`` side is taking. No other existing pin changes its net,
-except for scan (below). The new cells add 20 (base) and 17 (final) loads to
-existing nets, none of which goes above 8 loads.
+except for scan (below). The new cells add 17 loads to existing nets in
+each revision, none of which goes above 8 loads (routed DEFs of the 3.1
+release build).
 
 Placement
 ~~~~~~~~~
@@ -1296,7 +1297,7 @@ Island
 
 The spares come in islands of one mix, each in two abutted rows of
 26.88 by 7.56 um. The mix covers a small state machine bit or a status
-flag with its set, clear and read logic, which is the size of ECO 1 (9 and
+flag with its set, clear and read logic, which is the size of ECO 1 (9 or
 10 cells, one of them a flop).
 
 .. list-table::
