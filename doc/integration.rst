@@ -192,22 +192,22 @@ Clocks
    * - ``clk``
      - 7.1806 ns (139.264 MHz); 40 ns in scan shift
      - Datapath, all SRAMs, register file, zone table
-     - Base 1.761 ns worst, 1.597 ns mean; final 1.812 ns worst, 1.597 ns
+     - Base 1.681 ns worst, 1.559 ns mean; final 1.804 ns worst, 1.727 ns
        mean
    * - ``hclk``
      - 20 ns (50 MHz), asynchronous to ``clk``; 40 ns in scan shift
      - AHB-Lite slave and its half of the bridge
-     - Base 0.731 ns worst; final 0.751 ns worst
+     - Base 0.757 ns worst; final 0.768 ns worst
 
 The insertion delay is the worst rising arrival at a register or SRAM clock
 pin, after the port, at the slow corner with the routed parasitics. Its limit
 is 3.0 ns for each clock. ``make check-clock-latency`` measures it once
-``make final`` has written the routed layout. The base figures come from the
-signed-off layout (``runs/2026-12-20-signoff.rst``, commit 9956b7e) and the
-final's from its routed layout of commit 7a78801
-(``runs/2026-12-20-final-first-route.rst``). ECO 1 hangs its one new flop on
-an existing leaf of ``clk`` and changes no tree: the base ECO measures the
-same 1.761 ns worst and 1.597 ns mean (``make checks-eco1``, commit 4a7c8a9).
+``make final`` has written the routed layout. The figures come from the
+layouts of release 3.1, measured by the own checks of ``make signoff`` in a
+clean clone of commit 3fc13b2 (``runs/2026-12-23-release-3.1.rst``). ECO 1
+hangs its one new flop on an existing leaf of ``clk`` and changes no tree:
+the base ECO measures 1.682 ns worst and 1.559 ns mean, the final ECO
+1.806 ns and 1.727 ns.
 
 Port budgets
 ------------
@@ -316,14 +316,14 @@ yours; the block puts nothing on it.
      - Measured
    * - Block's own static drop on each rail, from the feed points above
      - 3% of the supply (36 mV), shared with your grid
-     - At the streaming power, worst rail: base and ECO 1 base 0.160%
-       (``VDD``, 1.92 mV), final and ECO 1 final 0.214% (``VSS``, 2.57 mV),
-       grade base and ECO 2 base 0.157% (``VDD``, 1.88 mV), grade final and
-       ECO 2 final 0.170% (``VDD``, 2.04 mV)
+     - At the streaming power, worst rail (release 3.1 run): base and ECO 1
+       base 0.158% (``VSS``, 1.90 mV), final and ECO 1 final 0.132%
+       (``VDD``, 1.58 mV), grade base and ECO 2 base 0.181% (``VDD``,
+       2.17 mV), grade final and ECO 2 final 0.167% (``VDD``, 2.00 mV)
 
 The specification allows 3% of static drop per rail for the chip as a whole,
 and in a hierarchy the drops of the levels add. The block's own share is its
-drop from the TopMetal1 feed points down to the cells: at most 0.22% in any
+drop from the TopMetal1 feed points down to the cells: at most 0.19% in any
 layout while samples stream. Your grid, from the supply pads down to those
 feed points, can therefore take up to about 2.7% per rail.
 
@@ -331,8 +331,8 @@ Budget the block's supply for the states in the table below, all at the
 typical corner (1.2 V, 25 C). Streaming is the steady state of the
 sustained workload, one sample and one beam every ``clk`` cycle, and it is
 the figure to size your straps and supply for. Configuration is the host
-writing the calibration table, the zones and the other registers at 6 to
-8 wait states an access. In both idle states both clocks run, no sample is
+writing the calibration table, the zones and the other registers at 5 to
+7 wait states an access. In both idle states both clocks run, no sample is
 offered and the host is quiet; setting ``CTRL.enable`` changes nothing
 until a sample arrives. The block stops no clock of its own, so its idle
 power is that of its free-running clock network and registers. Stop
@@ -346,41 +346,49 @@ power is that of its free-running clock network and registers. Stop
      - Configuration
      - Idle, ``CTRL.enable`` clear
      - Idle, enabled, no frame
-   * - Base, ECO 1 base (7.1806 ns)
+   * - Base (7.1806 ns)
      - 84.4 mW
      - 11.8 mW
-     - 10.8 mW
-     - 10.8 mW
+     - 10.7 mW
+     - 10.7 mW
+   * - ECO 1 base (7.1806 ns)
+     - 84.4 mW
+     - 11.8 mW *
+     - 10.8 mW *
+     - 10.8 mW *
    * - Final, ECO 1 final (7.1806 ns)
-     - 87.5 mW
-     - 12.0 mW
-     - 10.9 mW
-     - 10.9 mW
+     - 87.9 mW
+     - 12.0 mW *
+     - 10.9 mW *
+     - 10.9 mW *
    * - Grade base, ECO 2 base (6.1035 ns)
-     - 104.1 mW
-     - 15.8 mW
-     - 14.5 mW
-     - 14.5 mW
+     - 104.0 mW
+     - 15.8 mW *
+     - 14.5 mW *
+     - 14.5 mW *
    * - Grade final, ECO 2 final (6.1035 ns)
-     - 108.2 mW
-     - 15.9 mW
-     - 14.6 mW
-     - 14.6 mW
+     - 108.4 mW
+     - 15.9 mW *
+     - 14.6 mW *
+     - 14.6 mW *
 
-The streaming figures are sign-off's, in the window from the first beam of
-the first frame to the last sample of the last frame of the locked bench's
-workload run. The other states come from ``make power-states``, which uses
-the same analysis and extraction and reads within 0.5% of sign-off while
-streaming.
-Both are in ``runs/2026-12-22-power-window.rst``. Releases up to 2.2 gave
-the average over the whole workload run (33 to 43 mW), two thirds of which
-is configuration; do not budget from those. Activity is zero-delay, so glitch
-power is not included; add your usual margin for it and for the slow and
-fast corners, which were not measured. The analysis also weighs the SRAMs'
-pins as if they were independent, which puts their streaming power low:
-counted edge by edge (``make sram-energy``), the SRAMs draw 1.4 mW more in
+The streaming figures are sign-off's for the layouts of release 3.1, in
+the window from the first beam of the first frame to the last sample of
+the last frame of the locked bench's workload run
+(``runs/2026-12-23-release-3.1.rst``). The other states come from ``make
+power-states``, which uses the same analysis and extraction and reads
+within 0.5% of sign-off while streaming. On the 3.1 base it gave 11.76 mW
+(configuration) and 10.66 mW (both idle states). The figures marked *
+were measured on the layouts of release 2.3, before the layouts of 3.1,
+and were not measured again (``runs/2026-12-22-power-window.rst``); on the
+base the new layout draws 0.08 to 0.13 mW less in these states than the
+2.3 layout did. Activity is zero-delay, so glitch power is not included;
+add your usual margin for it and for the slow and fast corners, which were
+not measured. The analysis also weighs the SRAMs' pins as if they were
+independent, which puts their streaming power low: counted edge by edge
+(``make sram-energy``, on the 2.3 layouts), the SRAMs draw 1.4 mW more in
 the 139.264 MHz layouts and 1.7 mW more in the grade, so budget 85.8,
-88.9, 105.8 and 109.9 mW while streaming.
+89.3, 105.7 and 110.1 mW while streaming.
 
 The block has no metal fill, and the kit's density rules were not run on
 it. Insert metal and active fill over the whole chip, the block's outline
@@ -549,17 +557,17 @@ You change the clock, the budgets and the views.
      - 10.0 ns
      - 10.0 ns
    * - ``clk`` insertion delay, slow corner (limit 3.0 ns)
-     - base 1.761 ns worst, final 1.812 ns
-     - base 1.917 ns worst, 1.731 ns mean; final 1.756 ns worst, 1.667 ns mean
+     - base 1.681 ns worst, final 1.804 ns
+     - base 1.870 ns worst, 1.690 ns mean; final 1.753 ns worst, 1.570 ns mean
    * - ``hclk`` insertion delay, slow corner
-     - base 0.731 ns, final 0.751 ns
-     - base 0.734 ns; final 0.720 ns
+     - base 0.757 ns, final 0.768 ns
+     - base 0.787 ns; final 0.724 ns
    * - Streaming power, typical corner (section Power)
-     - 84.4 mW (base), 87.5 mW (final)
-     - 104.1 mW (base), 108.2 mW (final)
+     - 84.4 mW (base), 87.9 mW (final)
+     - 104.0 mW (base), 108.4 mW (final)
    * - Block's own static drop at streaming power, worst rail
-     - 0.160% (base), 0.214% (final)
-     - 0.157% (base), 0.170% (final)
+     - 0.158% (base), 0.132% (final)
+     - 0.181% (base), 0.167% (final)
 
 The constraints of the grade are ``constraints/func_164.sdc`` and
 ``constraints/shift_164.sdc``, and the views of ``make views REV=164-base``
@@ -568,24 +576,23 @@ models were written from the routed grade with those constraints, so time
 your top with ``clk`` at 6.1035 ns against them. The insertion figures are
 from ``make check-clock-latency`` on the signed-off layouts. The SRAM clock
 pins inside the block are fed earlier than the registers (the earliest at
-1.361 ns in the base), which does not concern your tree, since the port
+1.257 ns in the base), which does not concern your tree, since the port
 budgets count from the registers' mean arrival. Size your TopMetal2 straps
-for the grade's streaming power of 104 to 108 mW (section Power).
+for the grade's streaming power of 104 to 108.5 mW (section Power).
 
 ``make check-views`` reads the grade's views back as for the 1.x builds.
-In the 2.1 release run's build, the final's agree with its timing within
-the check's limit at every corner (largest difference 10.1 ps on
-``haddr[2]`` setup at the slow corner). The base's typical model asks
-11.6 ps more setup on ``haddr[2]`` than the block's own timing, as in 2.0,
-beyond the check's 10 ps and 2%, so the check fails there and the item is
-open; the ECO 2 base's views give the same figures (``make
-check-views-eco2``). The model writer times each input's
-setup with the other inputs at their slew limit, where the block's timing
+On the build of release 3.1 the views of the grade base, the grade final
+and the ECO 2 base agree with the block's timing within the check's limit
+at every corner; the largest differences are on ``haddr[2]`` setup: 7.7 ps
+(grade base and ECO 2 base, typical) and 10.4 ps (grade final, slow, within
+the limit's 2%). The 1.x builds' largest is 4.6 ps. The model writer
+times each input's setup with the other inputs at their slew limit, where the block's timing
 gives them no slew, and the ``haddr`` inputs share gates on their way to
-the slave's clock gate. The model is therefore the more pessimistic by up
-to 14 ps on the ``haddr`` ports, which have 8.8 ns of slack. Giving every
-data input a slew of 0.1 ns (the check's own point) before the model is
-written left the written typical model byte for byte the same, so the
+the slave's clock gate. The model is therefore the more pessimistic on the
+``haddr`` ports (by up to 14 ps on the 2.x grade builds), which have
+8.8 ns of slack. On the 2.x grade, giving every data input a slew of 0.1 ns
+(the check's own point) before the model was written left the written
+typical model byte for byte the same, so the
 model writer does not take the inputs' slew from the constraints, and the
 views are written without it.
 
@@ -697,10 +704,10 @@ no wait after a stop.
      - 1.x (ECO 1) base, final
      - Spin base, final
    * - Clock insertion, worst at a register or SRAM (slow)
-     - 1.761, 1.813 ns
-     - 2.457, 2.468 ns
+     - 1.682, 1.806 ns
+     - 2.507, 2.679 ns
    * - Static drop at the streaming power, worst rail
-     - 0.160%, 0.214%
+     - 0.158%, 0.132%
      - 0.143%, 0.138%
 
 Budget the spin's supply for these states, at the typical corner (1.2 V,
@@ -753,18 +760,19 @@ drop is as for 1.x.
 Open items
 ----------
 
-Release 2.2 signs off all eight layouts: both revisions of 1.0, their
-ECO 1 builds, both grade revisions and their ECO 2 builds (doc/release.rst).
-These items remain open:
+Release 3.1 signs off all ten layouts: both revisions of 1.0, their ECO 1
+builds, both grade revisions, their ECO 2 builds and both revisions of the
+low-power spin (doc/release.rst). These items remain open:
 
 * The final's chain noise at full precision misses the plan's 6 dB budget
   by 0.07 dB (doc/plan.rst). It changes nothing at the ports.
 * The block has no metal fill, and the density rules were not run on it.
   The kit's antenna deck in its stricter form, which counts a diode only
   on the layers through which it already reaches the gate, found nothing on
-  any of the eight delivered GDS files
+  the eight GDS files of releases 1.1 and 2.1
   (``runs/2026-12-20-strict-antenna.rst``, ``runs/2026-12-21-grade-signoff.rst``,
-  ``runs/2026-12-21-release-2.1.rst``).
+  ``runs/2026-12-21-release-2.1.rst``). It was not run on the GDS files of
+  release 3.1, whose sign-off antenna check passes.
 * The SPEF views come from the kit's nominal extraction rules, with the
   capacitance scaled for the slow and fast corners and the resistance left
   as it is.
