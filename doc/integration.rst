@@ -708,7 +708,7 @@ no wait after a stop.
      - 2.507, 2.679 ns
    * - Static drop at the streaming power, worst rail
      - 0.158%, 0.132%
-     - 0.143%, 0.138%
+     - 0.133%, 0.128%
 
 Budget the spin's supply for these states, at the typical corner (1.2 V,
 25 C). Streaming is sign-off's ``power_mw`` in the window of the locked
@@ -726,9 +726,9 @@ to 3.0 mW.
      - Spin final
      - 1.x (ECO 1) base, final
    * - Streaming
-     - 81.0 mW
-     - 84.8 mW
-     - 85.8, 88.9 mW with the SRAMs counted
+     - 81.1 mW
+     - 85.3 mW
+     - 85.8, 89.4 mW with the SRAMs counted
    * - Configuration
      - 3.2 mW
      - 3.3 mW
@@ -753,9 +753,16 @@ moves that gate's ``GATE`` pin to the tie-high cell beside it, which starts
 every spare flop of the group, and must time the gated tree it opens.
 Outside the bus zone the gates hang on the datapath's stopped clock.
 
-The figures come from the spin's development sign-off runs and ``make
-power-states`` (``runs/2026-12-22-lp-spin.rst``). Your grid's share of the
-drop is as for 1.x.
+The streaming power, the drop and the clock insertion come from the
+release 3.1 run (``runs/2026-12-23-release-3.1.rst``), the spin's
+configuration and idle figures from ``make check-idle-power`` in that run,
+and the 1.x column's configuration and idle figures from the 2.3 layouts
+(section Power). In the 3.1 layouts one SRAM clock pin of the base and two
+of the final arrive after the registers' mean, by up to 0.087 and
+0.193 ns, where the spin's plan wants 0 to 0.4 ns ahead; the block's own
+timing is met, and it does not concern your tree, but the project's clock
+check fails on it (doc/release.rst, Release 3.1, Open items). Your grid's
+share of the drop is as for 1.x.
 
 Open items
 ----------

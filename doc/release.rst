@@ -9,6 +9,184 @@ another frame, so a source that kept sending short frames was never
 stopped. The mend is in ``rtl/calibration_input.sv`` (commit 4041bb2), so
 the 1.0 layouts, the grade and the spin are new layout runs, and ECO 1 and
 ECO 2 are made again by their scripts on the new databases.
+The run of record is 54d644a (``runs/2026-12-23-release-3.1.rst``).
+
+Sign-off runs
+-------------
+
+The main figures of the ten layouts were recorded first, in ``--only``
+runs with ``--record`` on a clean clone's build of 3fc13b2 (54d644a),
+since the release bars refuse ``--record``. ``make signoff
+SIGNOFF_ARGS="--release -j 3"`` then ran once in a clean clone of 54d644a
+with an empty build folder. All ten layouts are SIGNOFF PASS under the
+release bars, their figures within 2% of the record (30 checks passed in
+base and final, 31 in the other eight). Every own check passed in the 1.x,
+ECO 1, grade and ECO 2 layouts; in both spin layouts the clock latency
+check failed on the SRAM clock lead (Open items), so the run ended with a
+non-zero status. The
+views of all ten builds equal the checksums below (120 of 120 files), the
+power window of every configuration equals its workload run (10 of 10),
+and the spin's SRAM clock-edge energy and idle power checks passed, each
+refusing its bad input.
+
+Targets and results
+-------------------
+
+Setup and hold are sign-off's worst slack over every mode and corner. The
+figures before are release 3.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup, hold (ns)
+     - Before
+     - Static IR drop
+     - Streaming power (mW)
+     - Before (mW)
+   * - Base
+     - +0.674, +0.070
+     - +0.323, +0.071
+     - 0.158%
+     - 84.38
+     - 84.40
+   * - Final
+     - +0.591, +0.013
+     - +0.441, +0.097
+     - 0.132%
+     - 87.91
+     - 87.51
+   * - ECO 1 base
+     - +0.563, +0.070
+     - +0.322, +0.063
+     - 0.158%
+     - 84.41
+     - 84.41
+   * - ECO 1 final
+     - +0.522, +0.013
+     - +0.441, +0.097
+     - 0.132%
+     - 87.94
+     - 87.53
+   * - Grade base (6.1035 ns)
+     - +0.257, +0.081
+     - +0.396, +0.043
+     - 0.181%
+     - 104.01
+     - 104.08
+   * - Grade final (6.1035 ns)
+     - +0.082, +0.034
+     - +0.078, +0.060
+     - 0.167%
+     - 108.44
+     - 108.21
+   * - ECO 2 base
+     - +0.257, +0.081
+     - +0.396, +0.044
+     - 0.181%
+     - 104.01
+     - 104.08
+   * - ECO 2 final
+     - +0.082, +0.034
+     - +0.078, +0.060
+     - 0.167%
+     - 108.44
+     - 108.21
+   * - Spin base
+     - +0.341, +0.064
+     - +0.184, +0.020
+     - 0.133%
+     - 81.15 (67.66 outside the SRAMs, bound 68.2)
+     - 81.05 (67.57)
+   * - Spin final
+     - +0.035, +0.067
+     - +0.633, +0.030
+     - 0.128%
+     - 85.31 (71.81 outside the SRAMs, bound 72.3)
+     - 84.78 (71.28)
+
+First-beam latency is 1,126 cycles (1,132 in the grade) and every frame
+takes 1,024 cycles, as before. Synthesized cells: 44,395 (base), 46,684
+(final), 44,937 (grade base), 47,544 (grade final), 44,303 (spin base) and
+46,750 (spin final). Sign-off's mutants are caught at 100% (all and control) in every layout
+but the spin, which keeps release 3.0's two survivors (29/30 and 19/20 in
+each revision).
+
+Changes since 3.0
+-----------------
+
+* ``rtl/calibration_input.sv``: a sample with ``smp_first`` opens a frame
+  only if it was transferred while ``CTRL.enable`` was 1 (4041bb2). The
+  ECO 1, ECO 2 and spin patches apply to the mended file, so every layout
+  holds the change.
+* doc/interface.rst: the framing rule for an early ``smp_first`` with
+  ``CTRL.enable`` at 0, and the edges, bounds and conditions that a reader
+  had to guess: the first-beam count, the 1,200-cycle promise, the edges of
+  ``STATUS.busy``, ``STATUS.frame_error``, ``FRAME_COUNT`` and
+  ``LAST_EXP`` and of ``smp_ready`` after enable, the wait-state bound,
+  withdrawn offers, the shortest ``rst_n`` pulse and the ERROR exception
+  for an access in progress (842a276).
+* The framing bench (``tests/framing``) runs in every sign-off
+  configuration and in CI (09c12c0, 954ab88).
+* ECO 1 and ECO 2 find the ``STATUS`` write strobe by simulating the
+  flags' next-state cones over every value of the bridge registers
+  (e2215de). ECO 1 takes 10 cells in the base and 9 in the final; ECO 2
+  takes 10 spares in the base and 12 in the final.
+* Every layout holds each net to 1.76 ns of slew in the flow, 70% of the
+  cells' limit, as the grade and the spin did (b07b2ff).
+* The lock copy holds the compact level's three limits files (8e2df14).
+* ``make signoff`` compares every view with this release's checksums; the
+  comparisons with releases 1.1, 2.0, 2.1 and 2.3, whose layouts this
+  release replaces, and the rebuild of 2.0's grade views from 2546c45, are
+  gone from it. They run as they stood at c9a64c3 (``git checkout c9a64c3
+  && make signoff``).
+
+Open items
+----------
+
+* The ECO 2 reference proof's bad twin (``make
+  equivalence-eco2-reference-bad``) ended INCONCLUSIVE in a CI run on a
+  clean clone of 03c14bc while two sign-off runs shared the machine, so
+  that CI run failed; run again in the same clone with the machine less
+  loaded, it refused the spoiled reference (NOT-EQUIVALENT) in 581 s. The
+  equivalence checker's search depends on the load; the check counts an
+  undecided proof as a failure (``runs/2026-12-23-release-3.1.rst``).
+* The spin's SRAM clock lead: ``make check-clock-latency`` wants each SRAM
+  clock pin 0 to 0.4 ns ahead of the registers' mean arrival (the spin's
+  hook-up, doc/plan.rst). In the 3.1 layouts ``u_cal.u_bank1`` arrives
+  0.087 ns after the mean in the base (2.460 against 2.373 ns), and
+  ``u_corner_turn.u_bank_a0`` and ``u_bank_a2`` 0.193 and 0.031 ns after it
+  in the final (2.679 and 2.517 against 2.486 ns); the other SRAMs lead by
+  0.053 to 0.299 ns. The flow's tree stage already printed SRAM clock pins
+  up to 0.059 ns (base) and 0.198 ns (final) behind the mean at the slow
+  corner, and does not stop on it. Sign-off's
+  setup and hold are met in both (+0.341, +0.064 ns; +0.035, +0.067 ns), but
+  the spin's layouts fail this own check and need a new hook-up of those
+  SRAM clocks, which was not made.
+* Two mutants survive in the spin, as in 3.0: the idle gate's enable stuck
+  at 1 (no change at the ports; ``make check-idle-power`` refuses it by
+  power) and ``fft_stage.sv`` line 188 stuck at 0 in
+  ``u_row_fft.u_stage_a.busy``, believed unreachable but not proven.
+* The spin's tree builder skew is 159.6 ps (base) and 182.0 ps (final)
+  against the tree's aim of 150 ps; setup and hold are met at every corner.
+* The thinnest margins are met but small: hold +0.013 ns in the final and
+  its ECO 1, setup +0.035 ns in the spin final.
+* ECO 1's clear net in the final slews 1.98 ns at the flow's slow corner,
+  above the flow's aim of 1.76 ns and within the cells' 2.51 ns, which
+  sign-off's ``electrical`` check holds; the ECO stage repairs no slew.
+* Configuration and idle power were measured again on the 3.1 base alone;
+  the other layouts' figures in doc/integration.rst are the 2.3 layouts'
+  and say so. ``make sram-energy`` was not run again on the 1.x and grade
+  layouts, and the stricter antenna deck not on the 3.1 GDS files.
+* The development build of 8e2df14 gave other ECO 1 and ECO 2 final view
+  files than the clean clone; the cause was not found.
+* The framing bench's known weaknesses are in ``tests/framing/README.rst``.
+* ``make check-views`` now passes on every build; the grade base's typical
+  model, which failed it in 2.x, is within the limit on the 3.1 layout.
+* The items of release 2.3 stand, but for the grade final's surviving
+  mutant and the view check's failure on the grade base, which the 3.1
+  runs no longer show.
+
 
 Views
 -----

@@ -1,0 +1,182 @@
+Release 3.1
+===========
+
+Release 3.1 brings one change of function into all ten layouts: with
+``CTRL.enable`` at 0, an early ``smp_first`` closes the open frame with
+zeros but opens no frame. This record gives the cause, the mend, what the
+new layouts needed, and the sign-off runs of the result.
+
+Cause and mend
+--------------
+
+``rtl/calibration_input.sv`` opened a frame for every sample with
+``smp_first`` that reached the head of its input buffer, whatever
+``enable`` was, and every transferred ``smp_first`` reloaded the count of
+samples still expected to 1,023. The ``smp_ready`` flop, which stays high
+while ``enable`` is 1 or samples are still expected, was therefore re-armed
+for a whole frame by each early ``smp_first``: a source that kept sending
+short frames after ``CTRL`` = 0 was never stopped.
+
+Commit 4041bb2 carries ``enable`` with each sample from its transfer edge
+(``sample_t.enabled``). A sample with ``smp_first`` opens a frame only if
+it was transferred with ``enable`` at 1; the count is reloaded to 1,023
+only then, and set to 0 for a first sample that opens nothing. The ECO 1,
+ECO 2 and spin patches carry the same lines (refreshed to apply without
+offsets). The twelve runs of the locked bench pass in both revisions.
+
+The framing bench (``tests/framing``, commit 09c12c0) runs the sequence in
+which the fault was seen (``stop_short``: the write at element 200, 12
+short frames after it) and one in which the write takes effect during the
+zero fill before an early first sample's frame opens (``stop_opened``).
+``make sim-framing REV=...`` passes on the ten source sets;
+``make sim-framing-faulty`` shows ``stop_short`` failing on the calibration
+input of 4041bb2^, and ``make sim-framing-late`` shows ``stop_opened``
+failing on one that decides after the fill. Sign-off runs the bench in
+every configuration (``[[extra_bench]]``), mutants and coverage included.
+
+What the new layouts needed
+---------------------------
+
+The mend changes a stage input of every layout, so synthesis and every
+layout stage ran again for the 1.0 layouts, the grade and the spin, and the
+ECO 1 and ECO 2 scripts made their changes again on the new databases. A
+development build of 8e2df14's inputs (``/var/cache/feldspar-dev23``, no
+longer on the machine) showed three faults, each mended in a commit of its
+own before the release runs:
+
+* The ECO plans stopped on the new netlists. ECO 1 found the STATUS clear
+  from the gate types at ``frame_error``'s flop and met other gates
+  ("frame_error's next state is sg13g2_a21o_1", "clear is sg13g2_buf_1");
+  ECO 2's final found no single net for the write strobe ("clears of bits 1
+  and 2 share no single write strobe"). e2215de finds the write strobe by
+  simulating the flags' next-state cones over every value of the bridge
+  registers that they read, and takes the nearest group of at most three
+  existing nets (ECO 1) or one or two (ECO 2) whose AND is that strobe. The
+  grade final's ECO 2 then uses a second NAND2 and an inverter of its
+  flag island, with the hold term in its O21AI: twelve spares, ten in the
+  base.
+* The new 1.0 base failed sign-off's ``electrical`` check: 10 pins over
+  their slew limit at the slow corner, the worst ``_74592_/B`` at 2.737 ns
+  against 2.507 ns, behind an ``sg13g2_a22oi_1`` (``_74589_``) that drove a
+  net of about 290 um across the SRAM row. The grade and the spin already
+  held each net to 70% of the cells' 2.51 ns limit; b07b2ff sets
+  ``flow_max_transition`` to 1.76 ns for every layout.
+* ``signoff lock`` failed: the locked limits had gained the compact level's
+  three files, which 8e2df14 copies.
+
+The development build's flow figures (setup and hold at the slow and fast
+corners, from each layout's ``final_wns`` report) were: base +0.625,
++0.129 ns; final +0.502, +0.126; ECO 1 base +0.542, +0.101; ECO 1 final
++0.470, +0.126; grade and ECO 2 base +0.283, +0.115; grade and ECO 2 final
++0.090, +0.109; spin base +0.302, +0.129; spin final +0.059, +0.123.
+
+Checksums
+~~~~~~~~~
+
+3fc13b2 gave doc/release.rst the checksums of the development build's
+views. A first run of ``make signoff SIGNOFF_ARGS="--release --record -j
+3"`` in a clean clone of 3fc13b2 (``/var/cache/feldspar-rel31``) found 15
+of the 120 files different: the GDS, routed netlist and three SPEF files
+of the ECO 1 base, the ECO 1 final and the ECO 2 final. The ECO 1 base
+built a second time in that clone from its plan onwards gave the same plan,
+DEF and netlist as the first time. The ECO 1 final's flow figures in the
+clone equal the development build's (+0.470, +0.126 ns), and the layout
+pictures drawn from the clone equal the development build's pixel for
+pixel. Why the development build's ECO files differed was not found: its
+folder is gone. cd3e7d0 gives the 15 files the clone's checksums.
+
+The same run ended every sign-off with ``SIGNOFF ERROR: CI and releases
+compare figures with the record; write it in a run of your own``:
+``--record`` and ``--release`` do not go together. The figures were
+therefore recorded first, in a run of their own, and the release run
+compared with them.
+
+Record
+------
+
+Ten ``signoff run ... --only bench,size,placement,slack,power,constrained,exceptions,routing,sdc,clocks,goals --record -j 3``
+runs, five at a time, each in its own copy of the project on the clean
+clone's build of 3fc13b2 and with its own ``--out``, wrote the figures
+(17 to 23 minutes each). The base, final, grade and spin runs ended
+``SIGNOFF PARTIAL`` with every check passed; the four ECO runs ended
+``SIGNOFF FAIL`` on ``goals`` alone, whose ECO goals (``cells_moved``,
+``cells_added``, ``nets_rerouted``) come from the ``frozen`` check that
+was left out. Each run wrote its 15 figures (17 for the spin, with the
+goals outside the SRAMs), and 54d644a commits them. A first full record
+run of ``make signoff SIGNOFF_ARGS="--record -j 3"`` was stopped after an
+hour, with its first four sign-offs still running, to make room for this.
+
+Release run
+-----------
+
+@RELEASE@
+
+Spin SRAM clock lead
+--------------------
+
+Both spin layouts fail the project's clock latency check, which holds each
+SRAM clock pin 0 to 0.4 ns ahead of the registers' mean arrival at the
+slow corner (``make check-clock-latency``, own checks of ``make
+signoff``):
+
+.. code-block:: text
+
+   lp-base:  FAIL: SRAM clock u_cal.u_bank1.u_macro/A_CLK arrives 2.460 ns, a lead of -0.087 ns on the registers' mean 2.373 ns (window 0.0 to 0.4)
+   lp-final: FAIL: SRAM clock u_corner_turn.u_bank_a0.u_macro/A_CLK arrives 2.679 ns, a lead of -0.193 ns on the registers' mean 2.486 ns (window 0.0 to 0.4)
+   lp-final: FAIL: SRAM clock u_corner_turn.u_bank_a2.u_macro/A_CLK arrives 2.517 ns, a lead of -0.031 ns on the registers' mean 2.486 ns (window 0.0 to 0.4)
+
+The first run in the clean clone of 3fc13b2 printed the same lines. The
+flow's tree stage had already reported them (``cts.log``: SRAM clock pins
+-0.257 to 0.059 ns against the mean in the base, -0.266 to 0.198 ns in the
+final, at the slow corner), and goes on regardless. Sign-off's timing is met
+in both layouts. No new hook-up of these SRAM clocks was tried in this
+session.
+
+Other measurements on the 3.1 layouts
+-------------------------------------
+
+On the clean clone's build of 3fc13b2:
+
+* ``make check-views`` passes on the base, final, grade base and grade
+  final, and ``make check-views-eco2 REV=164-base`` on the ECO 2 base, at
+  all three corners. The largest differences are on ``haddr[2]`` setup:
+  4.6 ps (1.x, slow), 7.7 ps (grade base and ECO 2 base, typical) and
+  10.4 ps (grade final, slow, within the check's 2%). The 2.x grade base's
+  typical model had asked 11.6 ps, beyond the limit.
+* ``make check-clock-latency`` (sign-off's own checks of the first run):
+  ``clk`` worst 1.681 ns (base), 1.804 ns (final), 1.682 and 1.806 ns (ECO
+  1), 1.870 and 1.753 ns (grade, and the same in ECO 2), 2.507 and 2.679 ns
+  (spin), against 3.0 ns.
+* ``make power-states-feldspar_bf.base POWER_SIGNOFF=`` the record runs'
+  folders: configuration 11.764 mW, idle 10.656 mW (enable clear), 10.657
+  mW (held, on), streaming 84.088 mW by the script against sign-off's
+  84.385 mW, in 2,759 s. The other seven layouts were not measured: at
+  that speed beside the release run they would have taken another five
+  hours.
+* The tree builder's skew of the spin's ``clk`` tree (CTS-0912 in the
+  flow's log): 159.6 ps (base) and 182.0 ps (final), against the tree's
+  aim of 150 ps.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 03c14bc, with an empty ``HOME``, while the
+release run's last sign-offs shared the machine, failed after 2,218 s in
+one step: ``make equivalence-eco2-reference-bad`` ended with "Verdict:
+INCONCLUSIVE (exit 2): no-proof no relation between the registers was
+found", and the check, which passes only on a refusal, printed
+"equivalence-eco2-reference-bad: the proof ended without a verdict". Every
+other step passed, the framing bench on all its source sets among them.
+The same target run again alone in that clone, with two sign-offs left on
+the machine, ended "Verdict: NOT-EQUIVALENT (exit 1)" and "the wrong
+reference was refused, as it must be" in 581 s.
+
+@CI2@
+
+Not run
+-------
+
+* Configuration and idle power of every layout but the base, and ``make
+  sram-energy`` on the 1.x and grade layouts: the integration notes give
+  the 2.3 layouts' figures for them and say so.
+* The stricter antenna deck was not run on the 3.1 GDS files.
