@@ -16,7 +16,9 @@ each revision, which the sign-off command compares later runs with.
    * - ``revision``
      - ``base`` or ``final``, ``base-eco1`` and ``final-eco1`` for the
        ECO 1 layouts, which have no placement or global route of their own,
-       and ``164-base`` and ``164-final`` for the 163.84 MHz grade.
+       ``164-base`` and ``164-final`` for the 163.84 MHz grade,
+       ``164-base-eco2`` and ``164-final-eco2`` for its ECO 2, and
+       ``lp-base`` and ``lp-final`` for the low-power spin.
    * - ``commit``
      - Commit whose files built the layout.
    * - ``stage``

@@ -56,3 +56,13 @@ run,revision,commit,stage,wns_ns,tns_ns,hold_ns,placement_overflow,route_overflo
 2026-12-22-release-2.3,164-final,0b4cbf6,sign-off,0.078,0.000,0.060,not recorded,not recorded,0 drc markers,961550
 2026-12-22-release-2.3,164-base-eco2,0b4cbf6,sign-off,0.396,0.000,0.044,not recorded,not recorded,0 drc markers,927663
 2026-12-22-release-2.3,164-final-eco2,0b4cbf6,sign-off,0.078,0.000,0.060,not recorded,not recorded,0 drc markers,961550
+2026-12-23-release-3.1,base,54d644a,sign-off,0.674,0.000,0.070,not recorded,not recorded,0 drc markers,889450
+2026-12-23-release-3.1,final,54d644a,sign-off,0.591,0.000,0.013,not recorded,not recorded,0 drc markers,919699
+2026-12-23-release-3.1,base-eco1,54d644a,sign-off,0.563,0.000,0.070,not recorded,not recorded,0 drc markers,889589
+2026-12-23-release-3.1,final-eco1,54d644a,sign-off,0.522,0.000,0.013,not recorded,not recorded,0 drc markers,919835
+2026-12-23-release-3.1,164-base,54d644a,sign-off,0.257,0.000,0.081,not recorded,not recorded,0 drc markers,922011
+2026-12-23-release-3.1,164-final,54d644a,sign-off,0.082,0.000,0.034,not recorded,not recorded,0 drc markers,962321
+2026-12-23-release-3.1,164-base-eco2,54d644a,sign-off,0.257,0.000,0.081,not recorded,not recorded,0 drc markers,922011
+2026-12-23-release-3.1,164-final-eco2,54d644a,sign-off,0.082,0.000,0.034,not recorded,not recorded,0 drc markers,962321
+2026-12-23-release-3.1,lp-base,54d644a,sign-off,0.341,0.000,0.064,not recorded,not recorded,0 drc markers,900646
+2026-12-23-release-3.1,lp-final,54d644a,sign-off,0.035,0.000,0.067,not recorded,not recorded,0 drc markers,930589
