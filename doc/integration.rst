@@ -767,9 +767,11 @@ share of the drop is as for 1.x.
 Open items
 ----------
 
-Release 3.1 signs off all ten layouts: both revisions of 1.0, their ECO 1
-builds, both grade revisions, their ECO 2 builds and both revisions of the
-low-power spin (doc/release.rst). These items remain open:
+Release 3.1 holds ten layouts: both revisions of 1.0, their ECO 1 builds,
+both grade revisions, their ECO 2 builds and both revisions of the
+low-power spin (doc/release.rst, which gives their sign-off state; the
+spin's SRAM clock lead fails the project's clock check). These items
+remain open:
 
 * The final's chain noise at full precision misses the plan's 6 dB budget
   by 0.07 dB (doc/plan.rst). It changes nothing at the ports.

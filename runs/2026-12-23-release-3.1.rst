@@ -109,7 +109,84 @@ hour, with its first four sign-offs still running, to make room for this.
 Release run
 -----------
 
-@RELEASE@
+``make signoff SIGNOFF_ARGS="--release -j 3"`` started at 03:59 in a clean
+clone of commit 54d644a with an empty build folder
+(``/var/cache/feldspar-rel31r`` behind ``build``). The layouts and views
+were built by 04:10, and the power window of every configuration equals its
+workload run (``check-power-window: 0 of 10 layouts failed``). When this
+record was written (07:15), nine of the ten sign-offs had ended; the spin
+final's was in its last checks (``ir`` passed), and the spin's SRAM energy
+and idle power checks and the checksum comparison, which run after all ten,
+had not started. Sign-off verdicts, from each run's log:
+
+.. code-block:: text
+
+   SIGNOFF PASS feldspar_bf-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS feldspar_bf-final: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS feldspar_bf_eco1-base: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS feldspar_bf_eco1-final: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS feldspar_bf_164-base: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS feldspar_bf_164-final: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS feldspar_bf_eco2-base: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS feldspar_bf_eco2-final: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS feldspar_bf_lp-base: 31 passed; not applicable: rebuilt, levels, faults
+
+Every record check passed (17 of 17 items each). Own checks: 0 failed in
+the base, final, grade and their ECO builds; 1 of 6 in the spin base (the
+clock latency check, below), whose make target therefore ended with exit
+status 2. The spin final's own checks in the first run of 3fc13b2, on the
+same build, failed the same check on two SRAMs.
+
+Figures from each run's ``report.json`` (the spin final's from its record
+run, the same build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup, hold (ns)
+     - IR drop
+     - Power (mW)
+     - Mutants, control
+   * - Base, final
+     - +0.674, +0.070; +0.591, +0.013
+     - 0.158%; 0.132%
+     - 84.38; 87.91
+     - 100%, 100%
+   * - ECO 1 base, final
+     - +0.563, +0.070; +0.522, +0.013
+     - 0.158%; 0.132%
+     - 84.41; 87.94
+     - 100%, 100%
+   * - Grade base, final
+     - +0.257, +0.081; +0.082, +0.034
+     - 0.181%; 0.167%
+     - 104.01; 108.44
+     - 100%, 100%
+   * - ECO 2 base, final
+     - +0.257, +0.081; +0.082, +0.034
+     - 0.181%; 0.167%
+     - 104.01; 108.44
+     - 100%, 100%
+   * - Spin base, final
+     - +0.341, +0.064; +0.035, +0.067
+     - 0.133%; 0.128% (from its ``ir`` log)
+     - 81.15; 85.31
+     - 29/30, 19/20 (base; the final not yet read)
+
+Before, in release 3.0: base +0.323, +0.071 ns; final +0.441, +0.097; ECO
+1 base +0.322, +0.063; ECO 1 final +0.441, +0.097; grade base +0.396,
++0.043; grade final +0.078, +0.060; spin +0.184, +0.020 and +0.633, +0.030.
+The 1.x layouts gained setup from the mend's new layout and the tighter
+slew aim; the grade base lost 0.14 ns, still met. The final's hold fell
+from +0.097 to +0.013 ns, met at every corner.
+
+.. image:: feldspar_bf_final_routed.png
+   :width: 500px
+   :alt: Routed layout of the 3.1 final
+
+The 3.1 final, drawn from the clean clone's build of 3fc13b2, whose views
+the release run's build must equal (``make check-release-sums``).
 
 Spin SRAM clock lead
 --------------------
@@ -171,7 +248,8 @@ The same target run again alone in that clone, with two sign-offs left on
 the machine, ended "Verdict: NOT-EQUIVALENT (exit 1)" and "the wrong
 reference was refused, as it must be" in 581 s.
 
-@CI2@
+A second ``.ci/run`` on a clean clone of 5b3367f started at 07:04, beside
+the spin final's sign-off; it had not ended when this record was written.
 
 Not run
 -------
