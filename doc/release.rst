@@ -18,12 +18,12 @@ The main figures of the ten layouts were recorded first, in ``--only``
 runs with ``--record`` on a clean clone's build of 3fc13b2 (54d644a),
 since the release bars refuse ``--record``. ``make signoff
 SIGNOFF_ARGS="--release -j 3"`` then ran in a clean clone of 54d644a with
-an empty build folder. Nine layouts are SIGNOFF PASS under the release
+an empty build folder. All ten layouts are SIGNOFF PASS under the release
 bars, their figures within 2% of the record (30 checks passed in base and
-final, 31 in the other seven); the spin final's sign-off had not ended when
-these notes were written, and the checksum comparison and the spin's SRAM
-energy and idle power checks, which come after it, had not run, so this run's views were not compared with the checksums
-below, which come from the clean clone of 3fc13b2. Every own check passed in the
+final, 31 in the other eight). The checksum comparison and the spin's SRAM
+energy and idle power checks, which come after the ten sign-offs, had not
+ended when these notes were written, so this run's views were not yet
+compared with the checksums below, which come from the clean clone of 3fc13b2. Every own check passed in the
 1.x, ECO 1, grade and ECO 2 layouts; in both spin layouts the clock
 latency check fails on the SRAM clock lead (Open items), so ``make
 signoff`` does not pass. The power window of every configuration equals its

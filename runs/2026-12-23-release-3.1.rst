@@ -114,10 +114,9 @@ clone of commit 54d644a with an empty build folder
 (``/var/cache/feldspar-rel31r`` behind ``build``). The layouts and views
 were built by 04:10, and the power window of every configuration equals its
 workload run (``check-power-window: 0 of 10 layouts failed``). When this
-record was written (07:15), nine of the ten sign-offs had ended; the spin
-final's was in its last checks (``ir`` passed), and the spin's SRAM energy
-and idle power checks and the checksum comparison, which run after all ten,
-had not started. Sign-off verdicts, from each run's log:
+record was written (07:20), all ten sign-offs had ended; the spin's SRAM
+energy and idle power checks and the checksum comparison, which run after
+all ten, had not ended. Sign-off verdicts, from each run's log:
 
 .. code-block:: text
 
@@ -130,15 +129,15 @@ had not started. Sign-off verdicts, from each run's log:
    SIGNOFF PASS feldspar_bf_eco2-base: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS feldspar_bf_eco2-final: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS feldspar_bf_lp-base: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS feldspar_bf_lp-final: 31 passed; not applicable: rebuilt, levels, faults
 
-Every record check passed (17 of 17 items each). Own checks: 0 failed in
+Every record check passed (17 of 17 items each, 19 of 19 in the spin). Own checks: 0 failed in
 the base, final, grade and their ECO builds; 1 of 6 in the spin base (the
 clock latency check, below), whose make target therefore ended with exit
 status 2. The spin final's own checks in the first run of 3fc13b2, on the
 same build, failed the same check on two SRAMs.
 
-Figures from each run's ``report.json`` (the spin final's from its record
-run, the same build):
+Figures from each run's ``report.json``:
 
 .. list-table::
    :header-rows: 1
@@ -170,9 +169,9 @@ run, the same build):
      - 100%, 100%
    * - Spin base, final
      - +0.341, +0.064; +0.035, +0.067
-     - 0.133%; 0.128% (from its ``ir`` log)
+     - 0.133%; 0.128%
      - 81.15; 85.31
-     - 29/30, 19/20 (base; the final not yet read)
+     - 29/30, 19/20 in each
 
 Before, in release 3.0: base +0.323, +0.071 ns; final +0.441, +0.097; ECO
 1 base +0.322, +0.063; ECO 1 final +0.441, +0.097; grade base +0.396,
