@@ -2125,12 +2125,19 @@ like the units' own gates.
 The tree is built below the gate. The tree builder treats the gate's
 output as a clock net of its own and balances it against the free-clock
 registers. The flow hangs each SRAM clock pin on a net of the tree below
-the gate (``sram_clock_root`` in ``flow/grade_lp.tcl``) whose arrival
-leads the registers' mean by 0 to 0.4 ns, or on a new buffer fed from an
-earlier net of that tree, as in 1.x. The smaller buffers left one SRAM
-pin 0.199 ns late in the base's clock trial, so the lead is printed at the
-clock tree stage and bounded after routing by ``make
-check-clock-latency``. The gate is placed by the placer near the middle of
+the gate (``sram_clock_root`` in ``flow/grade_lp.tcl``), or on a new
+buffer at the pin fed from an earlier net of that tree. Unlike 1.x, which
+picks a net by its driver's arrival, the spin tries each nearby net that
+clocks no other SRAM, measures the arrival at the SRAM pin itself with
+its wire and load estimated, and takes the net on which the pin's lead on
+the registers' mean at the slow corner is nearest 0.2 ns within 0.08 to
+0.32 ns (``sram_clock_lead_margin``: the window of 0 to 0.4 ns less
+0.08 ns at each end, for the change that routing brings). A pin hung
+later on an earlier net of the tree delays every net below it, so the
+stage then measures every pin again with all twelve in place and hangs
+again any pin outside 0.08 to 0.32 ns, for up to three rounds. The clock
+tree stage stops if a pin's lead is outside 0.08 to 0.32 ns at its end,
+and ``make check-clock-latency`` bounds it to 0 to 0.4 ns after routing. The gate is placed by the placer near the middle of
 its loads, and the insertion delay through it must stay within the
 specification's 3.0 ns.
 

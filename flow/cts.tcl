@@ -38,6 +38,10 @@ dict for {name iterm} $sram_pins {
   $iterm connect $net
   puts "Clocked $name from [$net getName]"
 }
+if {[info exists sram_clock_lead_margin]} {
+  settle_sram_clocks $block $sram_pins [expr {round($sram_search_radius * $dbu)}] $cts_cluster_size $sram_clock_lead \
+    $sram_clock_lead_margin
+}
 
 # Time the ports against the built tree
 read_sdc $func_sdc
@@ -55,5 +59,10 @@ global_connect
 
 estimate_parasitics -placement
 report_clock_arrivals $block $macro_master $sram_clock_pin
+if {[info exists sram_clock_lead_margin]} {
+  lassign $sram_clock_lead least most
+  check_sram_leads $block $macro_master $sram_clock_pin \
+    [list [expr {$least + $sram_clock_lead_margin}] [expr {$most - $sram_clock_lead_margin}]]
+}
 report_stage cts
 save_stage cts

@@ -10,6 +10,10 @@ set cts_root_buffer sg13g2_buf_8
 
 # SRAM clocks hang on the tree below the idle clock gate, which clocks everything they serve
 set sram_clock_root u_idle_gate.u_cell
+# Each SRAM clock pin is hung where its own arrival, with its wire and load, leads the registers' mean by 0.08 ns
+# more than the window's least and 0.08 ns less than its most, and the clock tree stage stops if one is outside that
+# at its end. Routing moves a pin's lead by -0.07 to +0.08 ns against the clock tree stage's estimate.
+set sram_clock_lead_margin 0.08
 
 # Spare cells, as in the 163.84 MHz grade
 set spare_island_rows {
