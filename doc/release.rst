@@ -192,9 +192,10 @@ Views
 -----
 
 The checksums below are ``sha256sum`` of the view files that ``make
-signoff-builds`` wrote in a clean clone of commit 3fc13b2 with an empty
-build folder. ``make check-release-sums`` compares a build folder with
-them, and ``make signoff`` runs it last.
+signoff-builds`` wrote in a clean clone of commit c8bedca with an empty
+build folder. The eight layouts other than the spin's are the same files
+as a clean clone of 3fc13b2 wrote. ``make check-release-sums`` compares a
+build folder with them, and ``make signoff`` runs it last.
 
 Base:
 
@@ -336,35 +337,35 @@ Spin base:
 
 .. code-block:: text
 
-   8f215ccb1e04cec33dd9f5aaae7553d927a0ff79393d3f04aca1196a84b14a73  feldspar_bf.gds
-   2e233df01dc6ca81009729e3c66b9a8ab7c10be86b6069b8108752126f76686f  feldspar_bf.lef
-   4f91acef71e7d92580fa48d4a1c514001b1da6d58fc0c0973a7b3d48f0a84164  feldspar_bf_slow.lib
-   80884e4e2de0b4553efa7a46096146deda553381cc3e68fc1ec48ae8fbeba0c2  feldspar_bf_typ.lib
-   45a2d204153c84997fe73fb05d535892324fec129c154ce58973329fa46f9d57  feldspar_bf_fast.lib
-   a6f1765df4cfd9be19506a605d422500277ee2ef284656ed3a64261fba0cf2ea  feldspar_bf.v
-   1b7b89bdb696fa02005f2161b0a6cead4a4141a2e3cf08d8e2e7f4996ce1e0e9  feldspar_bf_pg.v
-   081ff50f7216d34136d69fa39197f4834c9fd7cda786bb679cf9000588e9f9e3  feldspar_bf_typ.spef
-   66eb2cb1c3c4af4af3c5ce4894432e21b34181a6b05307a2bc4f450493002084  feldspar_bf_slow.spef
-   10d2d7a9ba63b9ad5e54bd20dc75bdf0d134808bd3c21ff045e527c7b9f1ef3c  feldspar_bf_fast.spef
-   ff6de88a867693cff68a113836f409fe65c0904efafb3c169a7d44a7ad3b8a62  feldspar_bf_func.sdc
-   b421ac3f9bb1e8bd2b19d4402ac1d4d3277363d109cb7fe3b1498d50000fd3e5  feldspar_bf_shift.sdc
+   53a5a0ea939737b0dc87e39b6520e4285890d4ac209c3cc9dd16a33dbb3ec21b  feldspar_bf.gds
+   c6dca0b5e119ef9c93de10fb669db55843d178a45ec05a9dc2df326b6a401c02  feldspar_bf.lef
+   15edaa59f3b5d15d52cd272a9110e14dd62009fdf33a094f88c7c8b0af55800c  feldspar_bf_slow.lib
+   0dce36af376028aa56c71afe3255153bb312ad96c7b0f72d59e3522a980ba409  feldspar_bf_typ.lib
+   b349239845a42f8619336d973f65752ecfef0f237f53e5d2930c182d466eecdc  feldspar_bf_fast.lib
+   8f36015f9db3e8100422f1537fbb509b793963146427ed2fae9eac057acef0df  feldspar_bf.v
+   e1445034b77a1eb1b4d19915323ddcdbaaa30e867f8ba5aa7dcc40ba14937e5e  feldspar_bf_pg.v
+   befe6cddd6d9198131da9f94c8900006ed243ab2e6aa49bbd460fc6812f1f971  feldspar_bf_typ.spef
+   44ec3dca8d4fb705f1ee55c01277063760d66ff54d8395b50c609d936581a011  feldspar_bf_slow.spef
+   6164c735f344879d1bd49c3e5efe78ce58e725050aadf77015f1e260571bfc3c  feldspar_bf_fast.spef
+   94502bdb1e4423b41d897232dee4c7717e048cb6200a74e1bf35f19dcb731610  feldspar_bf_func.sdc
+   bdb29558e749255855b9d30fe198ac73cc0e5a3dda26bc12ae28a037e584299b  feldspar_bf_shift.sdc
 
 Spin final:
 
 .. code-block:: text
 
-   2ad5cfb98b1432e368019a82b7db73b1bd1f02331ad81299a9209b06071bf8f9  feldspar_bf.gds
-   2a67273ddfdd6317e74a5b772d15fae052750b3bd3ec3735acfde40a57f29684  feldspar_bf.lef
-   4fc06bb674e951b07341e20207a3f588b80ad97ad1deb56bbaceb9421ab39588  feldspar_bf_slow.lib
-   d568e27cb25d64f30f32b6fd6251bc779881f5836f6bcb02b22bb7e9389625ae  feldspar_bf_typ.lib
-   3f14f7ddb3a0ba7772950bc520e23516d8d4d70419e5310cb61f0f89e821cab4  feldspar_bf_fast.lib
-   3dd558b4b665a23e476495a4746f019a523991e3613ff2e45a531ecbf78f53b2  feldspar_bf.v
-   710ed588e16b963991397eadb67b4ccae364edeeae61b12a2bfd5e31c12916a8  feldspar_bf_pg.v
-   f1bdbfdad49ea82619c4b3c183bee6060cb76b27af7690d7296b6f969eebbbd2  feldspar_bf_typ.spef
-   d1e7fbe8f497ddac3bd5e008321dc12da5dbe2f6ad514ad65766bbf8e5f44439  feldspar_bf_slow.spef
-   56ca3c24fe96cd10ee797bc2c53cfe0a1ee9a22397c919485fa9e9a59e4d3f57  feldspar_bf_fast.spef
-   c86ed0ad082921a75903c1764de47d91ab3dcf109b304f98126c96dabaa25174  feldspar_bf_func.sdc
-   cbbcadf6bda488ed64cf1b69017c985e259a9fa24c43d050dc7089a19f78def8  feldspar_bf_shift.sdc
+   0c8651c7d41690989dffb534051d2f05e0c836180d02f4c74b67c4e55ad5cdc5  feldspar_bf.gds
+   8cabdedc4469c4861b353ad939fa79732aa3725c8a8a93cf83c127fafea2f80f  feldspar_bf.lef
+   2b13ba80492f6d771e14b34bcbf3f876cb849eabdd7237d2c36a0ca3a2d77751  feldspar_bf_slow.lib
+   f7e05c46aebf27148be5662c6fd79f5d69c466e6023bd158232cbccc00bc2fa5  feldspar_bf_typ.lib
+   18906c0936466636acc29c1ae1676f02f412561c67481c4687fffbf8b2e57f2e  feldspar_bf_fast.lib
+   4b4179fecb2ea4952999ec81075d5ea29626b195677f3d3852bbd18aaf7910d8  feldspar_bf.v
+   9fd93eb66ff31abc9f5cb26b5b28c1528394cf5e10cc55a3325d77eae423c785  feldspar_bf_pg.v
+   fc772ac5da42ea046078f33221a983a41313957a3ccde986b323212a2f4253fd  feldspar_bf_typ.spef
+   1beb8608ed7b681828685f7376883fa67bd2b15d14ed49e1101b942649899c88  feldspar_bf_slow.spef
+   45986fbffcd15125585e4e8df00c0d5c48ac2b7d9313075b1ca964bac98eb464  feldspar_bf_fast.spef
+   4dd2d37a37daed82524b2fe3a6644851488a40a2ced9e591be1b5d4c10041812  feldspar_bf_func.sdc
+   f14dc65e6bdf167d4151f0c50d92c362721bf9643b126e9c53dcdf964cbc2d81  feldspar_bf_shift.sdc
 
 
 Release 3.0

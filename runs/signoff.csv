@@ -121,35 +121,35 @@ feldspar_bf_eco2-final,timed_endpoints,32337
 feldspar_bf_eco2-final,wire_length_um,2.73347e+06
 feldspar_bf_lp-base,bench_cycles_per_frame,1024
 feldspar_bf_lp-base,bench_first_beam_latency,1126
-feldspar_bf_lp-base,cell_area_um2,900646
+feldspar_bf_lp-base,cell_area_um2,901125
 feldspar_bf_lp-base,core_area_um2,2.3203e+06
 feldspar_bf_lp-base,die_area_um2,2.37267e+06
 feldspar_bf_lp-base,excepted_endpoints,326
 feldspar_bf_lp-base,exceptions,14
-feldspar_bf_lp-base,hold_slack_ns,0.064108
+feldspar_bf_lp-base,hold_slack_ns,0.108265
 feldspar_bf_lp-base,max_delays_ns,7.18
 feldspar_bf_lp-base,period_ns,7.1806
-feldspar_bf_lp-base,power_mw,81.1494
-feldspar_bf_lp-base,power_outside_srams_base_mw,67.6641
-feldspar_bf_lp-base,power_outside_srams_mw,67.6641
-feldspar_bf_lp-base,setup_slack_ns,0.340649
+feldspar_bf_lp-base,power_mw,81.3673
+feldspar_bf_lp-base,power_outside_srams_base_mw,67.881
+feldspar_bf_lp-base,power_outside_srams_mw,67.881
+feldspar_bf_lp-base,setup_slack_ns,0.352757
 feldspar_bf_lp-base,synth_cells,44303
 feldspar_bf_lp-base,timed_endpoints,30503
-feldspar_bf_lp-base,wire_length_um,2.54997e+06
+feldspar_bf_lp-base,wire_length_um,2.55513e+06
 feldspar_bf_lp-final,bench_cycles_per_frame,1024
 feldspar_bf_lp-final,bench_first_beam_latency,1126
-feldspar_bf_lp-final,cell_area_um2,930589
+feldspar_bf_lp-final,cell_area_um2,930089
 feldspar_bf_lp-final,core_area_um2,2.3203e+06
 feldspar_bf_lp-final,die_area_um2,2.37267e+06
 feldspar_bf_lp-final,excepted_endpoints,326
 feldspar_bf_lp-final,exceptions,14
-feldspar_bf_lp-final,hold_slack_ns,0.067045
+feldspar_bf_lp-final,hold_slack_ns,0.034287
 feldspar_bf_lp-final,max_delays_ns,7.18
 feldspar_bf_lp-final,period_ns,7.1806
-feldspar_bf_lp-final,power_mw,85.3091
-feldspar_bf_lp-final,power_outside_srams_final_mw,71.8139
-feldspar_bf_lp-final,power_outside_srams_mw,71.8139
-feldspar_bf_lp-final,setup_slack_ns,0.035028
+feldspar_bf_lp-final,power_mw,85.4093
+feldspar_bf_lp-final,power_outside_srams_final_mw,71.9166
+feldspar_bf_lp-final,power_outside_srams_mw,71.9166
+feldspar_bf_lp-final,setup_slack_ns,0.361632
 feldspar_bf_lp-final,synth_cells,46750
 feldspar_bf_lp-final,timed_endpoints,31241
-feldspar_bf_lp-final,wire_length_um,2.69442e+06
+feldspar_bf_lp-final,wire_length_um,2.70234e+06
