@@ -135,6 +135,13 @@ Changes since 3.0
 * Every layout holds each net to 1.76 ns of slew in the flow, 70% of the
   cells' limit, as the grade and the spin did (b07b2ff).
 * The lock copy holds the compact level's three limits files (8e2df14).
+* The spin hangs each SRAM clock pin where the lead measured at the pin
+  itself, with its wire and load, is 0.08 to 0.32 ns on the registers'
+  mean, on a net that clocks no other SRAM or on a buffer of its own, and
+  its clock tree stage stops if a pin is outside that (c8bedca). Picked by
+  the driving net's arrival, one SRAM of the spin base and two of the
+  final were clocked after the mean; the spin's two layouts are new
+  layout runs, and the other eight are unchanged.
 * ``make signoff`` compares every view with this release's checksums; the
   comparisons with releases 1.1, 2.0, 2.1 and 2.3, whose layouts this
   release replaces, and the rebuild of 2.0's grade views from 2546c45, are
@@ -151,18 +158,6 @@ Open items
   loaded, it refused the spoiled reference (NOT-EQUIVALENT) in 581 s. The
   equivalence checker's search depends on the load; the check counts an
   undecided proof as a failure (``runs/2026-12-23-release-3.1.rst``).
-* The spin's SRAM clock lead: ``make check-clock-latency`` wants each SRAM
-  clock pin 0 to 0.4 ns ahead of the registers' mean arrival (the spin's
-  hook-up, doc/plan.rst). In the 3.1 layouts ``u_cal.u_bank1`` arrives
-  0.087 ns after the mean in the base (2.460 against 2.373 ns), and
-  ``u_corner_turn.u_bank_a0`` and ``u_bank_a2`` 0.193 and 0.031 ns after it
-  in the final (2.679 and 2.517 against 2.486 ns); the other SRAMs lead by
-  0.053 to 0.299 ns. The flow's tree stage already printed SRAM clock pins
-  up to 0.059 ns (base) and 0.198 ns (final) behind the mean at the slow
-  corner, and does not stop on it. Sign-off's
-  setup and hold are met in both (+0.341, +0.064 ns; +0.035, +0.067 ns), but
-  the spin's layouts fail this own check and need a new hook-up of those
-  SRAM clocks, which was not made.
 * Two mutants survive in the spin, as in 3.0: the idle gate's enable stuck
   at 1 (no change at the ports; ``make check-idle-power`` refuses it by
   power) and ``fft_stage.sv`` line 188 stuck at 0 in

@@ -113,10 +113,21 @@ Release run
 clone of commit 54d644a with an empty build folder
 (``/var/cache/feldspar-rel31r`` behind ``build``). The layouts and views
 were built by 04:10, and the power window of every configuration equals its
-workload run (``check-power-window: 0 of 10 layouts failed``). When this
-record was written (07:20), all ten sign-offs had ended; the spin's SRAM
-energy and idle power checks and the checksum comparison, which run after
-all ten, had not ended. Sign-off verdicts, from each run's log:
+workload run (``check-power-window: 0 of 10 layouts failed``). All ten
+sign-offs had ended by 07:15. The spin's SRAM energy check then passed in
+both revisions, and refused the released ECO 1 base as it must::
+
+   sram-energy: feldspar_bf_lp-base stream: 11.904 mW counted against 11.950 mW: PASS
+   sram-energy: feldspar_bf_lp-final stream: 11.904 mW counted against 11.950 mW: PASS
+   sram-energy: feldspar_bf_eco1-base stream: 12.367 mW counted against 11.950 mW: FAIL
+   check-sram-energy-limit-bad: PASS, the released SRAM energy was refused
+
+The idle power check that follows was stopped, with the run, when the
+machine's session ended, before it printed a figure; so the run has no
+verdict of its own. ``make check-release-sums`` was run on its own
+afterwards on the same build folder: ``release sums: 120 files compared, 0
+differ`` against the checksums of 54d644a. Sign-off verdicts, from each
+run's log:
 
 .. code-block:: text
 
@@ -205,8 +216,60 @@ The first run in the clean clone of 3fc13b2 printed the same lines. The
 flow's tree stage had already reported them (``cts.log``: SRAM clock pins
 -0.257 to 0.059 ns against the mean in the base, -0.266 to 0.198 ns in the
 final, at the slow corner), and goes on regardless. Sign-off's timing is met
-in both layouts. No new hook-up of these SRAM clocks was tried in this
-session.
+in both layouts.
+
+Cause
+~~~~~
+
+The clock tree stage picked, for each SRAM, the nearby tree net whose
+driver's arrival led the registers' mean by a time nearest the middle of
+the window, and then hung the pin on it. The pin's own wire and its load
+on that driver were not in the figure, and a pin hung later on an earlier
+net of the tree delayed every net below it. In the spin, whose tree is of
+smaller buffers, that made up to 0.2 ns: ``u_corner_turn.u_bank_a3`` in a
+trial of the new pick measured a lead of 0.245 ns on its own and 0.093 ns
+once ``u_bank_b3`` hung on ``clknet_leaf_21``, the net above its own.
+
+Mend
+~~~~
+
+c8bedca, for the spin alone (``sram_clock_lead_margin`` in
+``flow/grade_lp.tcl``; the 1.x and grade layouts keep their pick and their
+views): the stage tries each nearby net that clocks no other SRAM, hangs
+the pin on it, estimates the wires, and reads the arrival at the pin
+itself; it takes the net on which the lead is nearest 0.2 ns within 0.08
+to 0.32 ns, else a new buffer at the pin fed the same way from nets up to
+3.2 mm off. With all twelve hung it measures every pin again and hangs
+again those outside 0.08 to 0.32 ns (up to three rounds), and it stops if
+one is still outside at the stage's end. The stop was seen to work: a
+first version without the settling rounds stopped the final's clock tree
+stage with "1 SRAM clock pins lead the registers' mean by a time outside
+0.0 to 0.4 ns".
+
+In the clean clone of c8bedca, the base's twelve pins came out of the tree
+stage 0.093 to 0.305 ns ahead of the mean (seven on buffers of their own,
+no pin hung again); the final's 0.104 to 0.306 ns (eight on buffers, one
+pin, ``u_bank_a0`` at 0.322 ns, hung again). After routing, ``make
+check-clock-latency`` reads leads of 0.021 to 0.311 ns (base, the least
+``u_bank_a3``) and 0.130 to 0.324 ns (final): routing moved a pin's lead by
+-0.072 to +0.076 ns against the tree stage's estimate. ``clk`` reaches its
+last register 2.649 ns (base) and 2.713 ns (final) after the port, against
+3.0 ns.
+
+Spin's new layouts
+~~~~~~~~~~~~~~~~~~
+
+``make signoff-builds`` in a clean clone of c8bedca with an empty build
+folder (``/var/cache/feldspar-rel32``, 08:36 to 08:47) built all ten
+layouts: ``make check-release-sums`` found the 96 view files of the eight
+other layouts equal to 3fc13b2's and the spin's 24 different, and the
+spin's views equal those of the development build. Two ``signoff run
+signoff/feldspar_bf_lp.toml ... --only
+bench,size,placement,slack,power,constrained,exceptions,routing,sdc,clocks,goals
+--record`` runs, each in its own copy of that clone, ended SIGNOFF PARTIAL
+with all 11 checks passed, and a6f254a commits their figures and the
+spin's new checksums. The spin final's setup slack went from +0.035 to
++0.362 ns: its worst path had started at an SRAM whose clock came late.
 
 Other measurements on the 3.1 layouts
 -------------------------------------
