@@ -705,10 +705,10 @@ no wait after a stop.
      - Spin base, final
    * - Clock insertion, worst at a register or SRAM (slow)
      - 1.682, 1.806 ns
-     - 2.507, 2.679 ns
+     - 2.649, 2.713 ns
    * - Static drop at the streaming power, worst rail
      - 0.158%, 0.132%
-     - 0.133%, 0.128%
+     - 0.133%, 0.127%
 
 Budget the spin's supply for these states, at the typical corner (1.2 V,
 25 C). Streaming is sign-off's ``power_mw`` in the window of the locked
@@ -726,24 +726,24 @@ to 3.0 mW.
      - Spin final
      - 1.x (ECO 1) base, final
    * - Streaming
-     - 81.1 mW
-     - 85.3 mW
+     - 81.4 mW
+     - 85.4 mW
      - 85.8, 89.4 mW with the SRAMs counted
    * - Configuration
      - 3.2 mW
-     - 3.3 mW
+     - 3.2 mW
      - 11.8, 12.0 mW
    * - Idle, ``CTRL.enable`` clear
-     - 1.25 mW
      - 1.33 mW
+     - 1.29 mW
      - 10.8, 10.9 mW
    * - Idle, ``CTRL.enable`` clear, a sample held at the port
-     - 1.25 mW
      - 1.33 mW
+     - 1.29 mW
      - not measured
    * - Idle, enabled, no frame
-     - 1.25 mW
      - 1.33 mW
+     - 1.29 mW
      - 10.8, 10.9 mW
 
 The spin's spare islands sit where the grade's do, and each group's flops
@@ -753,15 +753,15 @@ moves that gate's ``GATE`` pin to the tie-high cell beside it, which starts
 every spare flop of the group, and must time the gated tree it opens.
 Outside the bus zone the gates hang on the datapath's stopped clock.
 
-The streaming power, the drop and the clock insertion come from the
-release 3.1 run (``runs/2026-12-23-release-3.1.rst``), the spin's
-configuration and idle figures from ``make check-idle-power`` in that run,
-and the 1.x column's configuration and idle figures from the 2.3 layouts
-(section Power). In the 3.1 layouts one SRAM clock pin of the base and two
-of the final arrive after the registers' mean, by up to 0.087 and
-0.193 ns, where the spin's plan wants 0 to 0.4 ns ahead; the block's own
-timing is met, and it does not concern your tree, but the project's clock
-check fails on it (doc/release.rst, Release 3.1, Open items). Your grid's
+The 1.x column's streaming power, drop and clock insertion come from the
+release 3.1 run of 54d644a, the spin's from its release sign-off runs on a
+clean clone of 892010a (both in ``runs/2026-12-23-release-3.1.rst``), its
+configuration and idle figures from ``make check-idle-power`` on the same
+build, and the 1.x column's configuration
+and idle figures from the 2.3 layouts (section Power). Every SRAM clock pin
+of the spin leads the registers' mean arrival by 0.021 to 0.311 ns (base)
+and 0.130 to 0.324 ns (final) at the slow corner, inside the plan's 0 to
+0.4 ns; this is inside the block and does not concern your tree. Your grid's
 share of the drop is as for 1.x.
 
 Open items
@@ -769,9 +769,8 @@ Open items
 
 Release 3.1 holds ten layouts: both revisions of 1.0, their ECO 1 builds,
 both grade revisions, their ECO 2 builds and both revisions of the
-low-power spin (doc/release.rst, which gives their sign-off state; the
-spin's SRAM clock lead fails the project's clock check). These items
-remain open:
+low-power spin (doc/release.rst, which gives their sign-off state).
+These items remain open:
 
 * The final's chain noise at full precision misses the plan's 6 dB budget
   by 0.07 dB (doc/plan.rst). It changes nothing at the ports.

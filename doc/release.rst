@@ -9,25 +9,38 @@ another frame, so a source that kept sending short frames was never
 stopped. The mend is in ``rtl/calibration_input.sv`` (commit 4041bb2), so
 the 1.0 layouts, the grade and the spin are new layout runs, and ECO 1 and
 ECO 2 are made again by their scripts on the new databases.
-The run of record is 54d644a (``runs/2026-12-23-release-3.1.rst``).
+The runs of record are 54d644a for the 1.x, ECO 1, grade and ECO 2
+layouts and 892010a for the spin, whose clock tree stage changed in
+c8bedca (``runs/2026-12-23-release-3.1.rst``).
 
 Sign-off runs
 -------------
 
 The main figures of the ten layouts were recorded first, in ``--only``
-runs with ``--record`` on a clean clone's build of 3fc13b2 (54d644a),
-since the release bars refuse ``--record``. ``make signoff
-SIGNOFF_ARGS="--release -j 3"`` then ran in a clean clone of 54d644a with
-an empty build folder. All ten layouts are SIGNOFF PASS under the release
-bars, their figures within 2% of the record (30 checks passed in base and
-final, 31 in the other eight). The checksum comparison and the spin's SRAM
-energy and idle power checks, which come after the ten sign-offs, had not
-ended when these notes were written, so this run's views were not yet
-compared with the checksums below, which come from the clean clone of 3fc13b2. Every own check passed in the
-1.x, ECO 1, grade and ECO 2 layouts; in both spin layouts the clock
-latency check fails on the SRAM clock lead (Open items), so ``make
-signoff`` does not pass. The power window of every configuration equals its
-workload run (10 of 10).
+runs with ``--record`` on a clean clone's build of 3fc13b2 (54d644a), and
+the spin's again on a clean clone's build of c8bedca (a6f254a), since the
+release bars refuse ``--record``. ``make signoff
+SIGNOFF_ARGS="--release -j 3"`` ran in a clean clone of 54d644a with an
+empty build folder: every layout was SIGNOFF PASS under the release bars,
+with its figures within 2% of the record (30 checks passed in base and
+final, 31 in the other eight), the power window of every configuration
+equal to its workload run (10 of 10), the spin's SRAM energy within its
+limit, and the views equal to the checksums of 54d644a (120 of 120); its
+idle power check was stopped with the machine's session. Every own check
+passed in the 1.x, ECO 1, grade and ECO 2 layouts; in the spin the clock
+latency check failed on late SRAM clock pins, which c8bedca mends with new
+layout runs of the spin alone.
+
+In a clean clone of 892010a with an empty build folder, ``make
+signoff-builds`` built all ten layouts, whose 120 view files equal the
+checksums below, and ``make signoff-layout-lp-base signoff-layout-lp-final
+SIGNOFF_ARGS="--release -j 4"`` ran the spin's two sign-offs: both SIGNOFF
+PASS under the release bars (31 passed) with every own check passed,
+the clock latency check included. The spin's SRAM energy (11.904 mW
+counted against 11.95 mW in each revision) and idle power (at most
+1.332 mW against 3.0 mW) checks passed on the same build. The eight other
+layouts' views are the files that the 54d644a run signed off; no whole
+``make signoff`` was run at one commit after c8bedca.
 
 Targets and results
 -------------------
@@ -93,16 +106,16 @@ figures before are release 3.0's.
      - 108.44
      - 108.21
    * - Spin base
-     - +0.341, +0.064
+     - +0.353, +0.108
      - +0.184, +0.020
      - 0.133%
-     - 81.15 (67.66 outside the SRAMs, bound 68.2)
+     - 81.37 (67.88 outside the SRAMs, bound 68.2)
      - 81.05 (67.57)
    * - Spin final
-     - +0.035, +0.067
+     - +0.362, +0.034
      - +0.633, +0.030
-     - 0.128%
-     - 85.31 (71.81 outside the SRAMs, bound 72.3)
+     - 0.127%
+     - 85.41 (71.92 outside the SRAMs, bound 72.3)
      - 84.78 (71.28)
 
 First-beam latency is 1,126 cycles (1,132 in the grade) and every frame
@@ -165,12 +178,13 @@ Open items
 * The spin's tree builder skew is 159.6 ps (base) and 182.0 ps (final)
   against the tree's aim of 150 ps; setup and hold are met at every corner.
 * The thinnest margins are met but small: hold +0.013 ns in the final and
-  its ECO 1, setup +0.035 ns in the spin final.
+  its ECO 1, setup +0.082 ns in the grade final and its ECO 2, hold
+  +0.034 ns in those two and in the spin final.
 * ECO 1's clear net in the final slews 1.98 ns at the flow's slow corner,
   above the flow's aim of 1.76 ns and within the cells' 2.51 ns, which
   sign-off's ``electrical`` check holds; the ECO stage repairs no slew.
-* Configuration and idle power were measured again on the 3.1 base alone;
-  the other layouts' figures in doc/integration.rst are the 2.3 layouts'
+* Configuration and idle power were measured again on the 3.1 base and the
+  spin's two layouts; the other layouts' figures in doc/integration.rst are the 2.3 layouts'
   and say so. ``make sram-energy`` was not run again on the 1.x and grade
   layouts, and the stricter antenna deck not on the 3.1 GDS files.
 * The development build of 8e2df14 gave other ECO 1 and ECO 2 final view

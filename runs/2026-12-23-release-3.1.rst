@@ -271,6 +271,80 @@ with all 11 checks passed, and a6f254a commits their figures and the
 spin's new checksums. The spin final's setup slack went from +0.035 to
 +0.362 ns: its worst path had started at an SRAM whose clock came late.
 
+Spin's release sign-offs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build folders of the runs above were lost when the machine was
+replaced, and the spin's release sign-offs of a6f254a, started at 09:30,
+were stopped with it before they ended. They ran again in a clean clone of
+892010a (flow and sources as c8bedca and a6f254a; docs alone changed) with
+an empty build folder (``/var/cache/feldspar-rel33``):
+
+* ``make signoff-builds``, 11:48 to 12:04, built all ten layouts; ``make
+  check-release-sums``: ``release sums: 120 files compared, 0 differ``
+  against the checksums of a6f254a.
+* ``make -j 2 signoff-layout-lp-base signoff-layout-lp-final
+  SIGNOFF_ARGS="--release -j 4"``, 12:08 to 12:45, both exit status 0.
+* ``make check-sram-energy check-sram-energy-limit-bad`` and ``make
+  check-idle-power`` on the same build, exit status 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS feldspar_bf_lp-base: 31 passed; not applicable: rebuilt, levels, faults
+   Own checks: 0 of 6 failed
+   SIGNOFF PASS feldspar_bf_lp-final: 31 passed; not applicable: rebuilt, levels, faults
+   Own checks: 0 of 7 failed
+   clk    6896 pins: worst 2.649 ns at u_corner_turn.u_bank_a3.frame_data[0]$_DFF_P_/CLK, mean 2.382 ns, least 2.072 ns at u_corner_turn.u_bank_b1.u_macro/A_CLK
+   clk    7080 pins: worst 2.713 ns at u_cal.u_bank1.host_data[16]$_DFF_P_/CLK, mean 2.520 ns, least 2.197 ns at u_cal.u_bank3.u_macro/A_CLK
+   sram-energy: feldspar_bf_lp-base stream: 11.904 mW counted against 11.950 mW: PASS
+   sram-energy: feldspar_bf_lp-final stream: 11.904 mW counted against 11.950 mW: PASS
+   check-sram-energy-limit-bad: PASS, the released SRAM energy was refused
+   power-states: feldspar_bf_lp-base: config    3.218 mW over 247.710 to 178253.300 ns (24790 clk cycles); ...
+   power-states: feldspar_bf_lp-base: idle off 1.330 mW against 3.000 mW: PASS
+   power-states: feldspar_bf_lp-base: idle held 1.332 mW against 3.000 mW: PASS
+   power-states: feldspar_bf_lp-base: idle on 1.332 mW against 3.000 mW: PASS
+   power-states: feldspar_bf_lp-final: config    3.232 mW over 247.710 to 178253.300 ns (24790 clk cycles); ...
+   power-states: feldspar_bf_lp-final: idle off 1.286 mW against 3.000 mW: PASS
+   power-states: feldspar_bf_lp-final: idle held 1.287 mW against 3.000 mW: PASS
+   power-states: feldspar_bf_lp-final: idle on 1.287 mW against 3.000 mW: PASS
+
+The clock latency check's SRAM leads are 0.021 (``u_corner_turn.u_bank_a3``)
+to 0.311 ns in the base and 0.130 (``u_cal.u_bank1``) to 0.324 ns in the
+final, as in the clean clone of c8bedca. Figures from each run's
+``report.json``, equal to the record of a6f254a:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup, hold (ns)
+     - IR drop
+     - Power (mW), outside the SRAMs
+     - Mutants, control
+   * - Spin base
+     - +0.353, +0.108
+     - 0.133%
+     - 81.37, 67.88 (bound 68.2)
+     - 29/30, 19/20
+   * - Spin final
+     - +0.362, +0.034
+     - 0.127%
+     - 85.41, 71.92 (bound 72.3)
+     - 29/30, 19/20
+
+The spin final's worst hold is in the shift mode at the fast corner; in
+the functional mode it is +0.110 ns. Setup went from +0.341 and +0.035 ns
+(54d644a) to +0.353 and +0.362 ns. The eight other layouts were not signed
+off again: their views are the files of the 54d644a run, but no whole
+``make signoff`` ran at one commit after c8bedca.
+
+.. image:: feldspar_bf_lp-final_routed.png
+   :width: 500px
+   :alt: Routed layout of the spin final laid out at c8bedca
+
+The spin final, drawn by ``make picture-lp`` from the clean clone's build
+of c8bedca, whose views equal this run's.
+
 Other measurements on the 3.1 layouts
 -------------------------------------
 
@@ -311,12 +385,15 @@ the machine, ended "Verdict: NOT-EQUIVALENT (exit 1)" and "the wrong
 reference was refused, as it must be" in 581 s.
 
 A second ``.ci/run`` on a clean clone of 5b3367f started at 07:04, beside
-the spin final's sign-off; it had not ended when this record was written.
+the spin final's sign-off; the machine's session ended before it did, and
+its log was lost. The CI service's run on the landing of 4c8660a passed in
+1,780 s.
 
 Not run
 -------
 
-* Configuration and idle power of every layout but the base, and ``make
+* Configuration and idle power of every layout but the base and the spin's
+  two, and ``make
   sram-energy`` on the 1.x and grade layouts: the integration notes give
   the 2.3 layouts' figures for them and say so.
 * The stricter antenna deck was not run on the 3.1 GDS files.

@@ -66,3 +66,5 @@ run,revision,commit,stage,wns_ns,tns_ns,hold_ns,placement_overflow,route_overflo
 2026-12-23-release-3.1,164-final-eco2,54d644a,sign-off,0.082,0.000,0.034,not recorded,not recorded,0 drc markers,962321
 2026-12-23-release-3.1,lp-base,54d644a,sign-off,0.341,0.000,0.064,not recorded,not recorded,0 drc markers,900646
 2026-12-23-release-3.1,lp-final,54d644a,sign-off,0.035,0.000,0.067,not recorded,not recorded,0 drc markers,930589
+2026-12-23-release-3.1,lp-base,892010a,sign-off,0.353,0.000,0.108,not recorded,not recorded,0 drc markers,901125
+2026-12-23-release-3.1,lp-final,892010a,sign-off,0.362,0.000,0.034,not recorded,not recorded,0 drc markers,930089
