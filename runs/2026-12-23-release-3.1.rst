@@ -389,6 +389,13 @@ the spin final's sign-off; the machine's session ended before it did, and
 its log was lost. The CI service's run on the landing of 4c8660a passed in
 1,780 s.
 
+``.ci/run`` on a clean clone of 9127baf, with an empty ``HOME`` and the
+machine otherwise idle, passed in 1,568 s (exit status 0): "CI: all steps
+passed for the grade's and the spin's revisions and for the released
+revisions and their ECOs"; the ECO 2 reference's bad twin was refused in
+both grade revisions, and the listed miss
+``test_final_error_budget`` failed as listed.
+
 Not run
 -------
 
