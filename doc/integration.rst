@@ -753,11 +753,11 @@ moves that gate's ``GATE`` pin to the tie-high cell beside it, which starts
 every spare flop of the group, and must time the gated tree it opens.
 Outside the bus zone the gates hang on the datapath's stopped clock.
 
-The 1.x column's streaming power, drop and clock insertion come from the
-release 3.1 run of 54d644a, the spin's from its release sign-off runs on a
-clean clone of 892010a (both in ``runs/2026-12-23-release-3.1.rst``), its
-configuration and idle figures from ``make check-idle-power`` on the same
-build, and the 1.x column's configuration
+The streaming power, drop and clock insertion come from the release 3.1
+sign-off runs on a clean build of 892010a
+(``runs/2026-12-23-release-3.1.rst``), the spin's configuration and idle
+figures from ``make check-idle-power`` on the same build, and the 1.x
+column's configuration
 and idle figures from the 2.3 layouts (section Power). Every SRAM clock pin
 of the spin leads the registers' mean arrival by 0.021 to 0.311 ns (base)
 and 0.130 to 0.324 ns (final) at the slow corner, inside the plan's 0 to

@@ -9,38 +9,30 @@ another frame, so a source that kept sending short frames was never
 stopped. The mend is in ``rtl/calibration_input.sv`` (commit 4041bb2), so
 the 1.0 layouts, the grade and the spin are new layout runs, and ECO 1 and
 ECO 2 are made again by their scripts on the new databases.
-The runs of record are 54d644a for the 1.x, ECO 1, grade and ECO 2
-layouts and 892010a for the spin, whose clock tree stage changed in
-c8bedca (``runs/2026-12-23-release-3.1.rst``).
+The sign-off of record ran on a clean build of 892010a
+(``runs/2026-12-23-release-3.1.rst``).
 
 Sign-off runs
 -------------
 
-The main figures of the ten layouts were recorded first, in ``--only``
-runs with ``--record`` on a clean clone's build of 3fc13b2 (54d644a), and
-the spin's again on a clean clone's build of c8bedca (a6f254a), since the
-release bars refuse ``--record``. ``make signoff
-SIGNOFF_ARGS="--release -j 3"`` ran in a clean clone of 54d644a with an
-empty build folder: every layout was SIGNOFF PASS under the release bars,
-with its figures within 2% of the record (30 checks passed in base and
-final, 31 in the other eight), the power window of every configuration
-equal to its workload run (10 of 10), the spin's SRAM energy within its
-limit, and the views equal to the checksums of 54d644a (120 of 120); its
-idle power check was stopped with the machine's session. Every own check
-passed in the 1.x, ECO 1, grade and ECO 2 layouts; in the spin the clock
-latency check failed on late SRAM clock pins, which c8bedca mends with new
-layout runs of the spin alone.
+The main figures of the ten layouts were recorded in ``--only`` runs with
+``--record`` on a clean clone's build of 3fc13b2 (54d644a), and the spin's
+again on a clean clone's build of c8bedca (a6f254a), whose clock tree
+stage lays out the spin anew; the release bars refuse ``--record``.
 
 In a clean clone of 892010a with an empty build folder, ``make
 signoff-builds`` built all ten layouts, whose 120 view files equal the
-checksums below, and ``make signoff-layout-lp-base signoff-layout-lp-final
-SIGNOFF_ARGS="--release -j 4"`` ran the spin's two sign-offs: both SIGNOFF
-PASS under the release bars (31 passed) with every own check passed,
-the clock latency check included. The spin's SRAM energy (11.904 mW
-counted against 11.95 mW in each revision) and idle power (at most
-1.332 mW against 3.0 mW) checks passed on the same build. The eight other
-layouts' views are the files that the 54d644a run signed off; no whole
-``make signoff`` was run at one commit after c8bedca.
+checksums below. The ten ``signoff-layout-*`` targets that ``make
+signoff`` runs were then run on that build with ``SIGNOFF_ARGS="--release
+-j 4"`` (the spin) and ``"--release -j 3"`` (the other eight), and on the
+same build ``make check-power-window`` (10 of 10 equal to their workload runs),
+``make check-sram-energy`` (11.904 mW counted against 11.95 mW in each
+spin revision), ``make check-idle-power`` (at most 1.332 mW against
+3.0 mW) and ``make check-release-sums`` (120 of 120 equal). All ten
+layouts are SIGNOFF PASS under the release bars, 30 checks passed in base
+and final and 31 in the other eight, and every own check passed. The
+eight layouts other than the spin gave the same figures as the release
+run of 54d644a, whose views were the same files.
 
 Targets and results
 -------------------

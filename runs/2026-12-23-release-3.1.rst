@@ -334,9 +334,33 @@ final, as in the clean clone of c8bedca. Figures from each run's
 
 The spin final's worst hold is in the shift mode at the fast corner; in
 the functional mode it is +0.110 ns. Setup went from +0.341 and +0.035 ns
-(54d644a) to +0.353 and +0.362 ns. The eight other layouts were not signed
-off again: their views are the files of the 54d644a run, but no whole
-``make signoff`` ran at one commit after c8bedca.
+(54d644a) to +0.353 and +0.362 ns.
+
+The eight other layouts' sign-offs then ran on the same build, so that all
+ten are signed off on one build: ``make -j 4 signoff-layout-eco1-base
+signoff-layout-eco1-final signoff-layout-base signoff-layout-final
+signoff-layout-164-base signoff-layout-164-final signoff-layout-eco2-base
+signoff-layout-eco2-final SIGNOFF_ARGS="--release -j 3"``, 14:23 to 16:20,
+every exit status 0, beside ``make check-power-window`` (``0 of 10 layouts
+failed``) and a second ``make check-release-sums`` (120 compared, 0
+differ). The CI run above had ended before they started.
+
+.. code-block:: text
+
+   SIGNOFF PASS feldspar_bf-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS feldspar_bf-final: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS feldspar_bf_eco1-base: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS feldspar_bf_eco1-final: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS feldspar_bf_164-base: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS feldspar_bf_164-final: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS feldspar_bf_eco2-base: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS feldspar_bf_eco2-final: 31 passed; not applicable: rebuilt, levels, faults
+   Own checks: 0 of 4 failed (base), 0 of 5 (final), 0 of 6 (grade base), 0 of 7 (grade final)
+   Own checks of the ECO: 0 of 4 failed (ECO 1 base), 0 of 5 (ECO 1 final), 0 of 6 (ECO 2 base), 0 of 7 (ECO 2 final)
+
+Their setup, hold, IR drop, power and mutant figures in ``report.json``
+equal those of the 54d644a run in the table above, to the digits given
+there. The own-check lines are condensed from each layout's log.
 
 .. image:: feldspar_bf_lp-final_routed.png
    :width: 500px

@@ -68,3 +68,11 @@ run,revision,commit,stage,wns_ns,tns_ns,hold_ns,placement_overflow,route_overflo
 2026-12-23-release-3.1,lp-final,54d644a,sign-off,0.035,0.000,0.067,not recorded,not recorded,0 drc markers,930589
 2026-12-23-release-3.1,lp-base,892010a,sign-off,0.353,0.000,0.108,not recorded,not recorded,0 drc markers,901125
 2026-12-23-release-3.1,lp-final,892010a,sign-off,0.362,0.000,0.034,not recorded,not recorded,0 drc markers,930089
+2026-12-23-release-3.1,base,892010a,sign-off,0.674,0.000,0.070,not recorded,not recorded,0 drc markers,889450
+2026-12-23-release-3.1,final,892010a,sign-off,0.591,0.000,0.013,not recorded,not recorded,0 drc markers,919699
+2026-12-23-release-3.1,base-eco1,892010a,sign-off,0.563,0.000,0.070,not recorded,not recorded,0 drc markers,889589
+2026-12-23-release-3.1,final-eco1,892010a,sign-off,0.522,0.000,0.013,not recorded,not recorded,0 drc markers,919835
+2026-12-23-release-3.1,164-base,892010a,sign-off,0.257,0.000,0.081,not recorded,not recorded,0 drc markers,922011
+2026-12-23-release-3.1,164-final,892010a,sign-off,0.082,0.000,0.034,not recorded,not recorded,0 drc markers,962321
+2026-12-23-release-3.1,164-base-eco2,892010a,sign-off,0.257,0.000,0.081,not recorded,not recorded,0 drc markers,922011
+2026-12-23-release-3.1,164-final-eco2,892010a,sign-off,0.082,0.000,0.034,not recorded,not recorded,0 drc markers,962321
