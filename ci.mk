@@ -11,16 +11,24 @@ CI_OUT := build/ci/$(REV)
 # run the sources of 1.x and of ECO 1 and the framing bench. Outputs that two branches share, the grade bench's vectors, are made before the
 # branches start, and no branch builds into another's folder.
 # A branch stops at its first failure.
+# The bad twins of the ECO 2 reference proofs run after the branches, side by side with four threads each and nothing
+# else on the machine: the equivalence checker's search for a difference is bounded by time, and beside the six branches
+# it has ended undecided, which counts as a failure (an undecided refusal is never a pass).
 CI_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 ci: ci-model eco1-src grade-src eco2-src lp-src
 	$(MAKE) --no-print-directory THREADS=4 check-power-window check-power-window-bad
 	$(MAKE) --no-print-directory grade164-vectors
 	$(MAKE) --no-print-directory --output-sync=recurse -j 6 ci-branch-164-base ci-branch-164-final ci-branch-lp-base ci-branch-lp-final \
 	  ci-released-base ci-released-final
+	$(MAKE) --no-print-directory --output-sync=recurse -j 2 ci-eco2-bad-164-base ci-eco2-bad-164-final
 	@echo "CI: all steps passed for the grade's and the spin's revisions and for the released revisions and their ECOs"
 
 ci-branch-%:
 	$(MAKE) --no-print-directory REV=$* THREADS=$(CI_THREADS) ci-revision
+
+ci-eco2-bad-%:
+	@echo "CI: the $* ECO 2 reference proof must refuse its bad twin"
+	$(MAKE) --no-print-directory REV=$* THREADS=4 equivalence-eco2-reference-bad
 
 ci-released-%:
 	$(MAKE) --no-print-directory REV=$* THREADS=1 ci-sources ci-eco1 sim-framing
@@ -66,11 +74,10 @@ ci-eco1: eco1-src
 	signoff run signoff/feldspar_bf_eco1.toml -D rev=$(REV) --only lock,design,bench --out $(CI_OUT)/eco1 -j $(THREADS)
 
 # Lock, design and bench of the ECO 2 configuration, on the patched copy of the grade's sources, and the proof of
-# its reference netlist with that proof's bad twin
+# its reference netlist; the proof's bad twin runs after the branches (ci-eco2-bad-%)
 ci-eco2: eco2-src
 	@mkdir -p $(CI_OUT)
 	@echo "CI: sign-off of the $(REV) ECO 2 sources"
 	signoff run signoff/feldspar_bf_eco2.toml -D rev=$(SIGNOFF_REV) --only lock,design,bench --out $(CI_OUT)/eco2 -j $(THREADS)
 	@echo "CI: the $(REV) ECO 2 reference against the patched RTL"
 	$(MAKE) --no-print-directory equivalence-eco2-reference
-	$(MAKE) --no-print-directory equivalence-eco2-reference-bad
