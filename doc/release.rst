@@ -156,13 +156,17 @@ Changes since 3.0
 Open items
 ----------
 
-* The ECO 2 reference proof's bad twin (``make
-  equivalence-eco2-reference-bad``) ended INCONCLUSIVE in a CI run on a
-  clean clone of 03c14bc while two sign-off runs shared the machine, so
-  that CI run failed; run again in the same clone with the machine less
-  loaded, it refused the spoiled reference (NOT-EQUIVALENT) in 581 s. The
-  equivalence checker's search depends on the load; the check counts an
-  undecided proof as a failure (``runs/2026-12-23-release-3.1.rst``).
+* The ECO 2 reference proofs' bad twins (``make
+  equivalence-eco2-reference-bad``) are refused by the equivalence
+  checker's search for a difference, which is bounded by time. Run inside
+  CI's branches, the base's twin ended INCONCLUSIVE, with no relation
+  between the registers found, twice: on a clean clone of 03c14bc beside two
+  sign-off runs, and in the CI run of 2c62253. CI now runs both twins after
+  its six branches, side by side with four threads each (5b7e869); an
+  undecided end still fails the check. Alone, thirteen runs of the base's
+  twin refused it in 222 to 730 s, also with CPU load or 36 GB of memory
+  held beside it, so the load that ends the search early was not
+  reproduced (``runs/2026-12-23-release-3.1.rst``, CI).
 * Two mutants survive in the spin, as in 3.0: the idle gate's enable stuck
   at 1 (no change at the ports; ``make check-idle-power`` refuses it by
   power) and ``fft_stage.sv`` line 188 stuck at 0 in

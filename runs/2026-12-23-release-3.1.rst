@@ -420,6 +420,61 @@ revisions and their ECOs"; the ECO 2 reference's bad twin was refused in
 both grade revisions, and the listed miss
 ``test_final_error_budget`` failed as listed.
 
+The CI service's run on the landing of 2c62253 failed after 1,935 s in
+the same step: ``make equivalence-eco2-reference-bad`` for 164-base ended
+undecided (INCONCLUSIVE: no relation between the registers found), while
+the proof of the reference itself and every other step had passed.
+
+The checker's verbose log shows its search in
+stages that count seconds, and the difference in the twin is found by a
+trace search of a few thousand steps, in a different frame at each run
+(1,330 to 5,978), also at one thread. Runs of the 164-base twin on this
+machine, in copies of one proof folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Beside it
+     - Runs
+     - Verdict
+   * - CI's job, four threads
+     - nothing, or runs at one thread
+     - 4
+     - NOT-EQUIVALENT, 222 to 256 s (three timed; the first ran after
+       synthesis in one make call and was not timed alone)
+   * - CI's job, four threads
+     - 16 or 45 busy loops; 36 GB of memory held
+     - 3
+     - NOT-EQUIVALENT, 262 to 289 s
+   * - one thread
+     - one or two other runs
+     - 3
+     - NOT-EQUIVALENT, 521 to 730 s
+   * - wall budget 400 s or 700 s, or a search-time setting of 20 s
+     - one other run
+     - 3
+     - NOT-EQUIVALENT, 258 to 269 s
+   * - step budget of 1e6, 1e8, 1e9 or 1e10 steps (no time shares)
+     - one other run
+     - 4
+     - INCONCLUSIVE: 1e6 to 1e9 ran out of steps, 1e9 also finding no
+       relation between the registers; 1e10 ended finding no relation
+       after 4.9e9 steps
+
+The busy loops and the memory held did not bring the undecided end back,
+so the condition beside CI's branches that ends the search early is not
+known; both undecided ends were seen inside CI's branches. Commit 5b7e869
+moves both twins out of the grade branches: CI runs them after its six
+branches, side by side with four threads each. The check itself is
+unchanged, and an undecided end still fails it.
+
+``.ci/run`` on a clean clone of 5b7e869, with an empty ``HOME`` and the
+machine otherwise idle, passed in 943 s (exit status 0): both references
+proved EQUIVALENT inside the branches, and after them the 164-final twin
+was refused at 18:52:31 and the 164-base twin at 18:54:23, both
+NOT-EQUIVALENT.
+
 Not run
 -------
 
