@@ -239,14 +239,15 @@ The slave follows AHB-Lite. It takes single 32-bit transfers (``hsize`` = 2,
 ``hburst``, ``hprot`` and ``hmastlock`` are ignored. An IDLE or BUSY
 transfer gets a zero-wait OKAY response. Every mapped access crosses into
 the ``clk`` domain, so the slave holds ``hreadyout`` low before its OKAY
-response: for 5 ``hclk`` cycles on a register or zone access and for 6 or 7
-on a calibration word (5 or 6 in the 163.84 MHz grade), when the ``clk``
-side is idle. The wait for the previous access to clear the ``clk`` side,
-for the calibration bank in back-to-back traffic and, after ``hresetn``,
-for an access left from before it, makes at most 10 wait states before the
-OKAY response (8 in the grade). An access in progress when ``rst_n`` is
-asserted can instead end with ERROR after at most 12 cycles with
-``hreadyout`` low, the first cycle of the ERROR response included.
+response: for 5 ``hclk`` cycles on a register or zone access (4 or 5 in the
+163.84 MHz grade) and for 6 or 7 on a calibration word (5 or 6 in the
+grade), when the ``clk`` side is idle. The wait for the previous access to
+clear the ``clk`` side, for the calibration bank in back-to-back traffic
+and, after ``hresetn``, for an access left from before it, makes at most 10
+wait states before the OKAY response (8 in the grade). An access in
+progress when ``rst_n`` is asserted can instead end with ERROR after at
+most 12 cycles with ``hreadyout`` low, the first cycle of the ERROR
+response included.
 
 Every mapped access acts in one ``clk`` cycle, which is fixed by where the
 ``hclk`` edge that samples its address phase, and the ``hclk`` edges after
@@ -295,7 +296,10 @@ ignored. A write to a read-only register is ignored and answered OKAY.
        edge after the edge that transfers the dropped sample or the early
        ``smp_first``, one edge later for every cycle in which an earlier
        sample waits in the input buffer or back-pressure holds the
-       calibration stage.
+       calibration stage. An early ``smp_first`` that opens no frame sets
+       it again when it is dropped, on the second ``clk`` edge after the
+       edge that feeds the open frame's last element, one edge later for
+       every cycle in which back-pressure then holds the calibration stage.
        Bit 2 ``calibration_saturation`` (ECO 1 only, 0 in 1.0): sticky, set
        when the calibration product of a transferred sample saturates,
        cleared by writing 1.
