@@ -331,12 +331,13 @@ Budget the block's supply for the states in the table below, all at the
 typical corner (1.2 V, 25 C). Streaming is the steady state of the
 sustained workload, one sample and one beam every ``clk`` cycle, and it is
 the figure to size your straps and supply for. Configuration is the host
-writing the calibration table, the zones and the other registers at 5 to
-7 wait states an access. In both idle states both clocks run, no sample is
-offered and the host is quiet; setting ``CTRL.enable`` changes nothing
-until a sample arrives. The block stops no clock of its own, so its idle
-power is that of its free-running clock network and registers. Stop
-``clk`` and ``hclk`` at the top where you need less.
+writing the calibration table, the zones and the other registers back to
+back, at 5 to 8 wait states an access (5 to 7 in the 163.84 MHz grade). In
+both idle states both clocks run, no sample is offered and the host is
+quiet; setting ``CTRL.enable`` changes nothing until a sample arrives. The
+block stops no clock of its own, so its idle power is that of its
+free-running clock network and registers. Stop ``clk`` and ``hclk`` at the
+top where you need less.
 
 .. list-table::
    :header-rows: 1
